@@ -1,0 +1,499 @@
+==========================================
+Egress Scheduler Interface Specification
+==========================================
+
+The egress scheduler ``egress_sched`` issues one grant per cycle for each of
+its four slices, at 850 MHz. Each slice (``sched_slice``) serves eight 100G
+ports of 16 queues each. This document gives everything that is seen at the
+block's pins and registers: fields, protocols, cycle latencies, reset
+behaviour, the register map and the outcome wherever two requests meet on one
+queue, entry, memory or port. The sizing parameter ``QUEUES_PER_PORT`` is
+written ``QPP`` below.
+
+Cycles are counted on ``clk``. Cycle *n* is the interval after rising edge
+*n*. A registered output that changes at edge *n* is at the pin in cycle *n*,
+and an input at the pin in cycle *n* is sampled at edge *n + 1*.
+
+1. Ports
+========
+
+1.1 Block pins
+--------------
+
+The block has the pins below. Slice *k* uses bits ``[20k+19:20k]`` of the event
+and grant buses, bit *k* of their valid and ready, and bits ``[8k+7:8k]`` of
+``port_credit``.
+
+============================  ===  =====  =====  =====================================
+Port                          Dir  Width  Clock  Function
+============================  ===  =====  =====  =====================================
+``clk``                       in   1             core clock, 850 MHz
+``rst_n``                     in   1      clk    core reset, active low, synchronous
+``qm_evt_valid``              in   4      clk    head event valid, one bit per slice
+``qm_evt_ready``              out  4      clk    head event ready, one bit per slice
+``qm_evt_data``               in   80     clk    head events, 20 bits per slice
+``grant_valid``               out  4      clk    grant valid, one bit per slice
+``grant_data``                out  80     clk    grants, 20 bits per slice
+``port_credit``               in   32     clk    credit return pulses, one bit per port
+``pfc_valid``                 in   1      clk    PFC event valid
+``pfc_data``                  in   25     clk    PFC event
+``hclk``                      in   1             fabric clock, 250 MHz
+``hresetn``                   in   1      hclk   fabric reset, active low, synchronous
+``ahb_hsel``                  in   1      hclk   AHB-Lite select
+``ahb_haddr``                 in   32     hclk   address
+``ahb_htrans``                in   2      hclk   transfer type
+``ahb_hwrite``                in   1      hclk   write
+``ahb_hsize``                 in   3      hclk   transfer size
+``ahb_hburst``                in   3      hclk   burst type (not used)
+``ahb_hprot``                 in   4      hclk   protection (not used)
+``ahb_hmastlock``             in   1      hclk   locked transfer (not used)
+``ahb_hwdata``                in   32     hclk   write data
+``ahb_hready``                in   1      hclk   transfer done on the bus
+``ahb_hrdata``                out  32     hclk   read data
+``ahb_hreadyout``             out  1      hclk   slave ready
+``ahb_hresp``                 out  1      hclk   response (0 OKAY, 1 ERROR)
+``scan_en``                   in   1             scan shift enable
+``scan_in``                   in   19            scan chain inputs
+``scan_out``                  out  19            scan chain outputs
+============================  ===  =====  =====  =====================================
+
+Scan chains 4k to 4k+3 belong to slice *k*. Chains 16 and 17 are the top's
+core chains and chain 18 is its fabric chain. ``scan_en`` is low in
+functional operation.
+
+1.2 Slice pins
+--------------
+
+A slice has the pins below, in addition to its share of the event, grant and
+credit buses under the same names (``qm_evt_valid``, ``qm_evt_ready``,
+``qm_evt_data[19:0]``, ``grant_valid``, ``grant_data[19:0]``,
+``port_credit[7:0]``) and ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
+
+===========================  ===  =====  ==============================================
+Port                         Dir  Width  Function
+===========================  ===  =====  ==============================================
+``clk``                      in   1      core clock
+``rst_n``                    in   1      core reset from the block pin, unregistered
+``slice_id``                 in   2      slice number, tied at the top
+``pfc_valid``                in   1      decoded PFC event for this slice
+``pfc_data``                 in   23     ``{link_pause, quanta[15:0], priority[2:0], port[2:0]}``
+``time_now``                 in   28     timebase
+``profile_req_valid``        out  1      shaper profile read request
+``profile_req_index``        out  8      profile number
+``profile_rsp_valid``        in   1      profile read data valid
+``profile_rsp_data``         in   64     profile entry
+``ring_in_valid``            in   1      register ring slot from the west neighbour
+``ring_in_write``            in   1      slot is a write
+``ring_in_response``         in   1      slot is a response
+``ring_in_address``          in   14     ``{slice[1:0], byte offset[11:0]}``
+``ring_in_data``             in   32     write data or read data
+``ring_out_*``               out         the same five fields towards the east
+===========================  ===  =====  ==============================================
+
+Every slice input and output except ``clk``, ``rst_n``, ``slice_id``,
+``scan_en`` and the scan chains is registered inside the slice.
+
+2. Field layouts
+================
+
+2.1 Queue number
+----------------
+
+A queue is named by seven bits, ``{port[2:0], queue_in_port[3:0]}``.
+``queue_in_port`` must be below ``QPP``. The class, quantum and profile of a
+queue are set in its configuration register (section 6.3).
+
+2.2 Head event
+--------------
+
+A head event has the layout below. Lengths are in units of 4 bytes.
+
+=========  ========  ===================================================
+Bits       Field     Meaning
+=========  ========  ===================================================
+19:8       length    length of the head frame, 1 to 4095 (0 when empty)
+7          nonempty  1: the queue has a head frame, 0: the queue is empty
+6:0        queue     queue number
+=========  ========  ===================================================
+
+2.3 Grant
+---------
+
+A grant has the layout below. ``grant_data`` is zero in every cycle in which
+``grant_valid`` is low.
+
+=========  ========  ===================================================
+Bits       Field     Meaning
+=========  ========  ===================================================
+19         turn_end  this grant ends the queue's deficit round-robin turn
+18:7       length    length of the granted frame, as in its head event
+6:0        queue     queue number
+=========  ========  ===================================================
+
+2.4 PFC event
+-------------
+
+A PFC event at the block pins has the layout below. ``port[4:3]`` selects the
+slice and ``port[2:0]`` the port in that slice. One quantum is 512 bit times
+at 100 Gb/s (5.12 ns).
+
+=========  ==========  ===================================================
+Bits       Field       Meaning
+=========  ==========  ===================================================
+24         link_pause  1: the event applies to all eight priorities
+23:8       quanta      pause time in quanta, 0 resumes
+7:5        priority    priority, ignored when ``link_pause`` is 1
+4:0        port        port of the block
+=========  ==========  ===================================================
+
+2.5 Shaper profile
+------------------
+
+A profile entry is 64 bits. Bits 63:32 are stored and read back but have no
+effect.
+
+=========  ========  ====================================================
+Bits       Field     Meaning
+=========  ========  ====================================================
+15:0       rate      tokens added to the queue in each refill sweep (4-byte units)
+31:16      burst     largest token count that a refill leaves (4-byte units)
+63:32      spare     stored only
+=========  ========  ====================================================
+
+3. Queue manager interface
+==========================
+
+3.1 Head events
+---------------
+
+Head events use a valid and ready handshake. An event is transferred at a
+rising edge at which both ``qm_evt_valid`` and ``qm_evt_ready`` are high.
+``qm_evt_ready`` is driven from a register and can be low in any cycle. The
+queue manager must keep ``qm_evt_data`` stable while ``qm_evt_valid`` is high
+and the event has not been transferred.
+
+The queue manager sends events by these rules:
+
+1. A queue that the slice sees as empty (after reset, or after an empty event)
+   is announced by one event with ``nonempty`` set when it gets a frame.
+2. Each grant is answered by exactly one event for the granted queue, with
+   ``nonempty`` set and the next frame's length, or with ``nonempty`` clear.
+   The answer can come in any cycle after the grant is sampled, at the earliest
+   in the cycle after the grant is at the pins.
+3. No other event is sent. In particular, no event is sent for a queue whose
+   head the slice holds and has not granted.
+
+3.2 Grants
+----------
+
+A grant is a single-cycle pulse of ``grant_valid`` with the grant in
+``grant_data``. There is no ready. A slice grants a port only while that port
+holds credit (section 4). The length of a grant equals the length of the head
+event that announced the frame.
+
+3.3 Throughput and loops
+------------------------
+
+A slice can issue one grant in every cycle. The figures that the testbench
+measures are given in the table below.
+
+=======================  ==========  =================================================
+Figure                   Limit       Condition
+=======================  ==========  =================================================
+grant rate per slice     1 per cycle eight ports with at least three busy classes each,
+                                     credit and no pause
+re-grant interval        10 cycles   a queue alone in its port, answered in the cycle
+                                     after its grant is at the pins
+pause stop               12 cycles   from the PFC event at the pins to the last grant of
+                                     the paused port and class at the grant pins
+=======================  ==========  =================================================
+
+The re-grant interval is counted from one grant of the queue at the pins to
+the next. The slice reaches 8 cycles when the queue's port is alone and 9
+when its port is withheld for one cycle by the refill (section 5.5).
+
+4. Port credits
+===============
+
+Each port of a slice has a credit counter of 8 bits. A pulse on
+``port_credit[p]`` adds one credit to port *p*, and each grant of that port
+takes one. A pulse and a grant in the same cycle leave the count unchanged.
+A port is granted only while its counter is above zero. The counter stops at
+255, and the port logic must not return more credits than it has been
+granted plus its free buffers.
+
+After a core reset every counter is zero, and the port logic returns all of
+its free credits by pulses. A pulse in the first cycle after release counts.
+
+5. Scheduling
+=============
+
+5.1 Eligibility
+---------------
+
+A queue is eligible when all of these hold:
+
+1. Its head is valid: a non-empty event has been received and the head has
+   not been granted since.
+2. It conforms to its shaper: shaping is disabled for it, or its token count is
+   zero or more.
+3. No update of its own state is pending from an earlier grant.
+4. Its port holds credit.
+5. Its port and class are not paused.
+6. Its (port, class) group has no grant in flight.
+
+A group's grant is in flight from the grant until the granted queue's state
+update has retired and, unless the grant ended the queue's turn, the answer
+event for the granted queue has arrived.
+
+5.2 Selection
+-------------
+
+Each port offers its highest class that has an eligible queue. Within that
+class, the port offers the first eligible queue at or after the group's
+pointer, in the circular order of ``queue_in_port``. Of the ports that offer a
+queue, the slice grants the one whose last grant is oldest. After a core reset
+the order of age is port 0 (oldest) to port 7. A port that has been granted is
+not offered again in the next three cycles.
+
+5.3 Deficit round-robin
+-----------------------
+
+Each queue has a signed deficit of 17 bits, and each group has a pointer.
+A grant of length *L* to queue *q* does the following:
+
+1. The deficit becomes *deficit - L*.
+2. If that is below zero, the grant carries ``turn_end``, the queue's quantum is
+   added to the deficit, and the group's pointer moves to the queue after *q*.
+3. Otherwise ``turn_end`` is clear and the pointer is set to *q*.
+
+After a core reset every deficit is zero and every pointer is zero, so the
+first grant of each queue ends its turn. A queue that empties keeps its
+deficit. The quantum must be at least the largest frame that the queue can
+hold. The deficit then stays between zero and the quantum after every turn,
+and each turn serves at least one frame. A quantum below the largest frame
+gives an unspecified share but never stops the slice.
+
+5.4 Shaper
+----------
+
+Each queue has a token count of 17 bits, signed. Every grant of a queue with
+shaping enabled subtracts its length from the token count. The refill scan
+visits each queue once in every sweep of ``2 * (8 * QPP + 8)`` cycles (272 at
+``QPP = 16``), and for a queue with shaping enabled sets the count to
+``min(count + rate, burst)``. A count already above ``burst`` is left as it is.
+After a core reset every token count is zero. Over any run of *N* sweeps a
+backlogged queue is granted between ``N * rate - burst - 4095`` and
+``N * rate + burst + 4095`` units, provided the rate is below its share of the
+port and the slice.
+
+5.5 Refill slots
+----------------
+
+The refill reads a queue's configuration word and its state in one cycle, once
+every two cycles. In such a cycle the slice offers no port whose
+configuration bank is the one read (``port[0]`` equal to the visited queue's).
+This withholds four ports for one cycle at most, never in two cycles running.
+
+6. Register access
+==================
+
+6.1 AHB-Lite slave
+------------------
+
+The slave decodes ``ahb_haddr[15:0]`` and answers every transfer with
+``ahb_hsel`` high and ``ahb_htrans`` NONSEQ or SEQ, sampled while
+``ahb_hready`` is high. Only word transfers (``ahb_hsize`` = 2) at word
+addresses are accepted. Any other size or an unaligned address gets an ERROR
+response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY
+response. Bursts are taken as single transfers.
+
+A register transfer is carried across to the core clock and around the
+register ring. The slave inserts wait states (``ahb_hreadyout`` low) until the
+core answers. An ERROR response takes two cycles as AHB-Lite requires.
+``ahb_hrdata`` is zero except in the cycle that completes a read with OKAY.
+Only one transfer is in progress at a time.
+
+Reads of addresses that no register uses return zero, and writes to them are
+ignored, with an OKAY response.
+
+6.2 Top registers
+-----------------
+
+The top's registers are listed below, at byte offsets in the block's window.
+
+============  ================  ====  ==========================================
+Offset        Name              Type  Contents
+============  ================  ====  ==========================================
+0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8)
+0x0004        TIME_STEP         RW    [11:0] timebase step per cycle, 4.8 fixed point, reset 0x3AD
+0x0008        TIME_NOW          RO    [27:0] timebase
+0x0800+8i     PROFILE_LOW[i]    RW    bits 31:0 of profile *i* (0 to 255)
+0x0804+8i     PROFILE_HIGH[i]   RW    bits 63:32 of profile *i*
+============  ================  ====  ==========================================
+
+A write to ``PROFILE_LOW[i]`` is held in a staging register. A write to
+``PROFILE_HIGH[i]`` writes the entry ``{written data, staged low word}`` into
+both copies of the profile table. A read of either half reads the entry from
+copy A. The written entry is used by every refill that reads it after the
+write's response has left the core. A refill read that meets the write in the
+same sweep can take the old or the new entry (the order is free).
+
+The reset value 0x3AD of ``TIME_STEP`` gives 1.176 ns in units of 0.32 ns.
+
+6.3 Slice registers
+-------------------
+
+Slice *k* has its registers at offset ``0x4000 + 0x1000 * k``, listed below.
+
+============  ==================  ====  ===========================================
+Offset        Name                Type  Contents
+============  ==================  ====  ===========================================
+0x000+4q      QUEUE_CONFIG[q]     RW    [15:0] quantum, [23:16] profile, [26:24] class, [27] shaper enable
+0x400+4p      CREDIT[p]           RO    [7:0] credit counter of port *p*
+0x440         PAUSED_LOW          RO    paused bits of ports 0 to 3, port *p* at [8p+7:8p], bit *c* for class *c*
+0x444         PAUSED_HIGH         RO    paused bits of ports 4 to 7
+0x480         GRANT_COUNT         RO    grants issued since the core reset, 32 bits, wrapping
+============  ==================  ====  ===========================================
+
+``QUEUE_CONFIG`` bits 31:28 read as zero. The queue configuration has no
+reset value and is kept through a core reset, so every queue's configuration
+must be written once after power-up, before the queue manager announces the
+queue. A queue's class must not change while its head is valid. A new quantum, profile or shaper
+enable applies to the first grant or refill that reads the word after the
+write's response has left the core.
+
+6.4 Register ring
+-----------------
+
+The ring master in the top sends each register transfer as one slot to slice 0,
+which passes it to slice 1, 2 and 3 and back to the master. The slot carries
+valid, write, response, a 14-bit address ``{slice[1:0], offset[11:0]}`` and 32
+bits of data. A slice takes a request slot whose slice field equals its
+``slice_id``, performs the access, and sends the response slot (response set,
+read data or the write data) on towards the master. Every other slot passes
+with one cycle of delay. Only one slot is on the ring at a time.
+
+7. Pause
+========
+
+7.1 PFC events
+--------------
+
+``pfc_valid`` is a single-cycle pulse with no ready, and the block takes an
+event in every cycle. Events are never dropped, also at one event per cycle to
+one port. The latest event for a port and priority governs it:
+
+==========  ======  ==========================================================
+link_pause  quanta  Effect on port *p*
+==========  ======  ==========================================================
+0           > 0     priority *c* paused until ``time + 16 * quanta``
+0           0       priority *c* resumed
+1           > 0     all eight priorities paused until ``time + 16 * quanta``
+1           0       all eight priorities resumed
+==========  ======  ==========================================================
+
+A later event replaces the expiry of an earlier one, whether it is sooner or
+later. A link pause governs all eight priorities until a later event for one
+priority replaces it for that priority. Class *c* is paused by priority *c*.
+
+7.2 Pause latency
+-----------------
+
+A grant of a paused port and class can be at the grant pins up to cycle 5
+after the cycle in which the PFC event is at the pins, and never from cycle 6
+on. A resume takes effect on grants from cycle 6 on. These latencies hold when
+several events arrive back to back.
+
+7.3 Expiry
+----------
+
+A pause ends when the timebase reaches its expiry. The slice checks each
+priority's expiry once in every 64 cycles that carry no PFC event for the
+slice, so a pause ends no earlier than its expiry and at most
+``68 + W`` cycles after it, where *W* is the number of PFC events for the
+slice in that time. Timebase comparisons are made modulo 2^28 and hold for
+any pause of up to 2^20 units (65535 quanta).
+
+8. Timebase
+===========
+
+The timebase is a 28-bit count in units of 0.32 ns (1/16 of a pause quantum).
+It starts at zero after a core reset and adds ``TIME_STEP / 256`` in every
+cycle, with eight bits of fraction kept internally. Every slice sees the same
+value in the same cycle.
+
+9. Resets
+=========
+
+9.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released synchronously to ``clk``. A
+core reset clears the slices and the core side of the top. Cycle 0 below is
+the first cycle in which ``rst_n`` is high at the pin.
+
+================  =====================================================================
+Port              Behaviour
+================  =====================================================================
+qm_evt_ready      low while ``rst_n`` is low and in cycle 0; high from cycle 1 when the
+                  slice has room
+grant_valid       low while ``rst_n`` is low; no grant before the first event and credit
+port_credit       pulses while ``rst_n`` is low are ignored; pulses from cycle 0 count
+pfc_valid         events while ``rst_n`` is low are dropped; events from cycle 0 are taken
+AHB               transfers that reach the core while it is in reset get ERROR
+================  =====================================================================
+
+The core reset clears every head, credit counter, paused bit, deficit, token
+count, pointer, ``GRANT_COUNT``, ``TIME_STEP`` and the timebase. The queue
+configuration and the profile table keep their contents. After the
+release the queue manager announces every non-empty queue again (rule 1 of
+section 3.1), and the port logic returns its free credits.
+
+The fabric side sees the core reset through a synchronizer. From at most three
+``hclk`` cycles after ``rst_n`` falls until at most three ``hclk`` cycles after
+it rises, every transfer is answered with ERROR. A transfer that is waiting for
+the core when the reset arrives is answered with ERROR, and a write in it may
+or may not have taken effect.
+
+9.2 Fabric reset
+----------------
+
+``hresetn`` is released synchronously to ``hclk``, so the slave takes a
+transfer in the first ``hclk`` cycle after the release. A fabric reset clears
+the AHB slave and both halves of the crossing and leaves the core running.
+Grants, events, credits and pauses continue unaffected, and so do the register
+contents. A transfer in progress when ``hresetn`` falls is abandoned, and a
+write in it may or may not have taken effect. The core side of the crossing
+stays in reset until it sees ``hresetn`` released, and a new transfer is not
+started until both halves are out of reset.
+
+While either reset is asserted, each side treats the other's request or
+response signals as invalid, so a reset never creates a request or a response.
+
+10. Requests that meet
+======================
+
+The outcome wherever two requests meet on one queue, entry, memory or port is
+given below.
+
+=======================================  ================================================
+Case                                     Outcome
+=======================================  ================================================
+Answer event and grant update on one     The event's head length is merged into the
+queue                                    pending update. The next grant carries the new
+                                         length.
+Refill and grant on one state entry      Both apply in either order. Neither the charge
+                                         nor the refill is lost.
+PFC event and expiry check on one entry  The later event governs. The expiry check never
+                                         ends a pause that an event set after its read.
+Two PFC events in one port, back to back Both take effect in order, one cycle apart.
+Ring write and refill on one             The refill that reads after the write uses the
+configuration word                       new word. Within one sweep the order is free.
+Ring write and grant on one              The grant that reads after the write uses the
+configuration word                       new quantum.
+Profile write and refill read            As for a ring write (section 6.2).
+Credit pulse and grant on one port       The count is unchanged.
+AHB transfer during a core reset         ERROR response.
+AHB transfer at a fabric reset           Abandoned. A write may or may not take effect.
+=======================================  ================================================

@@ -1,0 +1,350 @@
+=====================================
+Egress Scheduler Design Specification
+=====================================
+
+1. Design
+=========
+
+The egress scheduler ``egress_sched`` picks the next packet for each of 32
+ports of 100 Gb/s in one pipe of a data-center switch. It issues one grant per
+cycle in each of its four slices at 850 MHz (3.4 G grants/s). Strict priority
+runs over eight classes, deficit round-robin (DRR) within a class, and the
+port with the oldest last grant wins among the ports that hold egress credit.
+Priority flow control (PFC) events pause a port and priority, and a token
+bucket per queue shapes its rate.
+
+The block is built in two levels. The hardened slice ``sched_slice`` serves
+eight ports of ``QUEUES_PER_PORT`` queues and is placed four times. The top
+``egress_sched`` holds the AHB-Lite slave and its clock-domain crossing, the
+register ring master, the PFC intake, the timebase and two copies of the shaper
+profile table. Pin-level behaviour, the register map and reset latencies are
+given in the interface specification. The review findings are kept in the
+design review.
+
+The sizing parameter ``QUEUES_PER_PORT`` in ``sched_pkg`` may be set from 8 to
+16. Every memory keeps its full size at any setting, and a slice is never
+instantiated with an override.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clocks, listed below. They are asynchronous to each other.
+
+=========  ===================  ==========  ========  ============================================
+Clock      Source               Functional  Shift     Domain
+=========  ===================  ==========  ========  ============================================
+``clk``    north edge, middle   1.176 ns    10.0 ns   slices, PFC intake, timebase, ring master,
+                                                      profile tables, core half of the crossing
+``hclk``   west edge            4.0 ns      10.0 ns   AHB slave and the fabric half of the crossing
+=========  ===================  ==========  ========  ============================================
+
+Two modes are signed off. In ``func`` the scan enable is low and both clocks
+run at their functional periods. In ``shift`` the scan enable is high and both
+clocks run at 100 MHz. Setup uncertainty is 35 ps and hold uncertainty is
+8 ps in both modes.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous reset. ``rst_n`` is released synchronously to
+``clk`` by the chip's reset controller and reaches every slice without a
+register, so all four slices leave reset in the same cycle. Inside each level
+the reset is staged along the data paths. The register at a pin uses ``rst_n``
+itself, and each later stage of that path uses ``rst_n`` delayed by one more
+cycle, so a transfer taken at a pin in the first cycle after release meets
+logic that is already out of reset. ``hresetn`` is used by the AHB slave as it
+arrives. Each reset is also passed through a synchronizer into the other
+domain, where it holds that domain's half of the crossing in reset.
+
+3. Slice
+========
+
+3.1 Units
+---------
+
+A slice contains the units below.
+
+================  ================================================================
+Unit              Function
+================  ================================================================
+``evt_intake``    queue-manager event skid buffer with registered ready, head valid
+                  update, head-length write
+``state_rmw``     read-modify-write of queue state over four banks, with forwarding
+                  of every older operation on the same entry
+``refill_scan``   token refill at a fixed cadence, reading the queue's profile from
+                  the top
+``pause_timer``   paused bits per port and priority, PFC writes, expiry scan
+``sel_tree``      eligibility, DRR pointers, per-port strict priority, port selection
+``grant_out``     grant register, last pause and credit check, credit counters
+``ring_stop``     ring node with the slice's registers and memory access
+================  ================================================================
+
+3.2 Memories
+------------
+
+Each memory sits behind a wrapper. The slice holds seven, listed below.
+
+=================  ==================  =====  ==========================================  ============================
+Wrapper            Macro               Count  Contents                                    Index
+=================  ==================  =====  ==========================================  ============================
+``sram_2p_32x46``  fakeregfile_32x46   4      deficit (17), tokens (17), head length (12)  bank port[1:0], entry
+                                                                                          {port[2], queue in port}
+``sram_1p_64x28``  fakeram7_64x28      2      quantum (16), profile (8), class (3),       bank port[0], entry
+                                              shaper enable (1)                           {port[2:1], queue in port}
+``sram_1p_64x28``  fakeram7_64x28      1      pause expiry time (28)                      port * 8 + priority
+=================  ==================  =====  ==========================================  ============================
+
+Banking the state by port spreads the port selection over the four state
+banks, so a single busy class on every port still needs at most one read and
+one write per bank and cycle. Banking the configuration by ``port[0]`` lets
+the refill's read withhold only the four ports of one bank.
+
+3.3 Eligibility
+---------------
+
+Eligibility lives in flip-flops. Each queue has a head valid bit, a conforming
+bit (token count not negative), an update pending bit, a state valid bit and a
+copy of its class. Each (port, class) group has a DRR pointer, an in-flight
+bit and the queue it is waiting for. Each port has a credit counter, and each
+port and priority a paused bit.
+
+3.4 Selection pipeline
+----------------------
+
+The selection is a pipelined comparator tree with a register after each
+level, as in the pipelined register tree of the hardware priority queue
+references (Wu and Rovinski, "Revisiting Hardware Priority Queue
+Architectures", section Current Approaches and Limitations). Its stages are
+listed below.
+
+======  ==========================================================================
+Stage   Work
+======  ==========================================================================
+1       per-port, per-class request vectors from the eligibility flops, the pause
+        and credit vectors and the in-flight bits
+2       per port, the highest class with a request and the first requesting
+        queue at or after that group's pointer
+3       the port whose last grant is oldest, among ports with a candidate that
+        are not withheld; the state and configuration banks of the winner are
+        read at the edge that registers this stage
+grant   turn end from deficit and length, last pause and credit check, grant
+        register
+======  ==========================================================================
+
+A port that wins stage 3 is not offered in the next three cycles, so the
+candidates formed in stages 1 and 2 before it won are never used. A port needs
+at most one grant every 5.7 cycles (64-byte frames at 100 Gb/s), so this costs
+no bandwidth. Each port's stage-1 and stage-2 logic is placed as a group beside
+that port's eligibility flops, because a register tree laid out flat loses
+clock rate quickly as it grows (Huang, Lim and Cong, "A Scalable,
+High-Performance Customized Priority Queue", section III.B).
+
+3.5 State pipeline
+------------------
+
+The grant stage has the head length, deficit and quantum from the stage-3 read
+and computes ``turn_end`` before the grant is registered. ``state_rmw`` then
+writes the new deficit and token count back two cycles after the grant. Every
+operation on an entry (grant update, refill, head-length write, ring access)
+takes the newest value of each field from every older operation on the same
+entry that is still in the pipeline or in the write buffer. A head-length write
+uses the bit mask and merges into a pending write of the same entry. Writes
+that meet a busy write port wait in a per-bank write buffer. The grant's read
+never waits.
+
+3.6 Refill and pause
+--------------------
+
+The refill visits one queue every two cycles in a fixed order that rotates over
+the state banks, then eight idle visits, so each queue is refilled once in
+every sweep of ``2 * (8 * QUEUES_PER_PORT + 8)`` cycles. In its visit cycle it
+reads the queue's configuration word and state, and stage 3 withholds the four
+ports of that configuration bank for the cycle. The profile is read from the
+top's table over the profile link. The two slices that share a table copy
+request in opposite cycle parity.
+
+The pause timer keeps each port and priority's expiry in the 64x28 memory and
+each port's link-pause expiry in flip-flops. A source bit per port and
+priority names the expiry that governs. Every PFC event is at most one memory
+write and never waits. The expiry scan reads one entry in each cycle without a
+PFC write.
+
+4. Top
+======
+
+The top contains the units below.
+
+=================  =====  ========================================================
+Unit               Clock  Function
+=================  =====  ========================================================
+``ahb_slave``      hclk   AHB-Lite slave, one transfer at a time, wait states until
+                          the core answers
+``ahb_crossing``   both   request and response held stable and qualified by toggle
+                          synchronizers, each reset synchronized into the other side
+``ring_master``    clk    top registers, register ring through slices 0 to 3
+``pfc_intake``     clk    PFC pin register, slice decode, equal-latency transport
+``timebase``       clk    28-bit time in units of 0.32 ns, equal-latency broadcast
+``profile_table``  clk    one 256x64 copy serving two slices in alternate cycles
+``sync_cell``      both   synchronizer wrapper
+=================  =====  ========================================================
+
+Copy A of the profile table serves slices 0 and 1 and copy B serves slices 2
+and 3. Both copies are written together.
+
+5. Loop budgets
+===============
+
+5.1 Re-grant
+------------
+
+A queue alone in its port must be granted again within 10 cycles. The loop is
+counted below for a queue manager that answers in the cycle after it samples
+the grant.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+grant register to the queue manager and back       2
+event capture at the slice pin register            1
+head valid set                                     1
+selection stages 1 to 3                            3
+grant stage                                        1
+total                                              8
+=================================================  ======
+
+A refill slot can withhold the port for one more cycle, which gives 9. Stage 3
+grants the port with the oldest last grant, so other ports never add a round.
+
+5.2 Pause stop
+--------------
+
+No grant of a paused port and class may leave more than 12 cycles after the
+PFC event reaches the pin. The path is counted below.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+PFC pin register at the top                        1
+decode and first transport stage                   1
+second transport stage                             1
+slice pin register                                 1
+paused bit set                                     1
+grant register to the pin                          1
+total                                              6
+=================================================  ======
+
+6. Floorplan
+============
+
+6.1 Slice
+---------
+
+A slice is sized at 52% utilization, counted as standard-cell and macro area
+over its core area. The macros take 672 um2: four 32x46 register files of
+6.08 x 16.8 um (409 um2) and three 64x28 memories of 14.63 x 6.0 um (263 um2).
+The planned 22,000 cells take about 3,000 um2, which gives about 7,060 um2 of
+core, for example 88 x 80 um. The first synthesis sets the real figure, and
+the slice's aspect is chosen so that the die stays near 5:1.
+
+Slice pins follow the data flow. Queue-manager events and grants are on the
+south edge, and port credits, PFC, timebase, profile links, reset and the clock
+(at the middle) are on the north edge. ``ring_in`` is on the west edge and
+``ring_out`` on the east edge. The memories' pins are all on their left edge on
+M4, and each memory faces the logic that uses it. Slices route M1 to M5 and
+carry their supply pins on M5.
+
+6.2 Top
+-------
+
+The die is a strip of about 5:1 with the long side east-west. From west to
+east it holds a 6 um band, slice 0, a 12 um channel, slice 1, the top region,
+slice 2, a 12 um channel, slice 3 and a 6 um band. Bands of about 5 um along
+the north and south edges hold port buffers and the H-tree's tap buffers. All
+slices have orientation R0. The top region holds both profile tables (1,404
+um2 with copy A facing west and copy B mirrored to face east) and the top's
+own logic, at about 50% utilization, which makes it about 80 um wide. With
+slices of 88 x 80 um the die is about 470 x 90 um.
+
+The top routes signals on M1 to M7, and over the slices on M6 and M7 only. M8
+and M9 carry power only. The top grid is an M8 and M9 mesh with M7 and M6
+straps that drop onto the slices' M5 straps and onto the top's own rows.
+
+7. Clock tree
+=============
+
+A scripted H-tree on M6 and M7 runs from the ``clk`` pin at the middle of the
+north edge to one tap per slice, at the clock pin in the middle of the slice's
+north edge. The root splits east and west to branch buffers in the two plain
+channels, and each branch splits to its two slices' taps, so every path has the
+same length. The top's own core-clock flip-flops hang on their own branch from
+the root, delayed to arrive with the slices' mean. Each slice builds its own
+tree below its tap.
+
+8. Budgets
+==========
+
+8.1 Timing
+----------
+
+The budgets below hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+Port delays count from the mean clock arrival at the registers.
+
+=============================  ==============================================================
+Budget                         Value
+=============================  ==============================================================
+top inputs                     QM events and port credits 470 ps, PFC 590 ps, AHB 2.0 ns
+top outputs                    grants and ``qm_evt_ready`` 530 ps, AHB 2.0 ns
+slice inputs from die pins     die figure plus 70 ps for the top's buffers and wire
+slice links to the top         60% of the period outside the slice (706 ps), registered at
+                               both ends, minimum input delay -40 ps
+tap arrival spread             at most 15 ps between the four taps at each corner
+H-tree after the root          at most 120 ps, so 5% derates add at most 12 ps between taps
+insertion                      H-tree at most 260 ps, slice tree at most 300 ps, total 595 ps
+core-domain skew               at most 100 ps, at most 50 ps inside a slice
+=============================  ==============================================================
+
+The -40 ps minimum input delay on the inner links makes the receiving slice
+keep hold margin for the skew between the slices' own trees.
+
+8.2 Power, area and cells
+-------------------------
+
+The remaining budgets are listed below.
+
+=============================  ==============================================================
+Budget                         Value
+=============================  ==============================================================
+static IR drop                 slice 1.0% and top 2.0% of the supply, 3% together
+SRAM power for IR              1.0 mW per 32x46 or 64x28, 3.0 mW per 256x64 (estimates)
+hold-fix cells                 at most 10% of standard-cell area
+SLVT cells                     at most 25% of cells
+cells                          slice about 22,000, top about 11,000 of its own
+=============================  ==============================================================
+
+The IR budget is split between the levels because their drops add.
+
+9. Verification
+===============
+
+The reference model and the self-checking testbench are written from this
+specification and the interface specification. The testbench tests all four
+slices where they stand. Its runs are listed below.
+
+=================  ==========================================================================
+Run                Purpose
+=================  ==========================================================================
+workload           sustained traffic on every port, grant rate, re-grant interval
+core_reset         core reset alone in mid-traffic, event, pulse and PFC in cycle 0
+fabric_reset       fabric reset alone during a transfer, access in the first cycle after it
+pfc_storm          one PFC event per cycle to one port, link pauses and resumes, pause stop
+single_class       one class on every port at line rate
+drr_ratio          DRR shares with answers after 0 to 3 cycles
+shaper             shaper accuracy with refill and grant on one entry
+min_quantum        quantum equal to the frame, a turn end on every grant
+credit             credit exhaustion and return
+registers          register map, errors and profile writes
+=================  ==========================================================================
+
+Sign-off uses the installed ``signoff`` command for both levels. The project's
+own scripts cover scan shift through every chain, a four-state simulation
+after reset, flat timing across both levels, the tap-arrival report,
+insertion and skew across the core domain, hold-fix area, SLVT share,
+utilization and the sum of the two levels' IR drop.
