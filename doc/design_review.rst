@@ -17,7 +17,7 @@ The first review produced the findings below.
 ID    Failing case                                Severity  Fix                                             Covered by
 ====  ==========================================  ========  ==============================================  ================================
 R1    Grant length and turn end came from a       high      State bank read at the edge that registers      every run (grant length and
-      state read one cycle after the grant, so              stage 3, so the grant stage has length and       turn end against the model),
+      state read one cycle after the grant, so              stage 3, so the grant stage has length and      turn end against the model),
       the re-grant loop took 10 to 11 cycles                deficit; the loop is 8 cycles                   regrant_cycles figure
 R2    Banking by queue put a single class of      high      Bank by port[1:0], entry {port[2], queue};      single_class run, write-buffer
       every port in one bank, 0.44 grants a                 head-length writes merge into a pending write   overflow assertion
@@ -41,8 +41,9 @@ R9    A late head event freed the group early,    medium    Group in flight unti
       so DRR alternated instead of 80/20                    unless the turn ended, the answer arrives       to 3 cycles
 R10   The top region was too small for its        medium    Top region sized at about 50% utilization, die  top floorplan and its check
       contents                                              about 470 x 90 um                               script
-R11   Derates on 220 ps of unshared H-tree        medium    At most 120 ps of H-tree after the root, spread tap-arrival report with and
-      delay broke the 15 ps tap spread                      held per corner and reported with derates       without derates
+R11   Derates on 220 ps of unshared H-tree        medium    At most 120 ps of H-tree after the root, the    tap-arrival report with and
+      delay broke the 15 ps tap spread                      spread held per corner and reported with        without derates
+                                                            derates
 ====  ==========================================  ========  ==============================================  ================================
 
 2. Cases settled in the specification
@@ -71,3 +72,43 @@ S5    A reset of one side could create a false    high      Each received toggle
       request or response in the AHB crossing               than the received reset, and that reset holds   runs
                                                             the receiving half
 ====  ==========================================  ========  ==============================================  ================================
+
+3. Findings on the specification
+================================
+
+The specification changes a few of the plan's choices (S2, S4 and the reset
+distribution of R8), so it was reviewed again in the same way. The findings
+and their fixes are listed below.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+T1    The refill read tokens before its profile   high      The refill reads a queue's configuration word   shaper run
+      arrived, so a younger grant's charge was              four visits ahead, and reads its state when
+      overwritten by the refill's write                     the profile is already there
+T2    A core reset shorter than the other side's  high      Minimum widths stated: 16 clk cycles for        core_reset and fabric_reset
+      synchronizer replayed the last AHB write              ``rst_n``, four hclk cycles for ``hresetn``     runs at the minimum widths
+T3    Ports returning from a credit stall all     medium    Stage 3 grants the earliest deadline, with the  workload and credit runs (lone
+      had older grants than a lone queue, which             oldest grant breaking ties                      queue beside ports regaining
+      then waited 16 cycles                                                                                 credit)
+T4    Staged reset also delayed assertion, so a   medium    Every stage enters reset in the cycle after     core_reset run
+      one-cycle pulse left a candidate that was             ``rst_n`` is sampled low, and leaves it in
+      granted after release                                 order along the data path
+T5    The refill wrote tokens of queues never     medium    The refill passes over a queue until its first  four-state check after reset,
+      configured, so tokens stayed unknown or               grant has written deficit and tokens            shaper run
+      above burst
+T6    No cycle was set aside for register         medium    A register access takes the next cycle that     registers run
+      access to a single-port configuration                 the refill leaves free, with the same
+      bank                                                  withholding
+T7    A class change while an answer was owed     low       A class may change only while the queue is      none (usage rule)
+      cleared the wrong group's in-flight bit               empty at the slice with no answer owed, and
+                                                            in-flight bits are cleared by the stored queue
+T8    A PFC event in every cycle for over 43 ms   low       Stated as a limit of the expiry bound, no       none (usage limit)
+      keeps the scan out until the time wraps               change
+====  ==========================================  ========  ==============================================  ================================
+
+The same reading found statements open to two readings: the re-grant loop
+count, when a resumed class can be granted again, which winner the lockout
+applies to, when an update counts as retired, answers owed across a core
+reset and the timebase value that starts a pause. Each is now stated once in
+the interface specification.

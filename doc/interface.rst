@@ -197,20 +197,21 @@ event that announced the frame.
 A slice can issue one grant in every cycle. The figures that the testbench
 measures are given in the table below.
 
-=======================  ==========  =================================================
-Figure                   Limit       Condition
-=======================  ==========  =================================================
-grant rate per slice     1 per cycle eight ports with at least three busy classes each,
-                                     credit and no pause
-re-grant interval        10 cycles   a queue alone in its port, answered in the cycle
-                                     after its grant is at the pins
-pause stop               12 cycles   from the PFC event at the pins to the last grant of
-                                     the paused port and class at the grant pins
-=======================  ==========  =================================================
+=======================  ===========  =================================================
+Figure                   Limit        Condition
+=======================  ===========  =================================================
+grant rate per slice     1 per cycle  eight ports with at least three busy classes each,
+                                      credit and no pause
+re-grant interval        10 cycles    a queue alone in its port, answered in the cycle
+                                      after its grant is at the pins
+pause stop               12 cycles    from the PFC event at the pins to the last grant of
+                                      the paused port and class at the grant pins
+=======================  ===========  =================================================
 
 The re-grant interval is counted from one grant of the queue at the pins to
-the next. The slice reaches 8 cycles when the queue's port is alone and 9
-when its port is withheld for one cycle by the refill (section 5.5).
+the next. The loop itself takes 7 or 8 cycles, a refill slot (section 5.5) can
+add one and another port's earlier deadline (section 5.2) can add one more.
+Only the limit of 10 cycles is binding.
 
 4. Port credits
 ===============
@@ -249,12 +250,25 @@ event for the granted queue has arrived.
 5.2 Selection
 -------------
 
-Each port offers its highest class that has an eligible queue. Within that
+Class 7 is the highest and class 0 the lowest. Each port offers its highest
+class that has an eligible queue. Within that
 class, the port offers the first eligible queue at or after the group's
 pointer, in the circular order of ``queue_in_port``. Of the ports that offer a
-queue, the slice grants the one whose last grant is oldest. After a core reset
-the order of age is port 0 (oldest) to port 7. A port that has been granted is
-not offered again in the next three cycles.
+queue, the slice grants the one with the earliest deadline, and of equal
+deadlines the one whose last grant is oldest. After a core reset the order of
+age is port 0 (oldest) to port 7.
+
+A port's deadline is 10 cycles after its last grant when its offer appears
+within 10 cycles of that grant. Otherwise it is 10 cycles after the offer
+appears. Under steady load this is the same order as oldest grant first, and it
+keeps a port that returns to service after a pause or a credit stall from
+delaying a queue that is alone in its port.
+
+A port that wins the selection is not offered again in the next three cycles,
+whether or not the grant stage then issues its grant. The deadline and age of
+a port change only when a grant is issued. The grant stage drops the winner,
+with no effect on any state, when the port is paused for that class or has no
+credit by then.
 
 5.3 Deficit round-robin
 -----------------------
@@ -290,10 +304,18 @@ port and the slice.
 5.5 Refill slots
 ----------------
 
-The refill reads a queue's configuration word and its state in one cycle, once
-every two cycles. In such a cycle the slice offers no port whose
-configuration bank is the one read (``port[0]`` equal to the visited queue's).
-This withholds four ports for one cycle at most, never in two cycles running.
+The refill visits one queue every two cycles. In a visit cycle it reads the
+visited queue's state and the configuration word of the queue that it will
+visit four visits later, so that the profile has arrived when that queue's
+turn comes. Both queues have the same ``port[1:0]``. In such a cycle the slice
+offers no port whose configuration bank is the one read (``port[0]`` equal to
+the visited queue's). This withholds four ports for one cycle at most, never in
+two cycles running. A register access to a configuration word takes the next
+cycle that the refill leaves free, with the same withholding, so it waits at
+most two cycles.
+
+The refill passes over a queue whose deficit and token count have not been
+written since the core reset. The first grant of a queue writes both.
 
 6. Register access
 ==================
@@ -327,7 +349,7 @@ Offset        Name              Type  Contents
 ============  ================  ====  ==========================================
 0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8)
 0x0004        TIME_STEP         RW    [11:0] timebase step per cycle, 4.8 fixed point, reset 0x3AD
-0x0008        TIME_NOW          RO    [27:0] timebase
+0x0008        TIME_NOW          RO    [27:0] timebase, two cycles ahead of the slices' copy
 0x0800+8i     PROFILE_LOW[i]    RW    bits 31:0 of profile *i* (0 to 255)
 0x0804+8i     PROFILE_HIGH[i]   RW    bits 63:32 of profile *i*
 ============  ================  ====  ==========================================
@@ -359,7 +381,9 @@ Offset        Name                Type  Contents
 ``QUEUE_CONFIG`` bits 31:28 read as zero. The queue configuration has no
 reset value and is kept through a core reset, so every queue's configuration
 must be written once after power-up, before the queue manager announces the
-queue. A queue's class must not change while its head is valid. A new quantum, profile or shaper
+queue. A queue's class may change only while the queue is empty at the slice
+and no answer to a grant of it is owed, that is after an empty answer and
+before the next announcement. A new quantum, profile or shaper
 enable applies to the first grant or refill that reads the word after the
 write's response has left the core.
 
@@ -402,18 +426,24 @@ priority replaces it for that priority. Class *c* is paused by priority *c*.
 
 A grant of a paused port and class can be at the grant pins up to cycle 5
 after the cycle in which the PFC event is at the pins, and never from cycle 6
-on. A resume takes effect on grants from cycle 6 on. These latencies hold when
-several events arrive back to back.
+on. After a resume the class is offered again by the first selection that
+starts after its paused bit clears, so its first grant can be at the pins from
+cycle 9 on. These latencies hold when several events arrive back to back.
 
 7.3 Expiry
 ----------
 
-A pause ends when the timebase reaches its expiry. The slice checks each
-priority's expiry once in every 64 cycles that carry no PFC event for the
-slice, so a pause ends no earlier than its expiry and at most
-``68 + W`` cycles after it, where *W* is the number of PFC events for the
-slice in that time. Timebase comparisons are made modulo 2^28 and hold for
-any pause of up to 2^20 units (65535 quanta).
+The expiry is ``16 * quanta`` units after the timebase value that the slice
+sees when the event reaches it, which is at most three cycles after the event
+is at the pins. A pause ends when the timebase reaches its expiry. The slice
+checks each priority's expiry once in every 64 cycles that carry no PFC event
+for the slice, so a grant of the class is held back no earlier than
+``16 * quanta`` units after the pin cycle and ends at most ``68 + W`` cycles
+after the expiry, where *W* is the number of PFC events for the slice in that
+time. Timebase comparisons are made modulo 2^28 and hold for any pause of up to
+2^20 units (65535 quanta). The bound needs at least one cycle without a PFC
+event for the slice in every 2^27 units (43 ms). A slice that receives an event
+in every cycle for longer can hold an expired pause for up to another 43 ms.
 
 8. Timebase
 ===========
@@ -436,9 +466,10 @@ the first cycle in which ``rst_n`` is high at the pin.
 ================  =====================================================================
 Port              Behaviour
 ================  =====================================================================
-qm_evt_ready      low while ``rst_n`` is low and in cycle 0; high from cycle 1 when the
-                  slice has room
-grant_valid       low while ``rst_n`` is low; no grant before the first event and credit
+qm_evt_ready      low from the cycle after ``rst_n`` is sampled low, and in cycle 0;
+                  high from cycle 1 when the slice has room
+grant_valid       low from the cycle after ``rst_n`` is sampled low; no grant before
+                  the first event and credit
 port_credit       pulses while ``rst_n`` is low are ignored; pulses from cycle 0 count
 pfc_valid         events while ``rst_n`` is low are dropped; events from cycle 0 are taken
 AHB               transfers that reach the core while it is in reset get ERROR
@@ -448,7 +479,12 @@ The core reset clears every head, credit counter, paused bit, deficit, token
 count, pointer, ``GRANT_COUNT``, ``TIME_STEP`` and the timebase. The queue
 configuration and the profile table keep their contents. After the
 release the queue manager announces every non-empty queue again (rule 1 of
-section 3.1), and the port logic returns its free credits.
+section 3.1) and sends no answer owed for a grant issued before the reset.
+The port logic returns its free credits.
+
+Every stage of the reset enters reset in the cycle after ``rst_n`` is sampled
+low, and the stages leave it one after another along each data path. A short
+pulse therefore clears the whole core.
 
 The fabric side sees the core reset through a synchronizer. From at most three
 ``hclk`` cycles after ``rst_n`` falls until at most three ``hclk`` cycles after
@@ -471,6 +507,14 @@ started until both halves are out of reset.
 While either reset is asserted, each side treats the other's request or
 response signals as invalid, so a reset never creates a request or a response.
 
+9.3 Reset width
+---------------
+
+``rst_n`` must stay asserted for at least 16 ``clk`` cycles and ``hresetn``
+for at least four ``hclk`` cycles, so that the other domain's synchronizer sees
+the reset and the crossing restarts in step. A shorter pulse can pass unseen
+by the other side of the crossing.
+
 10. Requests that meet
 ======================
 
@@ -483,11 +527,16 @@ Case                                     Outcome
 Answer event and grant update on one     The event's head length is merged into the
 queue                                    pending update. The next grant carries the new
                                          length.
+Grant update and other writes on one     The grant update takes the bank's write port
+bank                                     first. Its queue's update counts as retired
+                                         once it is in the write buffer, where later
+                                         reads see it by forwarding.
 Refill and grant on one state entry      Both apply in either order. Neither the charge
                                          nor the refill is lost.
 PFC event and expiry check on one entry  The later event governs. The expiry check never
                                          ends a pause that an event set after its read.
-Two PFC events in one port, back to back Both take effect in order, one cycle apart.
+Two PFC events for one port, back to     Both take effect in order, one cycle apart.
+back
 Ring write and refill on one             The refill that reads after the write uses the
 configuration word                       new word. Within one sweep the order is free.
 Ring write and grant on one              The grant that reads after the write uses the

@@ -9,7 +9,7 @@ The egress scheduler ``egress_sched`` picks the next packet for each of 32
 ports of 100 Gb/s in one pipe of a data-center switch. It issues one grant per
 cycle in each of its four slices at 850 MHz (3.4 G grants/s). Strict priority
 runs over eight classes, deficit round-robin (DRR) within a class, and the
-port with the oldest last grant wins among the ports that hold egress credit.
+port with the earliest deadline wins among the ports that hold egress credit.
 Priority flow control (PFC) events pause a port and priority, and a token
 bucket per queue shapes its rate.
 
@@ -82,15 +82,15 @@ Unit              Function
 
 Each memory sits behind a wrapper. The slice holds seven, listed below.
 
-=================  ==================  =====  ==========================================  ============================
-Wrapper            Macro               Count  Contents                                    Index
-=================  ==================  =====  ==========================================  ============================
-``sram_2p_32x46``  fakeregfile_32x46   4      deficit (17), tokens (17), head length (12)  bank port[1:0], entry
-                                                                                          {port[2], queue in port}
-``sram_1p_64x28``  fakeram7_64x28      2      quantum (16), profile (8), class (3),       bank port[0], entry
-                                              shaper enable (1)                           {port[2:1], queue in port}
-``sram_1p_64x28``  fakeram7_64x28      1      pause expiry time (28)                      port * 8 + priority
-=================  ==================  =====  ==========================================  ============================
+=================  ==================  =====  ============================================  ============================
+Wrapper            Macro               Count  Contents                                      Index
+=================  ==================  =====  ============================================  ============================
+``sram_2p_32x46``  fakeregfile_32x46   4      deficit (17), tokens (17), head length (12)   bank port[1:0], entry
+                                                                                            {port[2], queue in port}
+``sram_1p_64x28``  fakeram7_64x28      2      quantum (16), profile (8), class (3),         bank port[0], entry
+                                              shaper enable (1)                             {port[2:1], queue in port}
+``sram_1p_64x28``  fakeram7_64x28      1      pause expiry time (28)                        port * 8 + priority
+=================  ==================  =====  ============================================  ============================
 
 Banking the state by port spreads the port selection over the four state
 banks, so a single busy class on every port still needs at most one read and
@@ -122,9 +122,10 @@ Stage   Work
         and credit vectors and the in-flight bits
 2       per port, the highest class with a request and the first requesting
         queue at or after that group's pointer
-3       the port whose last grant is oldest, among ports with a candidate that
-        are not withheld; the state and configuration banks of the winner are
-        read at the edge that registers this stage
+3       the port with the earliest deadline (ties to the oldest last grant),
+        among ports with a candidate that are not withheld or locked out; the
+        state and configuration banks of the winner are read at the edge that
+        registers this stage
 grant   turn end from deficit and length, last pause and credit check, grant
         register
 ======  ==========================================================================
@@ -210,8 +211,10 @@ grant stage                                        1
 total                                              8
 =================================================  ======
 
-A refill slot can withhold the port for one more cycle, which gives 9. Stage 3
-grants the port with the oldest last grant, so other ports never add a round.
+The slice takes 7 of these cycles, because the head valid bit and stage 1
+are set in the same cycle. A refill slot can withhold the port for one more
+cycle. Stage 3 ranks ports by deadline, so ports that return together from a
+credit stall can add at most one more cycle, and the interval stays within 10.
 
 5.2 Pause stop
 --------------
