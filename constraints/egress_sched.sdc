@@ -1,0 +1,109 @@
+# ============================================================================
+# egress_sched.sdc : top clocks, crossing bounds and die port budgets
+# ============================================================================
+
+# Times in ps and loads in fF. The mode file sets mode, clk_period and
+# hclk_period.
+
+# ---------------------------------------------------------------- clocks
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 35 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+# ---------------------------------------------------------------- clock crossing
+# clk and hclk are asynchronous. The crossing holds its request and response
+# words stable and qualifies them by toggle synchronizers, so each crossing
+# path is bounded to one core period and its hold check is dropped.
+set crossing_bound 1176
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# ---------------------------------------------------------------- mode
+if {$mode eq "shift"} {
+    # Shift mode holds scan enable high. In func mode it stays timed, since it
+    # switches between shift and capture cycles.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM macros have only a typical view, so they get 10% instead of 5%.
+# The slices' own SRAMs are loaded only for flat timing.
+set sram_cells [concat [get_lib_cells fakeram_256x64] [get_lib_cells -quiet {fakeregfile_32x46 fakeram7_64x28}]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ---------------------------------------------------------------- drivers and loads
+# The neighbouring blocks drive every die pin, the clocks too, through a
+# BUFx4. An output drives the chip-level wire to its neighbour and one input
+# pin there, about 10 fF.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ---------------------------------------------------------------- budgets
+# rst_n comes from a core-clock register of the chip's reset controller and is
+# budgeted as the queue manager's events. hresetn is released synchronously to
+# hclk by the fabric and is budgeted as the AHB-Lite signals.
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+set event_input         470
+set credit_input        470
+set pfc_input           590
+set reset_input         470
+set grant_output        530
+set ahb_budget          2000
+set core_scan_input     [expr {0.4 * $clk_period}]
+set core_scan_output    [expr {0.5 * $clk_period}]
+set fabric_scan_input   [expr {0.4 * $hclk_period}]
+set fabric_scan_output  [expr {0.5 * $hclk_period}]
+
+# ---------------------------------------------------------------- queue manager
+set_input_delay  {*}$core -max $event_input  [get_ports {qm_evt_valid* qm_evt_data*}]
+set_input_delay  {*}$core -min 0             [get_ports {qm_evt_valid* qm_evt_data*}]
+set_output_delay {*}$core -max $grant_output [get_ports {qm_evt_ready* grant_*}]
+set_output_delay {*}$core -min 0             [get_ports {qm_evt_ready* grant_*}]
+
+# ---------------------------------------------------------------- port logic
+set_input_delay {*}$core -max $credit_input [get_ports port_credit*]
+set_input_delay {*}$core -min 0             [get_ports port_credit*]
+set_input_delay {*}$core -max $pfc_input    [get_ports pfc_*]
+set_input_delay {*}$core -min 0             [get_ports pfc_*]
+
+# ---------------------------------------------------------------- core reset
+set_input_delay {*}$core -max $reset_input [get_ports rst_n]
+set_input_delay {*}$core -min 0            [get_ports rst_n]
+
+# ---------------------------------------------------------------- AHB-Lite
+set ahb_inputs  [concat [get_ports -filter "direction == input" ahb_*] [get_ports hresetn]]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay  {*}$fabric -max $ahb_budget $ahb_inputs
+set_input_delay  {*}$fabric -min 0           $ahb_inputs
+set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
+set_output_delay {*}$fabric -min 0           $ahb_outputs
+
+# ---------------------------------------------------------------- scan
+# Chains 0 to 17 shift on clk and chain 18 on hclk. The enable is timed
+# against clk, which clocks most of its flops. Scan outputs get a tenth of the
+# period more than the inputs, because the chains of the western slices cross
+# the die to the east edge.
+set core_scan_inputs  {scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 18} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core   -max $core_scan_input    [get_ports $core_scan_inputs]
+set_input_delay  {*}$core   -min 0                   [get_ports $core_scan_inputs]
+set_output_delay {*}$core   -max $core_scan_output   [get_ports $core_scan_outputs]
+set_output_delay {*}$core   -min 0                   [get_ports $core_scan_outputs]
+set_input_delay  {*}$fabric -max $fabric_scan_input  [get_ports {scan_in[18]}]
+set_input_delay  {*}$fabric -min 0                   [get_ports {scan_in[18]}]
+set_output_delay {*}$fabric -max $fabric_scan_output [get_ports {scan_out[18]}]
+set_output_delay {*}$fabric -min 0                   [get_ports {scan_out[18]}]

@@ -1,0 +1,8 @@
+# ============================================================================
+# egress_sched.shift.sdc : top constraints in scan shift mode
+# ============================================================================
+
+set mode        shift
+set clk_period  10000
+set hclk_period 10000
+source [file join [file dirname [info script]] egress_sched.sdc]

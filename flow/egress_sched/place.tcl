@@ -1,0 +1,41 @@
+# ==============================================================================
+# place.tcl : egress_sched global placement of the top's own cells
+# ==============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BUILD_DIR)/pdn.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# ------------------------------------------------------------------ settings
+# Slices keep M1 to M5 by their abstracts' obstructions, so the top routes
+# over them on M6 and M7 alone. M1 carries only cell pins and rails.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ------------------------------------------------------------------ port buffers
+buffer_ports
+
+# ------------------------------------------------------------------ global placement
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ------------------------------------------------------------------ design repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+detailed_placement
+
+# Cells that the placer left over a slice are legalized into the bands and
+# channels, some tens of microns away, so their nets are repaired once more.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+detailed_placement
+
+# ------------------------------------------------------------------ setup repair
+# Scan enable and the far slices' links cross the whole strip from one edge.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/place.odb
+write_def $::env(BUILD_DIR)/place.def
