@@ -1,0 +1,65 @@
+# ============================================================================
+# sched_slice.toml : sign-off configuration of the slice
+# ============================================================================
+
+include = "signoff/sched_slice.limits.toml"
+design  = "designs/sched_slice.json"
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/sched_slice/synth/sched_slice.v"
+def   = "build/sched_slice/final/sched_slice.def"
+gds   = "build/sched_slice/final/sched_slice.gds"
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sched_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sched_slice.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Pins facing the die carry the die budget plus 70 ps for the top's buffers
+# and wire. Links to the top and the neighbours get 60% of the period outside
+# the slice, with -40 ps minimum input delay for the skew between slice trees.
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = ["qm_evt_*", "port_credit*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["grant_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["pfc_*", "time_now*", "profile_*", "ring_*"]
+modes     = ["func"]
+input_ns  = [-0.040, 0.7056]
+output_ns = [0.0, 0.7056]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
