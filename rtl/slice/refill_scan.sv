@@ -7,6 +7,7 @@ module refill_scan
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     pin_rst_n,
   input  logic                     slice_parity,
 
   output logic                     visit_next,
@@ -229,8 +230,10 @@ module refill_scan
       cycle_odd <= !cycle_odd;
   end
 
+  // The checks also wait for the pin reset, because the staged reset is a
+  // flop and holds any value before the first reset edge.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && pin_rst_n) begin
       assert (!profile_req_valid || cycle_odd == slice_parity)
         else $error("profile request in a cycle of the other slice");
       if (visit_next && ahead_requested[1])

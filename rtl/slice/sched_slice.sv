@@ -215,6 +215,7 @@ module sched_slice
   refill_scan u_refill_scan (
     .clk               (clk),
     .rst_n             (rst_n_stage1),
+    .pin_rst_n         (rst_n),
     .slice_parity      (slice_id[0]),
     .visit_next        (visit_next),
     .visit_read        (visit_read),
