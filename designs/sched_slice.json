@@ -61,7 +61,8 @@
       "+test=shaper",
       "+test=min_quantum",
       "+test=credit",
-      "+test=registers"
+      "+test=registers",
+      "+test=port_rr"
     ]
   },
   "spec": "doc/specification.rst",

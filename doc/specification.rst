@@ -344,6 +344,7 @@ shaper             shaper accuracy with refill and grant on one entry
 min_quantum        quantum equal to the frame, a turn end on every grant
 credit             credit exhaustion and return
 registers          register map, errors and profile writes
+port_rr            a lone queue beside six busy ports and one idle port
 =================  ==========================================================================
 
 Sign-off uses the installed ``signoff`` command for both levels. The project's

@@ -20,6 +20,12 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# The profile table belongs to the top, whose RTL the bench runs around the
+# slice.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
