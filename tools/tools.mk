@@ -33,8 +33,10 @@ endef
 
 # ---------------------------------------------------------------- layout
 # A layout script takes the kit's folder, the thread count and its own inputs
-# from the environment.
-PNR_RUN      = env FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) $(PNR)
+# from the environment, and the options that laypnr adds to OpenROAD's
+# commands from the hooks.
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+PNR_RUN      = env FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR)
 
 # A constraint that names nothing fails the stage.
 PNR_UNMATCHED = ^\[WARNING STA-[0-9]*\] .* not found
