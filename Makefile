@@ -9,14 +9,15 @@ BUILD   := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci slice synth floorplan power scan place abstract equivalence check check-demo early clean-slice FORCE
+.PHONY: all ci function slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
 
-# Landing checks of the slice: the flow through placement, its floorplan and
-# scan check and the check's own failing case, equivalence with the RTL and
-# the early sign-off run.
-ci: check check-demo equivalence early
+# Landing checks: the sign-off command's function checks at both levels, the
+# slice's flow through placement with its floorplan and scan check and that
+# check's own failing case, equivalence with the RTL, and the early sign-off
+# run of each level.
+ci: function check check-demo equivalence early top-early
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -26,7 +27,7 @@ SLICE_SDC    := constraints/sched_slice.func.sdc
 SLICE_SDCS   := $(wildcard constraints/sched_slice*.sdc)
 SLICE        := $(BUILD)/sched_slice
 SLICE_FLOW   := flow/sched_slice
-SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/load.tcl
+SLICE_COMMON := flow/die.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/load.tcl $(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------- stage keys
 # A stage reruns when the content of its inputs changes, not their dates,
@@ -49,8 +50,22 @@ $(SLICE)/keys/scan: $(SLICE)/keys/power $(SLICE_FLOW)/scan.tcl $(SLICE_FLOW)/sca
 	$(call write_key,$(PNR_ID))
 $(SLICE)/keys/place: $(SLICE)/keys/scan $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/scan_chains.tcl $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))
-$(SLICE)/keys/abstract: $(SLICE)/keys/place $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) FORCE
+$(SLICE)/keys/cts: $(SLICE)/keys/place $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))
+$(SLICE)/keys/groute: $(SLICE)/keys/cts $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
+	$(call write_key,$(PNR_ID))
+$(SLICE)/keys/route: $(SLICE)/keys/groute $(SLICE_FLOW)/route.tcl $(SLICE_COMMON) FORCE
+	$(call write_key,$(PNR_ID))
+$(SLICE)/keys/eco: $(SLICE)/keys/route $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
+	$(call write_key,$(PNR_ID))
+$(SLICE)/keys/final: $(SLICE)/keys/eco $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
+	$(call write_key,$(PNR_ID))
+$(SLICE)/keys/abstract: $(SLICE)/keys/final $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) FORCE
+	$(call write_key,$(PNR_ID))
+$(SLICE)/keys/gds: $(SLICE)/keys/final $(SLICE_FLOW)/gds.py FORCE
+	$(call write_key,$(shell klayout -v))
+$(SLICE)/keys/picture: $(SLICE)/keys/final $(SLICE_FLOW)/picture.tcl FORCE
+	$(call write_key,$(shell openroad -version 2>/dev/null))
 $(SLICE)/keys/equivalence: $(SLICE)/keys/place tools/equivalence.yaml tools/tools.mk FORCE
 	$(call write_key,$(EQUIV_ID))
 
@@ -69,8 +84,15 @@ floorplan: $(SLICE)/1_floorplan.odb
 power:     $(SLICE)/2_power.odb
 scan:      $(SLICE)/3_scan.odb
 place:     $(SLICE)/4_place.odb
+cts:       $(SLICE)/5_cts.odb
+groute:    $(SLICE)/6_groute.odb
+route:     $(SLICE)/7_route.odb
+eco:       $(SLICE)/8_eco.odb
+final:     $(SLICE)/final/sched_slice.odb
+gds:       $(SLICE)/final/sched_slice.gds
+picture:   $(SLICE)/final/sched_slice.png
 abstract:  $(SLICE)/views/sched_slice.lef
-slice:     place abstract check
+slice:     final gds abstract picture check
 
 $(SLICE)/1_floorplan.odb: $(SLICE)/keys/floorplan $(SLICE)/synth/sched_slice.v
 	$(call layout_stage,$(SLICE_FLOW)/floorplan.tcl,$(SLICE),1_floorplan,$(SLICE_ENV))
@@ -84,12 +106,59 @@ $(SLICE)/3_scan.odb: $(SLICE)/keys/scan $(SLICE)/2_power.odb
 $(SLICE)/4_place.odb: $(SLICE)/keys/place $(SLICE)/3_scan.odb
 	$(call layout_stage,$(SLICE_FLOW)/place.tcl,$(SLICE),4_place,$(SLICE_ENV))
 
+# Stages from the tree on time the slow and fast corners together and print
+# a summary line per corner.
+SLICE_SUMMARY = grep -h "^summary\|^eco:\|DRT-0199\|GRT-0096" -A0 $(SLICE)/logs/$(1).log | tail -n 12
+
+$(SLICE)/5_cts.odb: $(SLICE)/keys/cts $(SLICE)/4_place.odb
+	$(call layout_stage,$(SLICE_FLOW)/cts.tcl,$(SLICE),5_cts,$(SLICE_ENV))
+	$(call SLICE_SUMMARY,5_cts)
+
+# Congestion is judged here, before the detailed route is paid for.
+$(SLICE)/6_groute.odb: $(SLICE)/keys/groute $(SLICE)/5_cts.odb
+	$(call layout_stage,$(SLICE_FLOW)/groute.tcl,$(SLICE),6_groute,$(SLICE_ENV))
+	$(call SLICE_SUMMARY,6_groute)
+	grep -h "^Total  " $(SLICE)/logs/6_groute.log | tail -n 1
+
+$(SLICE)/7_route.odb: $(SLICE)/keys/route $(SLICE)/6_groute.odb
+	$(call layout_stage,$(SLICE_FLOW)/route.tcl,$(SLICE),7_route,$(SLICE_ENV))
+	grep -h "DRT-0199\|ANT-0002" $(SLICE)/logs/7_route.log | tail -n 2
+
+$(SLICE)/8_eco.odb: $(SLICE)/keys/eco $(SLICE)/7_route.odb
+	$(call layout_stage,$(SLICE_FLOW)/eco.tcl,$(SLICE),8_eco,$(SLICE_ENV))
+	$(call SLICE_SUMMARY,8_eco)
+
+$(SLICE)/final/sched_slice.odb: $(SLICE)/keys/final $(SLICE)/8_eco.odb
+	$(call layout_stage,$(SLICE_FLOW)/final.tcl,$(SLICE),9_final,$(SLICE_ENV))
+	$(call SLICE_SUMMARY,9_final)
+
+# The SRAM models have no layout and stay black boxes in the GDS.
+SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS   = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(SLICE_PLATFORM)/lef/fakeregfile_32x46.lef $(SLICE_PLATFORM)/lef/fakeram7_64x28.lef
+SLICE_CELL_LAYOUTS = $(foreach vt,R L SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/final/sched_slice.gds: $(SLICE)/keys/gds $(SLICE)/final/sched_slice.odb
+	$(PINNED) klayout -zz -r $(SLICE_FLOW)/gds.py -rd design=$(SLICE)/final/sched_slice.def \
+	    -rd lefs="$(SLICE_LEFS)" -rd layouts="$(SLICE_CELL_LAYOUTS)" -rd tech=$(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	    -rd blackboxes="fakeregfile_32x46 fakeram7_64x28" -rd out=$@ > $(SLICE)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(SLICE)/logs/gds.log; exit 1; }
+	tail -n 1 $(SLICE)/logs/gds.log
+
+$(SLICE)/final/sched_slice.png: $(SLICE)/keys/picture $(SLICE)/final/sched_slice.odb
+	BUILD_DIR=$(SLICE) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(PINNED) \
+	    openroad -exit -no_splash $(SLICE_FLOW)/picture.tcl > $(SLICE)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(SLICE)/logs/picture.log; exit 1; }
+	test -s $@
+
 # The top places the slice by its LEF abstract and times it by one Liberty
-# model for each corner, each written in a session of its own.
-$(SLICE)/views/sched_slice.lef: $(SLICE)/keys/abstract $(SLICE)/4_place.odb
-	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(SLICE),5_abstract_slow,$(SLICE_ENV) CORNER=SS)
-	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(SLICE),5_abstract_typical,$(SLICE_ENV) CORNER=TT)
-	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(SLICE),5_abstract_fast,$(SLICE_ENV) CORNER=FF)
+# model for each corner, each written in a session of its own from the
+# routed and extracted slice.
+$(SLICE)/views/sched_slice.lef: $(SLICE)/keys/abstract $(SLICE)/final/sched_slice.odb
+	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(SLICE),10_abstract_slow,$(SLICE_ENV) CORNER=SS)
+	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(SLICE),10_abstract_typical,$(SLICE_ENV) CORNER=TT)
+	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(SLICE),10_abstract_fast,$(SLICE_ENV) CORNER=FF)
 
 # ---------------------------------------------------------------- slice checks
 equivalence: $(SLICE)/equivalence/passed
@@ -121,8 +190,18 @@ check-demo: $(SLICE)/4_place.odb
 early: $(SLICE)/4_place.odb
 	signoff run signoff/sched_slice.toml --early $(SLICE)/4_place.def
 
+# ---------------------------------------------------------------- sign-off
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run signoff/sched_slice.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/egress_sched.toml --only $(FUNCTION_CHECKS)
+
 clean-slice:
 	rm -rf $(SLICE)
 
 # ---------------------------------------------------------------- top
 include flow/egress_sched.mk
+
+# ---------------------------------------------------------------- own checks
+include scripts/checks.mk

@@ -62,14 +62,16 @@
       "+test=min_quantum",
       "+test=credit",
       "+test=registers",
-      "+test=port_rr"
+      "+test=port_rr",
+      "+test=queue_sweep"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/sched_model.sv",
   "macros": [
     "fakeregfile_32x46",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

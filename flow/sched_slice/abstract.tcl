@@ -3,13 +3,15 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_db $build/4_place.odb
+read_db $build/final/sched_slice.odb
 
-# The constraints leave the input drivers out of a timing model.
+# The constraints leave the input drivers out of a timing model, and the
+# port budgets count from the built tree. Wires are those extracted from
+# the routed slice.
 set timing_model 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/final/sched_slice.spef
 
 # ---------------------------------------------------------------- views
 set views $build/views

@@ -16,13 +16,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
-# Rails on M1 and M2 along the rows, and straps on M5 from edge to edge. The
+# Rails on M1 and M2 along the rows, and straps on M5 across the core. The
 # straps are the slice's supply pins, where the top's M6 straps drop on.
+# They stop at the core edge, because a strap that runs out to the die edge
+# hems in the signal pins beside it and the router cannot leave them.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 

@@ -12,16 +12,15 @@ set macro_masters          {fakeregfile_32x46 fakeram7_64x28}
 set dont_use_cells         {*DFFHQx4* *DFFASRHQN* *SDF* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # ---------------------------------------------------------------- floorplan
-# The die is 6 + 4 slices + 12 + top region + 12 + 6 um wide and the slice
-# height plus two 5 um bands tall, and it is held near 5:1. The core margin
-# and the macro halo are multiples of the M4 pitch (0.048 um), and the margin
-# also of the row height, so that the SRAM pins sit on M4 tracks.
+# The die is an end band, four slices with their channels and the top region
+# wide, and the slice height plus a band at each long edge tall. The slice's
+# width and height are solved so that the die keeps its aspect. The core
+# margin and the macro halo are multiples of the M4 pitch (0.048 um), and the
+# margin also of the row height, so that the SRAM pins sit on M4 tracks.
+source [file join [file dirname [info script]] .. die.tcl]
 set utilization            0.52
-set die_aspect             5.0
-set top_region_width       80.0
-set die_side_bands         [expr {6.0 + 12.0 + 12.0 + 6.0}]
-set die_edge_bands         [expr {5.0 + 5.0}]
-set slices                 4
+set die_side_bands         [expr {2 * $die_end_band + 2 * $slice_channel}]
+set die_edge_bands         [expr {2 * $die_edge_band}]
 set core_margin            2.16
 set macro_halo             1.44
 
@@ -31,22 +30,48 @@ set pin_layer_east_west    M4
 set pin_corner_keepout     4.0
 
 # ---------------------------------------------------------------- taps and grid
+# The strap pitch is half the usual, so that a strap pair crosses every SRAM
+# within about 1 um of its middle. An SRAM draws its current through thin M4
+# bars, and at a 5.4 um pitch the bar alone took the drop past the slice's
+# 1% share.
 set tap_cell               TAPCELL_ASAP7_75t_R
 set tap_distance           25
 set rail_width             0.018
 set strap_layer            M5
 set strap_width            0.12
 set strap_spacing          0.072
-set strap_pitch            5.4
+set strap_pitch            2.7
 set strap_offset           0.3
 
 # ---------------------------------------------------------------- scan
 set scan_chain_count       4
 set scan_band_rows         4
 
+# ---------------------------------------------------------------- placement
+set place_density          0.65
+
+# ---------------------------------------------------------------- clock tree
+# Clock wires are estimated on M5 (19 ohm/um), where the platform's blanket
+# figure of 51 ohm/um would inflate insertion and skew.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx16f_ASAP7_75t_R
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew         30
+set sram_clock_buffer      BUFx12f_ASAP7_75t_R
+
+# ---------------------------------------------------------------- timing repair
+# Hold is repaired past zero, because extraction and flat timing across both
+# levels read it a few ps worse than the estimate. Hold cells are capped at a
+# tenth of the cell area.
+set setup_margin           20
+set hold_margin            15
+set hold_buffer_percent    10
+set hold_cell_prefix       hold
+
 # ---------------------------------------------------------------- routing
 set signal_layers          M2-M5
 set clock_layers           M4-M5
+set route_adjustment       0.25
 
-# ---------------------------------------------------------------- placement
-set place_density          0.65
+# ---------------------------------------------------------------- fill
+set fill_cells             {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,41 @@
+# ============================================================================
+# groute.tcl : slice global route and repair on its estimates
+# ============================================================================
+
+set corners {SS FF}
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ---------------------------------------------------------------- global route
+set reports $build/reports
+file mkdir $reports
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 6_groute_first
+
+# ---------------------------------------------------------------- repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_groute_congestion.rpt
+global_connect
+
+# ---------------------------------------------------------------- report
+estimate_parasitics -global_routing
+report_stage 6_groute
+
+# ---------------------------------------------------------------- save
+write_db  $build/6_groute.odb
+write_def $build/6_groute.def
