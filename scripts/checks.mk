@@ -1,0 +1,307 @@
+# ============================================================================
+# checks.mk : own sign-off checks and their failing cases
+# ============================================================================
+
+include tools/simulation.mk
+
+CHECKS        := $(BUILD)/checks
+RESULTS       := $(CHECKS)/results
+SIGNOFF_OUT   := $(BUILD)/signoff
+CHECK_THREADS ?= 3
+CHECK_CPUS    ?= 12-14
+
+FLAT_TIMING := flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
+OWN_CHECKS  := scan-shift-slice scan-shift-top reset-state-rtl reset-state-netlist \
+               $(FLAT_TIMING) hold-fix-slice hold-fix-top slvt-share ir-sum
+OWN_DEMOS   := scan-shift-demo reset-state-demo flat-timing-demo clock-arrival-demo \
+               hold-fix-demo slvt-share-demo ir-sum-demo
+
+.PHONY: own-checks own-checks-demo layout-views scan-shift reset-state flat-timing hold-fix
+.PHONY: $(OWN_CHECKS) $(OWN_DEMOS)
+
+own-checks own-checks-demo layout-views $(OWN_CHECKS) $(OWN_DEMOS): THREADS = $(CHECK_THREADS)
+own-checks own-checks-demo layout-views $(OWN_CHECKS) $(OWN_DEMOS): CPUS    = $(CHECK_CPUS)
+
+# ============================================================================
+# Level data
+# ============================================================================
+
+# A level is checked on the export and extraction of a sign-off run whose
+# report holds the digest of the final DEF, else on the flow's final netlist
+# and extraction, else on its latest layout database.
+signoff_files   = $(addprefix $(SIGNOFF_OUT)/$(1)/,layout/final.v parasitics/SS.spef parasitics/FF.spef report.json)
+signoff_current = $(if $(filter 4,$(words $(wildcard $(call signoff_files,$(1))))),$(shell \
+                    test -f $(BUILD)/$(1)/final/$(1).def && grep -q "$$(sha256sum < $(BUILD)/$(1)/final/$(1).def | cut -c1-64)" \
+                    $(SIGNOFF_OUT)/$(1)/report.json && echo yes))
+source_of = $(if $(call signoff_current,$(1)),signoff,$(if $(wildcard $(BUILD)/$(1)/final/$(1).spef),final,layout))
+
+# $(call netlist_of,LEVEL,SOURCE) and $(call spef_of,LEVEL,SOURCE,CORNER)
+netlist_of = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(1).v,$(CHECKS)/layout/$(1).v))
+spef_of    = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef,$(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(1).spef,$(CHECKS)/layout/$(1).spef))
+
+# The last stage database in flow order that is newer than every stage
+# before it, so that a stage left from an earlier run is passed over.
+latest_stage = $(shell last=; for stage in $(1); do [ -f $$stage ] || break; \
+                 [ -z "$$last" ] || [ $$stage -nt $$last ] || break; last=$$stage; done; echo $$last)
+
+SLICE_PLACED_DB := $(SLICE)/4_place.odb
+TOP_PLACED_DB   := $(TOP)/place.odb
+
+before_tree = $(and $(filter layout,$(1)),$(filter $(SLICE_PLACED_DB) $(TOP_PLACED_DB),$(2)))
+routed      = $(if $(filter %7_route.odb %8_eco.odb %/route.odb,$(1)),1,0)
+stage_of    = $(if $(findstring /final/,$(1)),final,$(notdir $(basename $(1))))
+describe    = $(if $(filter signoff,$(1)),export and extraction of the sign-off run on the final DEF,$(if \
+                $(filter final,$(1)),final netlist and extracted parasitics of the flow,$(2) with $(if \
+                $(filter 1,$(call routed,$(2))),extracted,estimated) parasitics))
+
+# The data are looked up only when a target of this file is asked for, so
+# that the flow's own targets do not wait for it.
+OWN_GOALS := own-checks own-checks-demo layout-views scan-shift reset-state flat-timing hold-fix \
+             $(OWN_CHECKS) $(OWN_DEMOS)
+ifneq ($(filter $(OWN_GOALS),$(MAKECMDGOALS)),)
+
+SLICE_STAGE_DB  := $(call latest_stage,$(addprefix $(SLICE)/,4_place.odb 5_cts.odb 6_groute.odb 7_route.odb 8_eco.odb))
+TOP_STAGE_DB    := $(call latest_stage,$(addprefix $(TOP)/,place.odb cts.odb route.odb))
+
+SLICE_SOURCE  := $(call source_of,sched_slice)
+TOP_SOURCE    := $(call source_of,egress_sched)
+SLICE_CHECKED := $(call netlist_of,sched_slice,$(SLICE_SOURCE))
+TOP_CHECKED   := $(call netlist_of,egress_sched,$(TOP_SOURCE))
+SLICE_SPEF_SS := $(call spef_of,sched_slice,$(SLICE_SOURCE),SS)
+SLICE_SPEF_FF := $(call spef_of,sched_slice,$(SLICE_SOURCE),FF)
+TOP_SPEF_SS   := $(call spef_of,egress_sched,$(TOP_SOURCE),SS)
+TOP_SPEF_FF   := $(call spef_of,egress_sched,$(TOP_SOURCE),FF)
+
+# Clocks are propagated once both levels hold their trees.
+TREE_BUILT := $(if $(call before_tree,$(SLICE_SOURCE),$(SLICE_STAGE_DB))$(call before_tree,$(TOP_SOURCE),$(TOP_STAGE_DB)),0,1)
+
+# Hold-fix area and SLVT share read the final DEF, else the DEF of the
+# stage database above.
+SLICE_DEF := $(firstword $(wildcard $(SLICE)/final/sched_slice.def) $(SLICE_STAGE_DB:.odb=.def))
+TOP_DEF   := $(firstword $(wildcard $(TOP)/final/egress_sched.def) $(TOP_STAGE_DB:.odb=.def))
+
+endif
+
+# $(call write_views,DATABASE,FOLDER,LEVEL,ENVIRONMENT)
+define write_views
+	mkdir -p $(2) && test -f $(1)
+	LEVEL_DB=$(1) ROUTED=$(call routed,$(1)) LEVEL_NETLIST=$(2)/$(3).v LEVEL_SPEF=$(2)/$(3).spef $(4) \
+	    $(PNR_RUN) scripts/layout_views.tcl > $(2)/$(3).log 2>&1 || { tail -n 20 $(2)/$(3).log; exit 1; }
+endef
+
+# Views of the stage databases are written afresh at every run, because
+# they take seconds and no stage of the flow is made a prerequisite here.
+layout-views:
+	test -f $(SLICE_LIB)
+	$(if $(filter layout,$(SLICE_SOURCE)),$(call write_views,$(SLICE_STAGE_DB),$(CHECKS)/layout,sched_slice))
+	$(if $(filter layout,$(TOP_SOURCE)),$(call write_views,$(TOP_STAGE_DB),$(CHECKS)/layout,egress_sched,SLICE_LIB=$(SLICE_LIB)))
+
+LAYOUT_VIEWS := $(if $(filter layout,$(SLICE_SOURCE) $(TOP_SOURCE)),layout-views)
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+# Every check writes its verdict lines to a file of its own. One that ends
+# without a line is counted as failed.
+own-checks:
+	rm -rf $(RESULTS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS); status=$$?; \
+	echo "sched_slice: $(call describe,$(SLICE_SOURCE),$(SLICE_STAGE_DB))"; \
+	echo "egress_sched: $(call describe,$(TOP_SOURCE),$(TOP_STAGE_DB))"; \
+	echo "clocks: $(if $(filter 1,$(TREE_BUILT)),propagated,ideal)"; \
+	for check in $(OWN_CHECKS); do \
+	    grep -hs "^PASS\|^FAIL" $(RESULTS)/$$check.txt || echo "FAIL $$check: no verdict"; \
+	done | tee $(RESULTS)/summary.txt; \
+	echo "$$(grep -c '^PASS' $(RESULTS)/summary.txt) passed, $$(grep -c '^FAIL' $(RESULTS)/summary.txt) failed"; \
+	! grep -q "^FAIL" $(RESULTS)/summary.txt && exit $$status
+
+own-checks-demo: $(OWN_DEMOS)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_FLOP    := ^\s*SDF[HL]\w*_ASAP7_75t_\w+\s
+PLAIN_FLOP   := ^\s*DFF\w*_ASAP7_75t_\w+\s
+STDCELL      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS  := $(addprefix $(STDCELL)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MACRO_MODELS := $(wildcard rtl/models/*.sv)
+
+# The kit ships models of the RVT cells only. A netlist copy takes every
+# cell under its RVT name, because the flavours differ in timing alone.
+RVT_NAMES    := s/(_ASAP7_75t)_(L|SL)\b/\1_R/g
+
+# $(call scan_prepare,OUT,SLICE_NETLIST,TOP_NETLIST)
+define scan_prepare
+	rm -rf $(1) && mkdir -p $(1)
+	test -f $(2) $(if $(3),&& test -f $(3))
+	sed -E '$(RVT_NAMES)' $(2) $(3) > $(1)/netlist.v
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1)/netlist.v scripts/scan_shift_tb.sv > $(1)/files.f
+endef
+
+# Flop counts of the design: each slice copy counts once per instance.
+# $(call scan_run,OUT,SLICE_NETLIST,TOP_NETLIST,CHAINS)
+SCAN_PARAMETERS = TOP_LEVEL=$(if $(3),1,0) CHAINS=$(4) SCAN_FLOPS=$$scan PLAIN_FLOPS=$$plain
+define scan_run
+	{ copies=$(if $(3),$$(grep -cE '^\s*sched_slice\s' $(3)),1); \
+	  scan=$$(( copies * $$(grep -cE '$(SCAN_FLOP)' $(2)) $(if $(3),+ $$(grep -cE '$(SCAN_FLOP)' $(3))) )); \
+	  plain=$$(( copies * $$(grep -cE '$(PLAIN_FLOP)' $(2)) $(if $(3),+ $$(grep -cE '$(PLAIN_FLOP)' $(3))) )); \
+	  $(call simulation,scan_shift_tb,$(1)/files.f,$(1)/simulation.log,$(SCAN_PARAMETERS),,netlist); status=$$?; \
+	  grep -h "^chain\|^PASS\|^FAIL" $(1)/simulation.log || tail -n 20 $(1)/simulation.log; \
+	  test $$status -eq 0 && grep -q "^PASS scan_shift" $(1)/simulation.log; }
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(LAYOUT_VIEWS)
+	mkdir -p $(RESULTS) && rm -f $(RESULTS)/$@.txt
+	$(call scan_prepare,$(CHECKS)/scan/sched_slice,$(SLICE_CHECKED))
+	$(call scan_run,$(CHECKS)/scan/sched_slice,$(SLICE_CHECKED),,4) > $(RESULTS)/$@.txt; status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+# Until the top's own chains are stitched, chains 16 to 18 fail here.
+scan-shift-top: $(LAYOUT_VIEWS)
+	mkdir -p $(RESULTS) && rm -f $(RESULTS)/$@.txt
+	$(call scan_prepare,$(CHECKS)/scan/egress_sched,$(SLICE_CHECKED),$(TOP_CHECKED))
+	$(call scan_run,$(CHECKS)/scan/egress_sched,$(SLICE_CHECKED),$(TOP_CHECKED),19) > $(RESULTS)/$@.txt; status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+# The slice netlist with the scan input of its first scan flop left open
+scan-shift-demo: $(LAYOUT_VIEWS)
+	mkdir -p $(CHECKS)/demo
+	sed -f tests/cases/scan_chain_cut.sed $(SLICE_CHECKED) > $(CHECKS)/demo/scan_chain_cut.v
+	! cmp -s $(SLICE_CHECKED) $(CHECKS)/demo/scan_chain_cut.v
+	$(call scan_prepare,$(CHECKS)/demo/scan,$(CHECKS)/demo/scan_chain_cut.v)
+	! $(call scan_run,$(CHECKS)/demo/scan,$(CHECKS)/demo/scan_chain_cut.v,,4)
+	grep -q "^FAIL scan_shift sched_slice: 1 of 4 chains broken" $(CHECKS)/demo/scan/simulation.log
+
+# ============================================================================
+# Four-state check after reset
+# ============================================================================
+
+# RTL instantiates the kit's clock gate, whose model is in the sequential set.
+RESET_RTL := $(TOP_RTL) $(MACRO_MODELS) $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call reset_run,OUT,PLUSARGS,NETLIST)
+define reset_run
+	{ $(call simulation,reset_state_tb,$(1)/files.f,$(1)/simulation.log,,$(2),$(3)); status=$$?; \
+	  grep -h "^ \|^PASS\|^FAIL" $(1)/simulation.log || tail -n 20 $(1)/simulation.log; \
+	  test $$status -eq 0 && grep -q "^PASS reset_state" $(1)/simulation.log; }
+endef
+
+reset-state: reset-state-rtl reset-state-netlist
+
+reset-state-rtl:
+	mkdir -p $(RESULTS) && rm -f $(RESULTS)/$@.txt
+	rm -rf $(CHECKS)/reset/rtl && mkdir -p $(CHECKS)/reset/rtl
+	printf '%s\n' $(RESET_RTL) scripts/reset_state_tb.sv > $(CHECKS)/reset/rtl/files.f
+	$(call reset_run,$(CHECKS)/reset/rtl) > $(RESULTS)/$@.txt; status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+# Synthesized netlists of both levels, from X with the kit's cell models
+reset-state-netlist:
+	mkdir -p $(RESULTS) && rm -f $(RESULTS)/$@.txt
+	rm -rf $(CHECKS)/reset/netlist && mkdir -p $(CHECKS)/reset/netlist
+	test -f $(TOP)/synth/egress_sched.v && test -f $(SLICE)/synth/sched_slice.v
+	sed -E '$(RVT_NAMES)' $(TOP)/synth/egress_sched.v $(SLICE)/synth/sched_slice.v > $(CHECKS)/reset/netlist/netlist.v
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS)/reset/netlist/netlist.v scripts/reset_state_tb.sv \
+	    > $(CHECKS)/reset/netlist/files.f
+	$(call reset_run,$(CHECKS)/reset/netlist,+view=netlist,netlist) > $(RESULTS)/$@.txt; status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+# A copy of the RTL in which grant_valid is left out of the grant register's reset
+reset-state-demo:
+	rm -rf $(CHECKS)/demo/reset && mkdir -p $(CHECKS)/demo/reset/source
+	cp --parents $(TOP_RTL) $(CHECKS)/demo/reset/source
+	patch -s -p1 -d $(CHECKS)/demo/reset/source < tests/cases/reset_state_no_grant_reset.patch
+	printf '%s\n' $(addprefix $(CHECKS)/demo/reset/source/,$(TOP_RTL)) $(MACRO_MODELS) \
+	    $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/reset_state_tb.sv > $(CHECKS)/demo/reset/files.f
+	! $(call reset_run,$(CHECKS)/demo/reset)
+	grep -q "^FAIL reset_state rtl" $(CHECKS)/demo/reset/simulation.log
+
+# ============================================================================
+# Flat timing, clock insertion and skew
+# ============================================================================
+
+# $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC,TREE_BUILT,SLICE_NETLIST,SLICE_SPEF,TOP_NETLIST,TOP_SPEF)
+flat_session = MODE=$(1) CORNER=$(2) SDC=constraints/egress_sched.$(1).sdc EXTRA_SDC=$(4) CLOCK_TREE_BUILT=$(5) \
+    SLICE_NETLIST=$(6) SLICE_SPEF=$(7) TOP_NETLIST=$(8) TOP_SPEF=$(9) \
+    REPORT=$(3).txt $(PNR_RUN) scripts/flat_timing.tcl > $(3).log 2>&1
+
+flat-timing: $(FLAT_TIMING)
+
+$(FLAT_TIMING): flat-timing-%: $(LAYOUT_VIEWS)
+	mkdir -p $(RESULTS) $(CHECKS)/flat && rm -f $(RESULTS)/$@.txt $(CHECKS)/flat/$*.txt
+	$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS)/flat/$*,,$(TREE_BUILT),$(SLICE_CHECKED),$(SLICE_SPEF_$(word 2,$(subst -, ,$*))),$(TOP_CHECKED),$(TOP_SPEF_$(word 2,$(subst -, ,$*)))); \
+	status=$$?; grep -h "^PASS\|^FAIL" $(CHECKS)/flat/$*.log > $(RESULTS)/$@.txt || tail -n 20 $(CHECKS)/flat/$*.log; \
+	cat $(RESULTS)/$@.txt; exit $$status
+
+# 300 ps of hold uncertainty on clk, as if the slices' trees stood that far apart
+flat-timing-demo: $(LAYOUT_VIEWS)
+	mkdir -p $(CHECKS)/demo
+	! $(call flat_session,func,FF,$(CHECKS)/demo/flat_hold_skew,tests/cases/flat_hold_skew.sdc,$(TREE_BUILT),$(SLICE_CHECKED),$(SLICE_SPEF_FF),$(TOP_CHECKED),$(TOP_SPEF_FF))
+	grep "^FAIL hold_slice_to_slice" $(CHECKS)/demo/flat_hold_skew.txt
+
+# The placed databases timed with propagated clocks. Each slice clock net
+# still drives every flop without a tree, so insertion and skew must fail.
+clock-arrival-demo:
+	test -f $(SLICE_LIB)
+	$(call write_views,$(SLICE_PLACED_DB),$(CHECKS)/demo/placed,sched_slice)
+	$(call write_views,$(TOP_PLACED_DB),$(CHECKS)/demo/placed,egress_sched,SLICE_LIB=$(SLICE_LIB))
+	! $(call flat_session,func,SS,$(CHECKS)/demo/clock_no_tree,,1,$(CHECKS)/demo/placed/sched_slice.v,$(CHECKS)/demo/placed/sched_slice.spef,$(CHECKS)/demo/placed/egress_sched.v,$(CHECKS)/demo/placed/egress_sched.spef)
+	grep "^FAIL clock_insertion" $(CHECKS)/demo/clock_no_tree.txt
+	grep "^FAIL clock_skew" $(CHECKS)/demo/clock_no_tree.txt
+
+# ============================================================================
+# Hold-fix area and SLVT share
+# ============================================================================
+
+hold-fix: hold-fix-slice hold-fix-top
+
+hold-fix-slice:
+	mkdir -p $(RESULTS)
+	python3 scripts/hold_fix_area.py sched_slice $(SLICE_DEF) $(call stage_of,$(SLICE_DEF)) > $(RESULTS)/$@.txt; \
+	status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+hold-fix-top:
+	mkdir -p $(RESULTS)
+	python3 scripts/hold_fix_area.py egress_sched $(TOP_DEF) $(call stage_of,$(TOP_DEF)) > $(RESULTS)/$@.txt; \
+	status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+# The placed slice with hold repaired to a 150 ps margin
+hold-fix-demo:
+	mkdir -p $(CHECKS)/demo
+	test -f $(SLICE_PLACED_DB)
+	DB_IN=$(SLICE_PLACED_DB) SDC=$(SLICE_SDC) DEF_OUT=$(CHECKS)/demo/hold_fix_overrepair.def \
+	    $(PNR_RUN) tests/cases/hold_fix_overrepair.tcl > $(CHECKS)/demo/hold_fix_overrepair.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/demo/hold_fix_overrepair.log; exit 1; }
+	! python3 scripts/hold_fix_area.py sched_slice $(CHECKS)/demo/hold_fix_overrepair.def demo > $(CHECKS)/demo/hold_fix.txt
+	cat $(CHECKS)/demo/hold_fix.txt
+	grep -q "^FAIL hold_fix sched_slice" $(CHECKS)/demo/hold_fix.txt
+
+slvt-share:
+	mkdir -p $(RESULTS)
+	python3 scripts/slvt_share.py $(SLICE_DEF) $(TOP_DEF) $(call stage_of,$(SLICE_DEF))/$(call stage_of,$(TOP_DEF)) \
+	    > $(RESULTS)/$@.txt; status=$$?; cat $(RESULTS)/$@.txt; exit $$status
+
+# The slice with every cell swapped to SLVT
+slvt-share-demo:
+	mkdir -p $(CHECKS)/demo
+	sed -f tests/cases/slvt_everywhere.sed $(SLICE_DEF) > $(CHECKS)/demo/slvt_everywhere.def
+	! python3 scripts/slvt_share.py $(CHECKS)/demo/slvt_everywhere.def $(TOP_DEF) demo > $(CHECKS)/demo/slvt_share.txt
+	cat $(CHECKS)/demo/slvt_share.txt
+	grep -q "^FAIL slvt_share sched_slice" $(CHECKS)/demo/slvt_share.txt
+
+# ============================================================================
+# IR drop of both levels
+# ============================================================================
+
+ir-sum:
+	mkdir -p $(RESULTS)
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/sched_slice/report.json $(SIGNOFF_OUT)/egress_sched/report.json \
+	    $(SLICE)/final/sched_slice.def $(TOP)/final/egress_sched.def > $(RESULTS)/$@.txt; status=$$?; \
+	cat $(RESULTS)/$@.txt; exit $$status
+
+# Drops that add to 3.05% on VDD, and a report whose drop was not measured
+ir-sum-demo:
+	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice.json tests/cases/ir_sum_top.json
+	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice.json tests/cases/ir_sum_no_drop.json
