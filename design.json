@@ -73,7 +73,8 @@
       "+test=min_quantum",
       "+test=credit",
       "+test=registers",
-      "+test=port_rr"
+      "+test=port_rr",
+      "+test=queue_sweep"
     ]
   },
   "spec": "doc/specification.rst",

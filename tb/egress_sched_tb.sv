@@ -554,6 +554,13 @@ module egress_sched_tb;
     return at;
   endfunction
 
+  // Per-priority events for one priority on every port of a slice.
+  function automatic longint pause_every_port(longint at, int s, int quanta, int priority_level);
+    for (int p = 0; p < 8; p++)
+      at = send_pfc(at, 0, quanta, priority_level, s, p) + 1;
+    return at;
+  endfunction
+
   // ------------------------------------------------------------ resets
   task automatic bring_up();
     rst_n         = 1'b0;
@@ -677,6 +684,98 @@ module egress_sched_tb;
     finish_run();
   endtask
 
+  // ------------------------------------------------------------ queue sweep
+  // Every queue of slice 0 carries traffic, two queues per class and port.
+  // The classes are opened one at a time by PFC events, first by a resume
+  // and then by the expiry of a short pause, while every other priority is
+  // paused by events that follow the opening one.
+  function automatic int sweep_class(int k);
+    return (3 * k + (k >> 3)) % 8;
+  endfunction
+
+  task automatic check_class_served(int klass, longint earlier [128], string how);
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < qpp; k++)
+        if (sweep_class(k) == klass && model[0].grants_of[queue_of(p, k)] == earlier[queue_of(p, k)])
+          report_error($sformatf("%s not granted while class %0d was opened by %s",
+                                 model[0].name(queue_of(p, k)), klass, how));
+  endtask
+
+  task automatic run_queue_sweep();
+    int     long_quanta  = 5000;
+    int     short_quanta = 12;
+    longint at;
+    longint earlier [128];
+    longint held_grants;
+    // Slow answers leave a granted queue without a head while the rest of
+    // its class is served.
+    qm[0].delay_min = 0;
+    qm[0].delay_max = 20;
+    bring_up();
+
+    // Configured from the top queue down, so that a write which also lands
+    // on a higher queue comes after that queue's own write.
+    for (int k = qpp - 1; k >= 0; k--)
+      for (int p = 0; p < 8; p++)
+        add_queue(0, queue_of(p, k), sweep_class(k), 16, 64, 64);
+
+    // every priority paused before the first announcement
+    at = cycle + 2;
+    for (int c = 0; c < 8; c++)
+      at = pause_every_port(at, 0, long_quanta, c);
+    wait_cycles(int'(at - cycle) + 10);
+    start_traffic();
+    wait_cycles(30);
+
+    // classes opened by a resume
+    for (int x = 0; x < 8; x++) begin
+      foreach (earlier[q])
+        earlier[q] = model[0].grants_of[q];
+      at = cycle + 2;
+      if (x > 0)
+        at = pause_every_port(at, 0, long_quanta, x - 1);
+      at = pause_every_port(at, 0, 0, x);
+      for (int bit_value = 1; bit_value < 8; bit_value <<= 1)
+        at = pause_every_port(at, 0, long_quanta, x ^ bit_value);
+      wait_cycles(int'(at - cycle) + 120);
+      check_class_served(x, earlier, "a resume");
+    end
+
+    // classes opened by an expiry
+    for (int x = 0; x < 8; x++) begin
+      foreach (earlier[q])
+        earlier[q] = model[0].grants_of[q];
+      at = cycle + 2;
+      at = pause_every_port(at, 0, long_quanta, (x + 7) % 8);
+      at = pause_every_port(at, 0, short_quanta, x);
+      for (int bit_value = 1; bit_value < 8; bit_value <<= 1)
+        at = pause_every_port(at, 0, long_quanta, x ^ bit_value);
+      wait_cycles(int'(at - cycle) + 260);
+      check_class_served(x, earlier, "an expiry");
+    end
+
+    // Link pauses, then per-priority pauses of priority 0. The expiry
+    // memory still holds the short pauses above, which have ended, so only
+    // the link expiry may govern the other priorities.
+    at = cycle + 2;
+    for (int p = 0; p < 8; p++)
+      at = send_pfc(at, 1, long_quanta, 0, 0, p) + 1;
+    at = pause_every_port(at, 0, long_quanta, 0);
+    wait_cycles(int'(at - cycle) + 8);
+    held_grants = slice_grants[0];
+    wait_cycles(200);
+    if (slice_grants[0] != held_grants)
+      report_error($sformatf("slice 0 granted %0d frames with every priority paused",
+                             slice_grants[0] - held_grants));
+
+    at = cycle + 2;
+    for (int p = 0; p < 8; p++)
+      at = send_pfc(at, 1, 0, 0, 0, p) + 1;
+    wait_cycles(200);
+    check_served("after the queue sweep");
+    finish_run();
+  endtask
+
   // ------------------------------------------------------------ single class
   // Slice 0 has one lone queue per port (queue 3, class 0); slices 1 to 3 have
   // three queues of one class per port. Frames are 128 bytes.
@@ -796,8 +895,8 @@ module egress_sched_tb;
     bit [31:0] info;
     int        sweep;
     int        sweeps     = 24;
-    int        rate  [5]  = '{500, 300, 400, 100, 250};
-    int        burst [5]  = '{600, 400, 500, 200, 4000};
+    int        rate  [7]  = '{500, 300, 400, 100, 250, 300, 150};
+    int        burst [7]  = '{600, 400, 500, 200, 4000, 900, 300};
     bring_up();
     reg_read(32'h0000, info);
     qpp = int'(info[7:0]);
@@ -810,7 +909,7 @@ module egress_sched_tb;
 
     // profiles, one set per slice so both table copies carry their own
     for (int s = 0; s < 4; s++)
-      for (int j = 0; j < 5; j++)
+      for (int j = 0; j < 7; j++)
         write_profile(16 * s + j, rate[j] + 8 * s, burst[j], 32'hC0DE_0000 + 16 * s + j);
 
     for (int s = 0; s < 4; s++) begin
@@ -818,13 +917,14 @@ module egress_sched_tb;
       qm[s].delay_max = 2;
       add_queue(s, queue_of(0, 0), 5, 32, 32, 64, 1, 16 * s + 0);
       add_queue(s, queue_of(0, 1), 4, 32, 32, 64, 1, 16 * s + 1);
+      add_queue(s, queue_of(0, 5), 6, 32, 32, 64, 1, 16 * s + 6);
       add_queue(s, queue_of(1, 0), 2, 8, 64, 128, 1, 16 * s + 2);
       add_queue(s, queue_of(2, 0), 7, 16, 48, 96, 1, 16 * s + 3);
       add_queue(s, queue_of(2, 1), 1, 16, 128, 256);
       add_queue(s, queue_of(3, 0), 6, 32, 64, 128, 1, 16 * s + 4);
       add_queue(s, queue_of(3, 1), 0, 16, 128, 256);
       for (int p = 4; p < 8; p++) begin
-        add_queue(s, queue_of(p, 0), 3, 16, 200, 400);
+        add_queue(s, queue_of(p, 0), 3, 32, 32, 64, 1, 16 * s + 5);
         add_queue(s, queue_of(p, 1), 1, 16, 200, 400);
       end
       foreach (model[s].shaped_list[i]) begin
@@ -1440,6 +1540,7 @@ module egress_sched_tb;
       "core_reset"   : run_core_reset();
       "fabric_reset" : run_fabric_reset();
       "registers"    : run_registers();
+      "queue_sweep"  : run_queue_sweep();
       default: begin
         report_error($sformatf("unknown run %s", test_name));
         finish_run();

@@ -126,6 +126,7 @@ package sched_model;
     bit          alive          [];
     int          alive_count    [128];
     int          negative_count [128];
+    longint      conforming_at  [128];
     longint      first_grant    [128];
     int          hypotheses;
     longint      base_cycle;
@@ -226,6 +227,7 @@ package sched_model;
       end
       alive_count[q]    = hypotheses;
       negative_count[q] = 0;
+      conforming_at[q]  = NEVER;
       shaper_failed[q]  = 0;
     endfunction
 
@@ -234,10 +236,13 @@ package sched_model;
       return head_valid[q] && head_cycle[q] <= n - HEAD_WINDOW;
     endfunction
 
+    // A refill reaches the grant pins through the selection stages, as a
+    // head event does.
     function bit certain_conforming(int q);
       if (!shaped[q])
         return 1;
-      return shaper_known[q] && !shaper_failed[q] && negative_count[q] == 0;
+      return shaper_known[q] && !shaper_failed[q] && negative_count[q] == 0
+             && conforming_at[q] <= now - HEAD_WINDOW;
     endfunction
 
     function bit certain_credit(int p);
@@ -352,8 +357,11 @@ package sched_model;
       int value = tokens[slot];
       if (!alive[slot] || value >= burst)
         return;
-      if (value < 0 && value + rate >= 0)
+      if (value < 0 && value + rate >= 0) begin
         negative_count[q]--;
+        if (negative_count[q] == 0)
+          conforming_at[q] = now;
+      end
       value = value + rate;
       if (value > burst)
         value = burst;
@@ -499,6 +507,8 @@ package sched_model;
           alive[slot] = 0;
           alive_count[q]--;
           negative_count[q]--;
+          if (negative_count[q] == 0)
+            conforming_at[q] = now;
           continue;
         end
         tokens[slot] -= length;
