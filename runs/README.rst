@@ -1,0 +1,32 @@
+===========
+Run History
+===========
+
+Every run that decided something is listed below, with a record of its own.
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of
+setup uncertainty unless the record says otherwise. Slack is in ps, and area is the
+level's own standard-cell and macro area in um2. A dash means that the stage did not measure the figure.
+
+1. Run table
+============
+
+The table lists each run with the stage it reached.
+
+=====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
+Run    Commit        Level         Stage reached   WNS     TNS    Hold    Overflow  DRC    Area
+=====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
+R01    3aee58f       sched_slice   synthesis       \+5     0      \-      \-        \-     3,266.5
+R02    d11c8e3       sched_slice   placement       +71.9   0      -31.5   \-        \-     3,383.0
+R03    d11c8e3       egress_sched  placement       -3.4    -3.4   \-      \-        \-     2,010
+R04    6314f4d       both          RTL bench       \-      \-     \-      \-        \-     \-
+R05    199dcdd       egress_sched  routed, GDS     -107    -213   +12.3   9 edges   0      2,176
+=====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
+
+2. Records
+==========
+
+- R01: ``r01_slice_synthesis.rst``
+- R02: ``r02_slice_placement.rst``
+- R03: ``r03_top_placement.rst``
+- R04: ``r04_rtl_bench.rst``
+- R05: ``r05_top_route.rst``
