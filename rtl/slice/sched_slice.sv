@@ -168,6 +168,7 @@ module sched_slice
   state_rmw u_state_rmw (
     .clk               (clk),
     .rst_n             (rst_n_stage1),
+    .pin_rst_n         (rst_n),
     .scan_en           (scan_en),
     .pick              (pick),
     .candidate_queue   (candidate_queue),

@@ -7,6 +7,7 @@ module state_rmw
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     pin_rst_n,
   input  logic                     scan_en,
 
   input  logic [PORTS-1:0]         pick,
@@ -530,8 +531,10 @@ module state_rmw
   end
 
   // ------------------------------------------------------------ checks
+  // The checks also wait for the pin reset, because the staged reset is a
+  // flop and holds any value before the first reset edge.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && pin_rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(refill_load[b] && refill_held[b] && !refill_drain[b] && !refill_drop[b]))
           else $error("state bank %0d write buffer overflow", b);
