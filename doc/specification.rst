@@ -269,6 +269,9 @@ slices of 88 x 80 um the die is about 470 x 90 um.
 The top routes signals on M1 to M7, and over the slices on M6 and M7 only. M8
 and M9 carry power only. The top grid is an M8 and M9 mesh with M7 and M6
 straps that drop onto the slices' M5 straps and onto the top's own rows.
+Supply is fed from the chip's bumps, which stand on a 30 um square grid with
+VDD and VSS alternating as on a checkerboard and pads of 16 um. Each bump
+feeds the M9 straps of its own net under its pad.
 
 7. Clock tree
 =============

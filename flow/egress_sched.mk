@@ -2,7 +2,7 @@
 # egress_sched.mk : top-level synthesis and layout stages
 # ============================================================================
 
-.PHONY: top-synth
+.PHONY: top-synth top-early
 
 TOP_RTL    := $(PACKAGE) rtl/common/sram_1p_256x64.sv rtl/common/sync_cell.sv \
               $(sort $(wildcard rtl/top/*.sv)) $(filter-out $(PACKAGE),$(SLICE_RTL))
@@ -19,6 +19,11 @@ top-synth: $(TOP)/synth/egress_sched.v
 
 $(TOP)/synth/egress_sched.v: $(TOP)/keys/synth
 	$(call synthesize,egress_sched,$(TOP_SDC),$(TOP)/synth,$(TOP_RTL),rst_n hresetn,sched_slice)
+
+# The top is held to its constraints on its synthesized netlist, since CI
+# places only the slice.
+top-early: $(TOP)/synth/egress_sched.v
+	signoff run signoff/egress_sched.toml --early $(TOP)/synth/egress_sched.v
 
 # ---------------------------------------------------------------- layout
 # The top's floorplan, grid and placement stages, from the slice abstract

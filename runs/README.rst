@@ -19,7 +19,7 @@ R01    3aee58f       sched_slice   synthesis       \+5     0      \-      \-    
 R02    d11c8e3       sched_slice   placement       +71.9   0      -31.5   \-        \-     3,383.0
 R03    d11c8e3       egress_sched  placement       -3.4    -3.4   \-      \-        \-     2,010
 R04    6314f4d       both          RTL bench       \-      \-     \-      \-        \-     \-
-R05    199dcdd       egress_sched  routed, GDS     -107    -213   +12.3   9 edges   0      2,176
+R05    199dcdd       egress_sched  routed, GDS     -113    -185   +11.4   167       0      2,159
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 2. Records

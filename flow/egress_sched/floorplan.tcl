@@ -3,6 +3,11 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
+
+# Bands, channels and the top region's width are shared with the slice,
+# whose width is solved from them so that the die stays near 5:1.
+source [file join $::env(FLOW_DIR) .. die.tcl]
+
 read_verilog $::env(TOP_NETLIST)
 link_design egress_sched
 
@@ -104,16 +109,16 @@ set ram_master   [$db findMaster $ram_name]
 set ram_width    [microns [$ram_master getWidth]]
 set ram_height   [microns [$ram_master getHeight]]
 
-set end_band     6.0
-set channel      12.0
-set south_band   5.0
-set north_band   5.0
+set end_band     $die_end_band
+set channel      $slice_channel
+set south_band   $die_edge_band
+set north_band   $die_edge_band
 set halo         2.0
 set top_util     0.50
 
-# Top region from its contents, with the profile tables counted with their
-# halos. It must still hold both tables, the gaps on their pin sides and a
-# middle column for the H-tree root.
+# The shared width must hold the top's contents at 50%, with the profile
+# tables counted with their halos, and both tables with a gap on each pin
+# side and a middle column for the H-tree root.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -121,19 +126,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set pin_gap      8.0
 set middle_gap   8.0
+set least_pin_gap 7.0
 set rams [instances_of $ram_name]
 set ram_area     [expr {[llength $rams] * ($ram_width + 2 * $halo) * ($ram_height + 2 * $halo)}]
-set region_width [expr {max(($cell_area + $ram_area) / ($top_util * $slice_height),
-                            2 * ($pin_gap + $ram_width) + $middle_gap)}]
-set region_width [snap [expr {$region_width + 0.024}]]
+set region_width [expr {floor($top_region_width / 0.048 + 1e-6) * 0.048}]
+set needed       [expr {max(($cell_area + $ram_area) / ($top_util * $slice_height),
+                            2 * ($least_pin_gap + $ram_width) + $middle_gap)}]
+if {$needed > $region_width} {
+  error [format "top region needs %.3f um, the shared width is %.3f um" $needed $region_width]
+}
+set pin_gap      [expr {($region_width - $middle_gap) / 2 - $ram_width}]
 
+# Each slice origin lies on the 0.048 um grid, rounded down so that no
+# channel grows past its width. The slice width itself is off that grid.
 set slice_x {}
 set x [snap $end_band]
 foreach gap [list [snap $channel] $region_width [snap $channel] [snap $end_band]] {
   lappend slice_x $x
-  set x [expr {$x + $slice_width + $gap}]
+  set x [expr {floor(($x + $slice_width + $gap) / 0.048 + 1e-6) * 0.048}]
 }
 set slice_y      [snap $south_band]
 set site_width   0.054

@@ -15,8 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ==============================================================================
 
-# M8 and M9 carry supply only. Their pitch is below the 16 um bump pad, so
-# every bump lands on a strap of its own net.
+# M8 and M9 carry supply only, in straps of the layers' widest (2.0 um),
+# because the four slices draw about 150 mW through them. Their pitch is
+# below the 16 um bump pad, so every bump lands on straps of its own net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -24,8 +25,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  4.32 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 11.52 -offset 3.00
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.900 -pitch  9.00 -offset 1.00
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.900 -pitch  9.00 -offset 1.00
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 1.00
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 1.00
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

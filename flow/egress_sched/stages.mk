@@ -1,5 +1,5 @@
 # ==============================================================================
-# stages.mk : egress_sched floorplan, power grid and placement
+# stages.mk : egress_sched layout stages from floorplan to GDS
 # ==============================================================================
 
 TOP_FLOW     := flow/egress_sched
@@ -7,10 +7,11 @@ TOP_BUILD    := build/egress_sched
 TOP_SDC      ?= constraints/egress_sched.func.sdc
 TOP_SDCS     ?= $(wildcard constraints/egress_sched*.sdc)
 TOP_NETLIST  ?= $(TOP_BUILD)/synth/egress_sched.v
-SLICE_DB     ?= build/sched_slice/4_place.odb
+SLICE_DB     ?= build/sched_slice/8_eco.odb
 SLICE_VIEWS  := $(TOP_BUILD)/slice_views
 SLICE_LEF    ?= $(SLICE_VIEWS)/sched_slice.lef
 SLICE_LIB    ?= $(SLICE_VIEWS)/sched_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/sched_slice_fast.lib
 
 # Four threads, pinned apart from the slice's runs
 TOP_THREADS  ?= 4
@@ -19,22 +20,23 @@ $(TOP_BUILD)/% egress_sched-%: THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/% egress_sched-%: CPUS    = $(TOP_CPUS)
 
 TOP_ENV = FLOW_DIR=$(TOP_FLOW) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) \
-          SLICE_LIB=$(SLICE_LIB) SDC=$(TOP_SDC)
+          SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SDC=$(TOP_SDC)
 
 .PHONY: egress_sched egress_sched-slice-views egress_sched-floorplan egress_sched-pdn egress_sched-place
 .PHONY: egress_sched-timing egress_sched-ir egress_sched-check egress_sched-check-demo
-.PHONY: egress_sched-picture
+.PHONY: egress_sched-picture egress_sched-cts egress_sched-taps egress_sched-taps-demo
+.PHONY: egress_sched-route egress_sched-eco egress_sched-gds egress_sched-signoff
 
 # ==============================================================================
 # Stage keys
 # ==============================================================================
 
-# The placed slice is hashed here but is no prerequisite, so that the top's
+# The slice database is hashed here but is no prerequisite, so that the top's
 # stages never start the slice's own. A missing database stops the recipe.
 $(TOP_BUILD)/keys/slice_views: $(wildcard constraints/sched_slice*.sdc) $(TOP_FLOW)/slice_views.tcl FORCE
 	$(call write_key,$(PNR_ID) $(shell sha256sum $(SLICE_DB) 2>/dev/null || echo missing))
 	test -f $(SLICE_DB)
-$(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) $(SLICE_LEF) $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/floorplan.tcl FORCE
+$(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) $(SLICE_LEF) flow/die.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/floorplan.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/pdn: $(TOP_BUILD)/keys/floorplan $(TOP_FLOW)/pdn.tcl FORCE
 	$(call write_key,$(PNR_ID))
@@ -42,23 +44,36 @@ $(TOP_BUILD)/keys/place: $(TOP_BUILD)/keys/pdn $(SLICE_LIB) $(TOP_SDCS) $(TOP_FL
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/timing: $(TOP_BUILD)/keys/place $(TOP_FLOW)/timing.tcl FORCE
 	$(call write_key,$(PNR_ID))
+$(TOP_BUILD)/keys/cts: $(TOP_BUILD)/keys/place $(SLICE_LIB_FAST) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clocks.tcl \
+    $(TOP_FLOW)/cts.tcl FORCE
+	$(call write_key,$(PNR_ID))
+$(TOP_BUILD)/keys/route: $(TOP_BUILD)/keys/cts $(TOP_FLOW)/route.tcl FORCE
+	$(call write_key,$(PNR_ID))
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl FORCE
+	$(call write_key,$(PNR_ID))
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-egress_sched: egress_sched-timing egress_sched-check
-egress_sched-slice-views: $(SLICE_LEF) $(SLICE_LIB)
+egress_sched: egress_sched-timing egress_sched-check egress_sched-gds egress_sched-taps
+egress_sched-slice-views: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST)
 
-# The slice is read through views of its placed database. They are timed
-# without the input driving cells, which would otherwise add the driver's
-# delay into every arc of the model.
-$(SLICE_VIEWS)/sched_slice.lef $(SLICE_VIEWS)/sched_slice_slow.lib &: $(TOP_BUILD)/keys/slice_views
+# Until the slice flow writes views from its routed database, the top writes
+# its own from that database, one corner per session. A database without a
+# clock tree gets a trial tree for the views alone. They are timed without the
+# input driving cells, which would otherwise add the driver's delay into every
+# arc of the model.
+$(SLICE_VIEWS)/sched_slice.lef $(SLICE_VIEWS)/sched_slice_slow.lib $(SLICE_VIEWS)/sched_slice_fast.lib \
+    $(SLICE_VIEWS)/sched_slice_typical.lib &: $(TOP_BUILD)/keys/slice_views
 	mkdir -p $(SLICE_VIEWS)
 	for sdc in constraints/sched_slice*.sdc; do \
 	  sed '/set_driving_cell/d' $$sdc > $(SLICE_VIEWS)/$$(basename $$sdc); \
 	done
-	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views,SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
+	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views_slow,CORNER=SS SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
+	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views_fast,CORNER=FF SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
+	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views_typical,CORNER=TT SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
+	grep -h "^slice insertion" $(TOP_BUILD)/logs/slice_views_*.log
 
 egress_sched-floorplan: $(TOP_BUILD)/floorplan.odb
 egress_sched-pdn:       $(TOP_BUILD)/pdn.odb
@@ -87,6 +102,85 @@ egress_sched-ir: $(TOP_BUILD)/place.odb
 	grep -E "^Net|Worstcase IR drop|Percentage drop" $(TOP_BUILD)/logs/ir.log
 
 # ==============================================================================
+# Clock tree, routing and GDS
+# ==============================================================================
+
+egress_sched-cts:   $(TOP_BUILD)/cts.odb
+egress_sched-route: $(TOP_BUILD)/route.odb
+egress_sched-eco:   $(TOP_BUILD)/final/egress_sched.odb
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/keys/cts $(TOP_BUILD)/place.odb
+	$(call layout_stage,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD),cts,$(TOP_ENV))
+	grep -E "^(core branch|setup|hold|top flops|slices mean|hold cells)" $(TOP_BUILD)/logs/cts.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/keys/route $(TOP_BUILD)/cts.odb
+	$(call layout_stage,$(TOP_FLOW)/route.tcl,$(TOP_BUILD),route,$(TOP_ENV))
+	grep -E "^global route|Total|overflow|Number of violations|DRT-0199" $(TOP_BUILD)/logs/route.log | tail -n 20
+
+$(TOP_BUILD)/final/egress_sched.odb: $(TOP_BUILD)/keys/eco $(TOP_BUILD)/route.odb
+	$(call layout_stage,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD),eco,$(TOP_ENV))
+	grep -E "^(routed|final|eco:)|Number of violations" $(TOP_BUILD)/logs/eco.log
+
+# The slices come from their own routed GDS and the cells from the kit's.
+# The profile tables have no layout and stay empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE  ?= python3
+SLICE_GDS   ?= build/sched_slice/final/sched_slice.gds
+TOP_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
+TOP_GDS_IN   = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+
+egress_sched-gds: $(TOP_BUILD)/final/egress_sched.gds
+
+# The slice's GDS is hashed but is no prerequisite, so that the top never
+# starts the slice's own stages.
+$(TOP_BUILD)/keys/gds: $(TOP_FLOW)/gds.py FORCE
+	$(call write_key,$(shell sha256sum $(SLICE_GDS) 2>/dev/null || echo missing))
+	test -f $(SLICE_GDS)
+
+$(TOP_BUILD)/final/egress_sched.gds: $(TOP_BUILD)/keys/gds $(TOP_BUILD)/final/egress_sched.odb
+	FLOW_HOME=$(FLOW_HOME) DEF_IN=$(TOP_BUILD)/final/egress_sched.def GDS_OUT=$@ LEF_FILES="$(TOP_LEFS)" \
+	  GDS_FILES="$(TOP_GDS_IN)" BLACK_BOXES="^fake" $(PINNED) $(PYTHON_EXE) $(TOP_FLOW)/gds.py \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	tail -n 3 $(TOP_BUILD)/logs/gds.log
+
+egress_sched-signoff: $(TOP_BUILD)/final/egress_sched.gds
+	signoff run signoff/egress_sched.toml
+
+# Tap arrivals at each corner in a session of its own, as sign-off times them
+TAP_REPORT = $(TOP_BUILD)/reports/taps.rpt
+TAP_DEMO   = $(TOP_BUILD)/tap_demo
+
+# $(call tap_report,DATABASE,REPORT,PARASITICS)
+define tap_report
+	mkdir -p $(dir $(2)) && rm -f $(2)
+	status=0; for corner in slow fast; do \
+	  $(TOP_ENV) TAP_DB=$(1) $(if $(3),TAP_SPEF=$(3)) CORNERS=$$corner BUILD_DIR=$(TOP_BUILD) $(PNR_RUN) $(TOP_FLOW)/taps.tcl \
+	    > $(2).$$corner.log 2>&1 || status=1; \
+	  sed -n '/^tap arrivals/,$$p' $(2).$$corner.log >> $(2); \
+	done; cat $(2); exit $$status
+endef
+
+egress_sched-taps: $(TOP_BUILD)/final/egress_sched.odb
+	$(call tap_report,$(TOP_BUILD)/final/egress_sched.odb,$(TAP_REPORT),$(TOP_BUILD)/final/egress_sched.spef)
+
+# The report must fail when one tap buffer is cut down to a BUFx2.
+egress_sched-taps-demo: $(TOP_BUILD)/cts.odb
+	mkdir -p $(TAP_DEMO)
+	$(TOP_ENV) DB_IN=$(TOP_BUILD)/cts.odb DB_OUT=$(TAP_DEMO)/resized.odb BUILD_DIR=$(TOP_BUILD) \
+	  $(PNR_RUN) tests/cases/htree_tap_resized.tcl > $(TAP_DEMO)/resize.log 2>&1
+	if $(MAKE) --no-print-directory egress_sched-tap-report TAP_DB_IN=$(TAP_DEMO)/resized.odb \
+	    TAP_OUT=$(TAP_DEMO)/taps.rpt; then \
+	  echo "tap report passed a resized tap"; exit 1; \
+	fi
+	grep "^FAIL .* tap spread" $(TAP_DEMO)/taps.rpt
+
+.PHONY: egress_sched-tap-report
+egress_sched-tap-report:
+	$(call tap_report,$(TAP_DB_IN),$(TAP_OUT))
+
+# ==============================================================================
 # Checks and pictures
 # ==============================================================================
 
@@ -107,7 +201,10 @@ egress_sched-check-demo: $(TOP_BUILD)/place.odb
 	grep -q "FAIL  slice orientation R0" $(TOP_BUILD)/check_demo/bad.txt
 	grep -q "clk on S, planned N" $(TOP_BUILD)/check_demo/bad.txt
 
-egress_sched-picture: $(TOP_BUILD)/place.odb
+PICTURE_STAGE ?= final/egress_sched
+
+egress_sched-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
 	FLOW_DIR=$(TOP_FLOW) THREADS=$(THREADS) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
-	  PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(CPUS) openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	  PICTURE_DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(TOP_BUILD)/$(PICTURE_STAGE).png \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture.log 2>&1

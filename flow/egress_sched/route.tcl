@@ -1,0 +1,56 @@
+# ==============================================================================
+# route.tcl : egress_sched global and detailed routing, fill
+# ==============================================================================
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------ layers
+# Signals route on M2 to M7, and over the slices on M6 and M7 alone, which
+# their abstracts leave free. Clock trunks take M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# ------------------------------------------------------------------ global route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ------------------------------------------------------------------ repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  foreach {check edge} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $edge -corner $corner -sort_by_slack] 0]
+    puts [format "global route %-5s %-4s worst slack %8.1f ps" $check $corner [get_property $path slack]]
+  }
+}
+
+# ------------------------------------------------------------------ detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 0
+
+# ------------------------------------------------------------------ fill
+# Plain fillers only, since decap cells added after routing can break
+# spacing to the wires above them.
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+
+write_db $::env(BUILD_DIR)/route.odb
+write_def $::env(BUILD_DIR)/route.def
