@@ -269,9 +269,11 @@ slices of 88 x 80 um the die is about 470 x 90 um.
 The top routes signals on M1 to M7, and over the slices on M6 and M7 only. M8
 and M9 carry power only. The top grid is an M8 and M9 mesh with M7 and M6
 straps that drop onto the slices' M5 straps and onto the top's own rows.
-Supply is fed from the chip's bumps, which stand on a 30 um square grid with
-VDD and VSS alternating as on a checkerboard and pads of 16 um. Each bump
-feeds the M9 straps of its own net under its pad.
+The M6 and M8 straps of the two rails are laid in pairs centred on the
+midline of the slices' M5 straps, so that both rails reach the slices over
+equal lengths. Supply is fed from the chip's bumps, which stand on a 30 um
+square grid with VDD and VSS alternating as on a checkerboard and pads of
+16 um. Each bump feeds the M9 straps of its own net under its pad.
 
 7. Clock tree
 =============
@@ -348,6 +350,7 @@ min_quantum        quantum equal to the frame, a turn end on every grant
 credit             credit exhaustion and return
 registers          register map, errors and profile writes
 port_rr            a lone queue beside six busy ports and one idle port
+queue_sweep        every queue position, classes opened one at a time by resume and expiry
 =================  ==========================================================================
 
 Sign-off uses the installed ``signoff`` command for both levels. The project's

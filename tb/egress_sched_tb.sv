@@ -685,71 +685,83 @@ module egress_sched_tb;
   endtask
 
   // ------------------------------------------------------------ queue sweep
-  // Every queue of slice 0 carries traffic, two queues per class and port.
-  // The classes are opened one at a time by PFC events, first by a resume
-  // and then by the expiry of a short pause, while every other priority is
-  // paused by events that follow the opening one.
-  function automatic int sweep_class(int k);
-    return (3 * k + (k >> 3)) % 8;
+  // Every queue carries traffic, two queues per class and port. The classes
+  // are opened one at a time by PFC events, first by a resume and then by
+  // the expiry of a short pause, while every other priority is paused by
+  // events that follow the opening one. Each slice has its own class order.
+  function automatic int sweep_class(int s, int k);
+    return (3 * k + (k >> 3) + s) % 8;
   endfunction
 
-  task automatic check_class_served(int klass, longint earlier [128], string how);
-    for (int p = 0; p < 8; p++)
-      for (int k = 0; k < qpp; k++)
-        if (sweep_class(k) == klass && model[0].grants_of[queue_of(p, k)] == earlier[queue_of(p, k)])
-          report_error($sformatf("%s not granted while class %0d was opened by %s",
-                                 model[0].name(queue_of(p, k)), klass, how));
+  task automatic check_class_served(int klass, longint earlier [4][128], string how);
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 8; p++)
+        for (int k = 0; k < qpp; k++) begin
+          int q = queue_of(p, k);
+          if (sweep_class(s, k) == klass && model[s].grants_of[q] == earlier[s][q])
+            report_error($sformatf("%s not granted while class %0d was opened by %s",
+                                   model[s].name(q), klass, how));
+        end
   endtask
 
   task automatic run_queue_sweep();
     int     long_quanta  = 5000;
     int     short_quanta = 12;
     longint at;
-    longint earlier [128];
-    longint held_grants;
+    longint earlier [4][128];
+    longint held_grants [4];
+
     // Slow answers leave a granted queue without a head while the rest of
     // its class is served.
-    qm[0].delay_min = 0;
-    qm[0].delay_max = 20;
+    for (int s = 0; s < 4; s++) begin
+      qm[s].delay_min = 0;
+      qm[s].delay_max = 20;
+    end
     bring_up();
 
     // Configured from the top queue down, so that a write which also lands
     // on a higher queue comes after that queue's own write.
     for (int k = qpp - 1; k >= 0; k--)
       for (int p = 0; p < 8; p++)
-        add_queue(0, queue_of(p, k), sweep_class(k), 16, 64, 64);
+        for (int s = 0; s < 4; s++)
+          add_queue(s, queue_of(p, k), sweep_class(s, k), 16, 64, 64);
 
     // every priority paused before the first announcement
     at = cycle + 2;
-    for (int c = 0; c < 8; c++)
-      at = pause_every_port(at, 0, long_quanta, c);
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 8; c++)
+        at = pause_every_port(at, s, long_quanta, c);
     wait_cycles(int'(at - cycle) + 10);
     start_traffic();
     wait_cycles(30);
 
     // classes opened by a resume
     for (int x = 0; x < 8; x++) begin
-      foreach (earlier[q])
-        earlier[q] = model[0].grants_of[q];
+      foreach (earlier[s, q])
+        earlier[s][q] = model[s].grants_of[q];
       at = cycle + 2;
-      if (x > 0)
-        at = pause_every_port(at, 0, long_quanta, x - 1);
-      at = pause_every_port(at, 0, 0, x);
-      for (int bit_value = 1; bit_value < 8; bit_value <<= 1)
-        at = pause_every_port(at, 0, long_quanta, x ^ bit_value);
+      for (int s = 0; s < 4; s++) begin
+        if (x > 0)
+          at = pause_every_port(at, s, long_quanta, x - 1);
+        at = pause_every_port(at, s, 0, x);
+        for (int bit_value = 1; bit_value < 8; bit_value <<= 1)
+          at = pause_every_port(at, s, long_quanta, x ^ bit_value);
+      end
       wait_cycles(int'(at - cycle) + 120);
       check_class_served(x, earlier, "a resume");
     end
 
     // classes opened by an expiry
     for (int x = 0; x < 8; x++) begin
-      foreach (earlier[q])
-        earlier[q] = model[0].grants_of[q];
+      foreach (earlier[s, q])
+        earlier[s][q] = model[s].grants_of[q];
       at = cycle + 2;
-      at = pause_every_port(at, 0, long_quanta, (x + 7) % 8);
-      at = pause_every_port(at, 0, short_quanta, x);
-      for (int bit_value = 1; bit_value < 8; bit_value <<= 1)
-        at = pause_every_port(at, 0, long_quanta, x ^ bit_value);
+      for (int s = 0; s < 4; s++) begin
+        at = pause_every_port(at, s, long_quanta, (x + 7) % 8);
+        at = pause_every_port(at, s, short_quanta, x);
+        for (int bit_value = 1; bit_value < 8; bit_value <<= 1)
+          at = pause_every_port(at, s, long_quanta, x ^ bit_value);
+      end
       wait_cycles(int'(at - cycle) + 260);
       check_class_served(x, earlier, "an expiry");
     end
@@ -758,19 +770,23 @@ module egress_sched_tb;
     // memory still holds the short pauses above, which have ended, so only
     // the link expiry may govern the other priorities.
     at = cycle + 2;
-    for (int p = 0; p < 8; p++)
-      at = send_pfc(at, 1, long_quanta, 0, 0, p) + 1;
-    at = pause_every_port(at, 0, long_quanta, 0);
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 8; p++)
+        at = send_pfc(at, 1, long_quanta, 0, s, p) + 1;
+      at = pause_every_port(at, s, long_quanta, 0);
+    end
     wait_cycles(int'(at - cycle) + 8);
-    held_grants = slice_grants[0];
+    held_grants = slice_grants;
     wait_cycles(200);
-    if (slice_grants[0] != held_grants)
-      report_error($sformatf("slice 0 granted %0d frames with every priority paused",
-                             slice_grants[0] - held_grants));
+    for (int s = 0; s < 4; s++)
+      if (slice_grants[s] != held_grants[s])
+        report_error($sformatf("slice %0d granted %0d frames with every priority paused",
+                               s, slice_grants[s] - held_grants[s]));
 
     at = cycle + 2;
-    for (int p = 0; p < 8; p++)
-      at = send_pfc(at, 1, 0, 0, 0, p) + 1;
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 8; p++)
+        at = send_pfc(at, 1, 0, 0, s, p) + 1;
     wait_cycles(200);
     check_served("after the queue sweep");
     finish_run();
@@ -926,6 +942,7 @@ module egress_sched_tb;
       for (int p = 4; p < 8; p++) begin
         add_queue(s, queue_of(p, 0), 3, 32, 32, 64, 1, 16 * s + 5);
         add_queue(s, queue_of(p, 1), 1, 16, 200, 400);
+        add_queue(s, queue_of(p, 7), 5, 32, 32, 64, 1, 16 * s + 6);
       end
       foreach (model[s].shaped_list[i]) begin
         watch_slice.push_back(s);
