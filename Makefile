@@ -191,7 +191,7 @@ early: $(SLICE)/4_place.odb
 	signoff run signoff/sched_slice.toml --early $(SLICE)/4_place.def
 
 # ---------------------------------------------------------------- sign-off
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/sched_slice.toml --only $(FUNCTION_CHECKS)

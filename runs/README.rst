@@ -20,6 +20,10 @@ R02    d11c8e3       sched_slice   placement       +71.9   0      -31.5   \-    
 R03    d11c8e3       egress_sched  placement       -3.4    -3.4   \-      \-        \-     2,010
 R04    6314f4d       both          RTL bench       \-      \-     \-      \-        \-     \-
 R05    199dcdd       egress_sched  routed, GDS     -113    -185   +11.4   167       0      2,159
+R06    63071e3       egress_sched  sign-off        +84.1   0      +6.4    172       0      2,265
+R07    d141af5       sched_slice   sign-off        +53.6   0      +12.9   2         0      3,278.9
+R08    d141af5       sched_slice   sign-off        +87.6   0      +11.1   2         0      3,278.9
+R09    7b70a80       sched_slice   sign-off        +87.6   0      +11.1   2         0      3,278.9
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 2. Records
@@ -30,3 +34,7 @@ R05    199dcdd       egress_sched  routed, GDS     -113    -185   +11.4   167   
 - R03: ``r03_top_placement.rst``
 - R04: ``r04_rtl_bench.rst``
 - R05: ``r05_top_route.rst``
+- R06: ``r06_top_closure.rst``
+- R07: ``sched_slice-backend-1.rst`` and ``sched_slice-signoff-1.txt``
+- R08: ``sched_slice-backend-2.rst`` and ``sched_slice-signoff-2.txt``
+- R09: ``r09_slice_signoff.rst`` and ``sched_slice-signoff-3.txt``

@@ -71,6 +71,14 @@ what   = "unread_input"
 names  = ["profile_rsp_data[32]", "profile_rsp_data[33]", "profile_rsp_data[34]", "profile_rsp_data[35]", "profile_rsp_data[36]", "profile_rsp_data[37]", "profile_rsp_data[38]", "profile_rsp_data[39]", "profile_rsp_data[40]", "profile_rsp_data[41]", "profile_rsp_data[42]", "profile_rsp_data[43]", "profile_rsp_data[44]", "profile_rsp_data[45]", "profile_rsp_data[46]", "profile_rsp_data[47]", "profile_rsp_data[48]", "profile_rsp_data[49]", "profile_rsp_data[50]", "profile_rsp_data[51]", "profile_rsp_data[52]", "profile_rsp_data[53]", "profile_rsp_data[54]", "profile_rsp_data[55]", "profile_rsp_data[56]", "profile_rsp_data[57]", "profile_rsp_data[58]", "profile_rsp_data[59]", "profile_rsp_data[60]", "profile_rsp_data[61]", "profile_rsp_data[62]", "profile_rsp_data[63]"]
 reason = "profile entry bits 63:32 are stored only and have no effect in the slice"
 
+# The profile response comes back in a fixed slot three cycles after the
+# request, so its valid bit feeds only the slot assertion, which synthesis
+# drops.
+[[allow]]
+what   = "unread_input"
+names  = ["profile_rsp_valid"]
+reason = "the response slot is fixed; the valid bit is checked by an assertion only"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
