@@ -59,6 +59,7 @@ set pfc_input           590
 set reset_input         470
 set grant_output        530
 set ahb_budget          2000
+set scan_enable_input   100
 set core_scan_input     [expr {0.4 * $clk_period}]
 set core_scan_output    [expr {0.5 * $clk_period}]
 set fabric_scan_input   [expr {0.4 * $hclk_period}]
@@ -89,11 +90,10 @@ set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric -min 0           $ahb_outputs
 
 # ---------------------------------------------------------------- scan
-# Chains 0 to 17 shift on clk and chain 18 on hclk. The enable is timed
-# against clk, which clocks most of its flops. Scan outputs get a tenth of the
-# period more than the inputs, because the chains of the western slices cross
-# the die to the east edge.
-set core_scan_inputs  {scan_en}
+# Chains 0 to 17 shift on clk and chain 18 on hclk. Scan outputs get a tenth
+# of the period more than the inputs, because the chains of the western slices
+# cross the die to the east edge.
+set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_scan_inputs  "scan_in\[$chain\]"
@@ -107,3 +107,10 @@ set_input_delay  {*}$fabric -max $fabric_scan_input  [get_ports {scan_in[18]}]
 set_input_delay  {*}$fabric -min 0                   [get_ports {scan_in[18]}]
 set_output_delay {*}$fabric -max $fabric_scan_output [get_ports {scan_out[18]}]
 set_output_delay {*}$fabric -min 0                   [get_ports {scan_out[18]}]
+
+# scan_en is driven by a register of the chip's test controller beside the
+# block, so it gets 100 ps after the mean clock arrival and not a far budget.
+# It only moves between shift and capture with the clocks stopped, and it is
+# timed against clk, which clocks most of its flops.
+set_input_delay {*}$core -max $scan_enable_input [get_ports scan_en]
+set_input_delay {*}$core -min 0                  [get_ports scan_en]

@@ -20,12 +20,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # below the 16 um bump pad, so every bump lands on straps of its own net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
+# The drop analysis feeds each slice strap at its middle, so the M6 and M8
+# pairs are centred on the slices' strap midline. At the old offsets the VSS
+# straps lay further from it than the VDD ones (M6 0.52 against 0.13 um, M8
+# 1.2 against 0.2 um to the edge), and the M5 and M7 stubs set the VSS drop.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sched_slice"} { set slice $inst; break }
+}
+set strap [lindex [[lindex [[[$slice getMaster] findMTerm VSS] getMPins] 0] getGeometry] 0]
+set midline [expr {[ord::dbu_to_microns [expr {([$strap yMin] + [$strap yMax]) / 2 + [lindex [$slice getOrigin] 1]}]]}]
+set m6_offset [format %.3f [expr {fmod($midline - 0.192, 4.32)}]]
+set m8_offset [format %.3f [expr {fmod($midline - 1.5, 6.0)}]]
+puts "M6 and M8 straps centred on y = [format %.3f $midline], offsets $m6_offset and $m8_offset"
+
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  4.32 -offset 1.50
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  4.32 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 11.52 -offset 3.00
-add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 1.00
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch  6.00 -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 1.00
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -69,7 +83,6 @@ check_power_grid -net VSS
 # and those points are the supply sources for the drop analysis.
 set bump_pitch 30.0
 set bump_pad   16.0
-set block      [ord::get_db_block]
 set die        [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]

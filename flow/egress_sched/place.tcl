@@ -13,6 +13,20 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# ------------------------------------------------------------------ scan
+# Flops are swapped here and stitched by location after a first placement,
+# ahead of the port buffers, so that the scan ports get theirs too.
+source $::env(FLOW_DIR)/scan.tcl
+set block [ord::get_db_block]
+set scan_domains [swap_scan_flops $block]
+global_connect
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+set core_flops [location_order $block [dict get $scan_domains clk]]
+set fabric_flops [location_order $block [dict get $scan_domains hclk]]
+stitch_top_chains $block $core_flops $core_chains
+stitch_top_chains $block $fabric_flops $fabric_chains
+
 # ------------------------------------------------------------------ port buffers
 buffer_ports
 

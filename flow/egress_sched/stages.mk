@@ -7,8 +7,7 @@ TOP_BUILD    := build/egress_sched
 TOP_SDC      ?= constraints/egress_sched.func.sdc
 TOP_SDCS     ?= $(wildcard constraints/egress_sched*.sdc)
 TOP_NETLIST  ?= $(TOP_BUILD)/synth/egress_sched.v
-SLICE_DB     ?= build/sched_slice/8_eco.odb
-SLICE_VIEWS  := $(TOP_BUILD)/slice_views
+SLICE_VIEWS  := build/sched_slice/views
 SLICE_LEF    ?= $(SLICE_VIEWS)/sched_slice.lef
 SLICE_LIB    ?= $(SLICE_VIEWS)/sched_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/sched_slice_fast.lib
@@ -31,16 +30,11 @@ TOP_ENV = FLOW_DIR=$(TOP_FLOW) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF)
 # Stage keys
 # ==============================================================================
 
-# The slice database is hashed here but is no prerequisite, so that the top's
-# stages never start the slice's own. A missing database stops the recipe.
-$(TOP_BUILD)/keys/slice_views: $(wildcard constraints/sched_slice*.sdc) $(TOP_FLOW)/slice_views.tcl FORCE
-	$(call write_key,$(PNR_ID) $(shell sha256sum $(SLICE_DB) 2>/dev/null || echo missing))
-	test -f $(SLICE_DB)
 $(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) $(SLICE_LEF) flow/die.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/floorplan.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/pdn: $(TOP_BUILD)/keys/floorplan $(TOP_FLOW)/pdn.tcl FORCE
 	$(call write_key,$(PNR_ID))
-$(TOP_BUILD)/keys/place: $(TOP_BUILD)/keys/pdn $(SLICE_LIB) $(TOP_SDCS) $(TOP_FLOW)/place.tcl FORCE
+$(TOP_BUILD)/keys/place: $(TOP_BUILD)/keys/pdn $(SLICE_LIB) $(TOP_SDCS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/timing: $(TOP_BUILD)/keys/place $(TOP_FLOW)/timing.tcl FORCE
 	$(call write_key,$(PNR_ID))
@@ -57,23 +51,11 @@ $(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl FORCE
 # ==============================================================================
 
 egress_sched: egress_sched-timing egress_sched-check egress_sched-gds egress_sched-taps
-egress_sched-slice-views: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST)
-
-# Until the slice flow writes views from its routed database, the top writes
-# its own from that database, one corner per session. A database without a
-# clock tree gets a trial tree for the views alone. They are timed without the
-# input driving cells, which would otherwise add the driver's delay into every
-# arc of the model.
-$(SLICE_VIEWS)/sched_slice.lef $(SLICE_VIEWS)/sched_slice_slow.lib $(SLICE_VIEWS)/sched_slice_fast.lib \
-    $(SLICE_VIEWS)/sched_slice_typical.lib &: $(TOP_BUILD)/keys/slice_views
-	mkdir -p $(SLICE_VIEWS)
-	for sdc in constraints/sched_slice*.sdc; do \
-	  sed '/set_driving_cell/d' $$sdc > $(SLICE_VIEWS)/$$(basename $$sdc); \
-	done
-	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views_slow,CORNER=SS SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
-	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views_fast,CORNER=FF SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
-	$(call layout_stage,$(TOP_FLOW)/slice_views.tcl,$(TOP_BUILD),slice_views_typical,CORNER=TT SLICE_DB=$(SLICE_DB) VIEWS_DIR=$(SLICE_VIEWS))
-	grep -h "^slice insertion" $(TOP_BUILD)/logs/slice_views_*.log
+# The slice's views come from its own flow, written from its routed database
+# one corner per session. They are no prerequisite, so that the top's stages
+# never start the slice's own.
+egress_sched-slice-views:
+	test -f $(SLICE_LEF) && test -f $(SLICE_LIB) && test -f $(SLICE_LIB_FAST)
 
 egress_sched-floorplan: $(TOP_BUILD)/floorplan.odb
 egress_sched-pdn:       $(TOP_BUILD)/pdn.odb
