@@ -9,7 +9,7 @@ BUILD   := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci function slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
+.PHONY: all ci signoff handoff function slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
 
@@ -191,6 +191,32 @@ early: $(SLICE)/4_place.odb
 	signoff run signoff/sched_slice.toml --early $(SLICE)/4_place.def
 
 # ---------------------------------------------------------------- sign-off
+# Every level from a clean checkout to GDS, then the command at each level,
+# the slice first because the top's levels check reads the slice's run, and
+# last the tap report and the project's own checks.
+signoff: slice egress_sched-gds
+	signoff run signoff/sched_slice.toml
+	signoff run signoff/egress_sched.toml
+	$(MAKE) --no-print-directory egress_sched-taps own-checks
+
+# ---------------------------------------------------------------- hand-off views
+# The views that chip integration takes, with the tap report and the pin
+# orders that the queue-manager and port-logic teams build to.
+HANDOFF := $(BUILD)/handoff
+
+handoff: slice egress_sched-gds egress_sched-taps
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports)
+	cp $(SLICE)/final/sched_slice.gds $(TOP)/final/egress_sched.gds $(HANDOFF)/gds/
+	cp $(SLICE)/views/sched_slice.lef $(HANDOFF)/lef/
+	cp $(SLICE)/views/sched_slice_*.lib $(HANDOFF)/lib/
+	cp $(SLICE)/final/sched_slice.v $(TOP)/final/egress_sched.v $(HANDOFF)/netlist/
+	cp $(SLICE)/final/sched_slice.spef $(TOP)/final/egress_sched.spef $(HANDOFF)/spef/
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cp $(TOP)/reports/taps.rpt $(HANDOFF)/reports/
+	python3 scripts/pin_order.py $(TOP)/final/egress_sched.def $(HANDOFF)/reports/egress_sched_pin_order.txt
+	python3 scripts/pin_order.py $(SLICE)/final/sched_slice.def $(HANDOFF)/reports/sched_slice_pin_order.txt
+
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:

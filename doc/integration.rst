@@ -11,19 +11,22 @@ in the design specification.
 1. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout. Paths are below
-``build/`` and are not committed.
+``make handoff`` builds the views below from a clean checkout and collects
+them under ``build/handoff/``, which is not committed.
 
 =====================  ==================================================
 View                   Contents
 =====================  ==================================================
-GDS                    assembled top with the four slices and both tables
-LEF                    block abstract and slice abstract
-Liberty                block and slice timing models, one file per corner
+GDS                    assembled top with the four slices, and the slice
+LEF                    slice abstract
+Liberty                slice timing models at SS, TT and FF
 Netlist                final Verilog of each level
-SPEF                   extracted parasitics of each level and corner
-SDC                    constraints by level and mode (``constraints/``)
+SPEF                   extracted parasitics of each level
+SDC                    constraints by level and mode
+reports                H-tree tap arrivals, pin order of each level
 =====================  ==================================================
+
+The block's own abstract and timing model are not built yet.
 
 2. Placement and pins
 =====================
@@ -44,7 +47,8 @@ east       scan (``scan_en``, ``scan_in``, ``scan_out``)
 =========  ======================================================================
 
 The exact pin order that the queue-manager and port-logic teams build to is
-written by the floorplan stage to ``build/egress_sched/reports/pin_order.txt``.
+written from the final layout to ``reports/egress_sched_pin_order.txt`` among
+the hand-off views, edge by edge and west to east.
 
 3. Clocks and resets
 ====================

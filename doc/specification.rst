@@ -247,6 +247,14 @@ The planned 22,000 cells take about 3,000 um2, which gives about 7,060 um2 of
 core, for example 88 x 80 um. The first synthesis sets the real figure, and
 the slice's aspect is chosen so that the die stays near 5:1.
 
+The first synthesis at 16 queues per port gave 20,042 cells and 3,266.5 um2
+with the macros (run R01), so the parameter stays at 16, the setting nearest
+22,000 cells. The slice's width and height are solved from that area at 52%
+and from the measured width of the top region (57 um), so that the whole die
+is 5:1. The slice comes out at 89.802 x 80.460 um, with a core of
+85.482 x 76.140 um (run R09). Placement, the clock tree and hold repair raise
+its utilization to 61.1%.
+
 Slice pins follow the data flow. Queue-manager events and grants are on the
 south edge, and port credits, PFC, timebase, profile links, reset and the clock
 (at the middle) are on the north edge. ``ring_in`` is on the west edge and
@@ -265,6 +273,12 @@ slices have orientation R0. The top region holds both profile tables (1,404
 um2 with copy A facing west and copy B mirrored to face east) and the top's
 own logic, at about 50% utilization, which makes it about 80 um wide. With
 slices of 88 x 80 um the die is about 470 x 90 um.
+
+The top's own logic came out at 2,402 cells (run R03), far below the plan's
+estimate, so its region is sized by the two tables with their pin gaps and the
+H-tree root column, 57 um wide. With 6 um bands at the ends, 12 um channels
+and bands of about 5 um along the north and south edges, the die is
+452.034 x 90.720 um (41,008.5 um2), 4.98:1 (run R06).
 
 The top routes signals on M1 to M7, and over the slices on M6 and M7 only. M8
 and M9 carry power only. The top grid is an M8 and M9 mesh with M7 and M6

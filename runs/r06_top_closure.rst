@@ -5,7 +5,8 @@ R06 Top Closure Items
 The open items of R05 were closed on the top's layout: the scan enable
 budget, the top's own scan chains, the structure and crossing lists, the VSS
 drop at the slices, and the slice views. The flow was run again from the
-floorplan to the merged GDS, and a whole sign-off run was made on the result.
+floorplan to the merged GDS on the working tree after commit 63071e3, and a
+whole sign-off run was made on the result.
 
 1. Scan enable
 ==============
@@ -111,4 +112,37 @@ top cell area (um2)        754.8       861.1
 7. Sign-off
 ===========
 
-WHOLE_RUN_RESULT
+The whole run (``runs/egress_sched-signoff-2.txt``) took 32 minutes at seven
+threads. 28 checks passed, and only levels failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sched_slice: build/signoff/sched_slice/report.json says FAIL
+    SIGNOFF FAIL egress_sched (not signed off): 28 passed; failed: levels; ...
+
+The slice's own whole run, on the same GDS, failed only its structure check on
+the unread ``profile_rsp_valid``, which was listed after that run had started.
+The top stays open until the slice is run again. The main figures are
+compared with R05 below.
+
+==========================  ==================  ==================
+Figure                      R05                 R06
+==========================  ==================  ==================
+setup WNS, SS               -113 ps             +84.1 ps
+``scan_en`` into slice 0    -113 ps             +189 ps
+hold WNS, FF                +11.4 ps            +6.4 ps
+static drop, VDD and VSS    1.41%, 2.14%        1.50%, 1.45%
+unlisted unread inputs      28                  0
+constant outputs            3                   0
+unlisted crossings          84                  0
+bench, gatesim              fail                pass
+DRC, LVS                    pass, not rerun     pass
+==========================  ==================  ==================
+
+Not checked here: DRC ran on 92 of the 460 windows that the deck draws, and
+81,840 markers in 17 rules that stock blocks also break were not judged. The
+crossing entry for ``scan_en`` and the held words' stability rest on their
+written reasons, and shift mode was not searched. Timing at the top uses the
+slice's Liberty views, not flat timing. The drop is that of the slices' own
+runs injected at their straps' middles, so the strap alignment of section 4
+helps the analysis more than it would a slice drawing current over its whole
+height.

@@ -184,9 +184,12 @@ egress_sched-check-demo: $(TOP_BUILD)/place.odb
 	grep -q "clk on S, planned N" $(TOP_BUILD)/check_demo/bad.txt
 
 PICTURE_STAGE ?= final/egress_sched
+# The README's picture is drawn at 0.4 um a pixel to stay small
+PICTURE_RESOLUTION ?= 0.4
 
 egress_sched-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
 	FLOW_DIR=$(TOP_FLOW) THREADS=$(THREADS) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
 	  PICTURE_DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(TOP_BUILD)/$(PICTURE_STAGE).png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1
