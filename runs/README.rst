@@ -24,6 +24,9 @@ R06    63071e3       egress_sched  sign-off        +84.1   0      +6.4    172   
 R07    d141af5       sched_slice   sign-off        +53.6   0      +12.9   2         0      3,278.9
 R08    d141af5       sched_slice   sign-off        +87.6   0      +11.1   2         0      3,278.9
 R09    7b70a80       sched_slice   sign-off        +87.6   0      +11.1   2         0      3,278.9
+R10    7ce11ee       sched_slice   sign-off PASS   +87.6   0      +11.1   2         0      3,278.9
+R11    7ce11ee       egress_sched  sign-off PASS   +84.1   0      +6.4    172       0      2,265
+R12    7ce11ee       both          own checks      +47.2   0      +6.3    \-        \-     \-
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 2. Records
@@ -38,3 +41,5 @@ R09    7b70a80       sched_slice   sign-off        +87.6   0      +11.1   2     
 - R07: ``sched_slice-backend-1.rst`` and ``sched_slice-signoff-1.txt``
 - R08: ``sched_slice-backend-2.rst`` and ``sched_slice-signoff-2.txt``
 - R09: ``r09_slice_signoff.rst`` and ``sched_slice-signoff-3.txt``
+- R10, R11 and R12: ``r10_signoff_pass.rst``, with ``sched_slice-signoff-4.txt``,
+  ``egress_sched-signoff-3.txt``, ``own-checks-1.txt`` and ``egress_sched-taps-1.txt``
