@@ -68,3 +68,7 @@ max = 10
 [[goal]]
 figure = "bench_max_pause_stop_cycles"   # PFC event at the pin to the last paused grant, worst over the runs
 max = 12
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: 452.034 x 90.720 um, slices at 52%, 12 um channels
+max = 41010

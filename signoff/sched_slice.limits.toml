@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 89.802 x 80.460 um at 52% starting utilization
+max = 7226
