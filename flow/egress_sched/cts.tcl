@@ -139,8 +139,11 @@ set htree_nets [list $clk_net $root_net]
 foreach name {clk_west clk_east clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3} {
   lappend htree_nets [$block findNet $name]
 }
-# Trunks run over 120 um at double width, to halve their resistance.
-create_ndr -name htree_trunk -width *2 -spacing *2
+# Trunks run over 120 um on M6 and M7 at 0.16 um, five times the least
+# width, because the kit's width table allows no width between the two, so
+# a rule of double width is routed at the least width. The route stage draws
+# these nets first and then holds them (htree_wires.tcl).
+create_ndr -name htree_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 foreach name {clk_root clk_west clk_east} {
   assign_ndr -ndr htree_trunk -net $name
 }

@@ -39,6 +39,9 @@ worst_slacks routed
 set cells_before [lmap inst [$block getInsts] {$inst getName}]
 set masters_before [lmap inst [$block getInsts] {[$inst getMaster] getName}]
 remove_fillers
+source $::env(FLOW_DIR)/htree_wires.tcl
+set htree [htree_nets]
+hold_nets $htree
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -86,6 +89,11 @@ if {[llength $changed]} {
     -droute_end_iter 64 -verbose 0
 } else {
   global_route -end_incremental
+}
+
+release_nets $htree
+foreach net $htree {
+  puts "htree wire [$net getName] [wire_layers $net]"
 }
 
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

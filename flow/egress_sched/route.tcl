@@ -19,6 +19,18 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
+# ------------------------------------------------------------------ H-tree
+# The H-tree nets are routed first, alone, and then held while the rest is
+# routed. Held nets have no parasitics until they are released, so the
+# repair below sees the H-tree as ideal wires.
+source $::env(FLOW_DIR)/htree_wires.tcl
+set htree [htree_nets]
+route_htree_alone $htree $reports/htree_drc.rpt
+foreach net $htree {
+  puts "htree wire [$net getName] [wire_layers $net]"
+}
+hold_nets $htree
+
 # ------------------------------------------------------------------ global route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
@@ -44,6 +56,8 @@ foreach corner $corners {
 # ------------------------------------------------------------------ detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
   -droute_end_iter 64 -verbose 0
+
+release_nets $htree
 
 # ------------------------------------------------------------------ fill
 # Plain fillers only, since decap cells added after routing can break
