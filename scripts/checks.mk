@@ -243,13 +243,18 @@ flat-timing-demo: $(LAYOUT_VIEWS)
 
 # The placed databases timed with propagated clocks. Each slice clock net
 # still drives every flop without a tree, so insertion and skew must fail.
-clock-arrival-demo:
+# Then the checked layout with a 15% late derate on the clock network, which
+# leaves the nominal spread alone but must fail skew, insertion still passing.
+clock-arrival-demo: $(LAYOUT_VIEWS)
 	test -f $(SLICE_LIB)
 	$(call write_views,$(SLICE_PLACED_DB),$(CHECKS)/demo/placed,sched_slice)
 	$(call write_views,$(TOP_PLACED_DB),$(CHECKS)/demo/placed,egress_sched,SLICE_LIB=$(SLICE_LIB))
 	! $(call flat_session,func,SS,$(CHECKS)/demo/clock_no_tree,,1,$(CHECKS)/demo/placed/sched_slice.v,$(CHECKS)/demo/placed/sched_slice.spef,$(CHECKS)/demo/placed/egress_sched.v,$(CHECKS)/demo/placed/egress_sched.spef)
 	grep "^FAIL clock_insertion" $(CHECKS)/demo/clock_no_tree.txt
 	grep "^FAIL clock_skew" $(CHECKS)/demo/clock_no_tree.txt
+	! $(call flat_session,func,SS,$(CHECKS)/demo/clock_late_derate,tests/cases/clock_late_derate.sdc,$(TREE_BUILT),$(SLICE_CHECKED),$(SLICE_SPEF_SS),$(TOP_CHECKED),$(TOP_SPEF_SS))
+	grep "^PASS clock_insertion" $(CHECKS)/demo/clock_late_derate.txt
+	grep "^FAIL clock_skew" $(CHECKS)/demo/clock_late_derate.txt
 
 # ============================================================================
 # Hold-fix area and SLVT share

@@ -13,11 +13,14 @@ if {[info commands set_thread_count] ne ""} {
     set_thread_count $::env(THREADS)
 }
 
-proc verdict {name ok detail} {
-    global report failed mode corner
-    set line [format "%-4s %-19s %-5s %-2s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $mode $corner $detail]
+proc note {line} {
     puts $line
-    puts $report $line
+    puts $::report $line
+}
+
+proc verdict {name ok detail} {
+    global failed mode corner
+    note [format "%-4s %-19s %-5s %-2s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $mode $corner $detail]
     if {!$ok} { set failed 1 }
 }
 
@@ -167,44 +170,127 @@ foreach {name targets} {slice_to_slice slices slice_to_top top} {
     verdict hold_$name [expr {[lindex $worst 0] >= 0}] [describe $worst]
 }
 
+# ---------------------------------------------------------------- slice port groups
+# Worst slack through each group of slice pins over the four copies. These
+# lines inform the integration notes and carry no verdict.
+foreach group {qm_evt_* port_credit* rst_n grant_* pfc_* time_now* profile_* ring_* scan_*} {
+    foreach direction {input output} {
+        set pins [get_pins -quiet -filter "direction == $direction" [lmap slice $slices {string cat $slice/$group}]]
+        if {![llength $pins]} continue
+        set slacks {}
+        foreach delay {max min} {
+            set worst [worst_path $delay -through $pins]
+            if {[llength $worst]} {
+                lappend slacks [format %+.1f [lindex $worst 0]]
+            } else {
+                lappend slacks none
+            }
+        }
+        note [format "INFO group %-12s %-6s %-5s %-2s setup %8s hold %8s" $group $direction $mode $corner {*}$slacks]
+    }
+}
+
 # ---------------------------------------------------------------- clock arrival
-# Insertion is the late arrival at a flop, derate included. Skew is the
-# spread of arrivals taken midway between early and late, so that the
-# derates do not count twice.
+# Insertion is the latest late arrival, derates applied, at a clock pin of any
+# core-clock register or SRAM. Skew is the latest late arrival less the earliest
+# early arrival over the core-clock flops of the slices and the top, less the
+# difference between late and early arrival at the output of the root cell,
+# which all of them share.
 if {$mode eq "func" && !$::clock_tree_built} {
     verdict clock_insertion 0 "ideal clocks, the netlists hold no clock tree"
     verdict clock_skew 0 "ideal clocks, the netlists hold no clock tree"
 } elseif {$mode eq "func"} {
     set insertion_limit 595.0
     set skew_limit      100.0
-    set flops 0
-    set latest   {}
-    set earliest {}
-    set midpoints {}
-    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-        if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} continue
-        set late  [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {![string is double -strict $late] || ![string is double -strict $early]} {
-            error "no clock arrival at [get_full_name $pin]"
+    set core_clock      [get_clocks clk]
+
+    # Clock pins
+    # The timer lists only the read clock of a two-port SRAM among the
+    # register pins, so every SRAM adds its other core-clock pins.
+    set sinks [dict create]
+    set flops [dict create]
+    set memories {}
+    foreach pin [all_registers -clock $core_clock -rise_clock $core_clock -edge_triggered -clock_pins] {
+        dict set sinks $pin 1
+        if {[get_property [$pin instance] is_memory]} {
+            lappend memories [$pin instance]
+        } else {
+            dict set flops $pin 1
         }
-        incr flops
-        set middle [expr {($late + $early) / 2.0}]
-        if {![llength $latest] || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
-        if {![llength $earliest] || $middle < [lindex $earliest 0]} { set earliest [list $middle [get_full_name $pin]] }
-        lappend midpoints $middle
     }
-    if {!$flops} {
-        verdict clock_insertion 0 "no core flop found"
-        verdict clock_skew 0 "no core flop found"
+    foreach pin [get_pins -quiet -of_objects [lsort -unique $memories] -filter "direction == input"] {
+        if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            dict set sinks $pin 1
+        }
+    }
+
+    # Common root
+    # The root is the one leaf cell that the clk port drives. Without one, the
+    # common path ends at the port and nothing is taken off.
+    set root_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+    set root_output {}
+    if {[llength $root_loads] == 1 && ![get_property [[lindex $root_loads 0] instance] is_hierarchical]} {
+        set root_output [get_pins -of_objects [[lindex $root_loads 0] instance] -filter "direction == output"]
+    }
+
+    # Late and early arrivals, with derates and then without
+    # The derates are removed for the nominal spread, so nothing may be timed
+    # after this section.
+    set arrivals [dict create]
+    set missing  [dict create]
+    foreach derates {applied none} {
+        if {$derates eq "none"} { unset_timing_derate }
+        set latest      {}
+        set latest_flop {}
+        set earliest    {}
+        foreach pin [dict keys $sinks] {
+            set late  [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early]} {
+                dict set missing [get_full_name $pin] 1
+                continue
+            }
+            if {![llength $latest] || $late > [lindex $latest 0]} {
+                set latest [list $late $pin]
+            }
+            if {![dict exists $flops $pin]} continue
+            if {![llength $latest_flop] || $late > [lindex $latest_flop 0]} {
+                set latest_flop [list $late $pin]
+            }
+            if {![llength $earliest] || $early < [lindex $earliest 0]} {
+                set earliest [list $early $pin]
+            }
+        }
+        set common 0.0
+        if {[llength $root_output] == 1} {
+            set common [expr {[get_property $root_output arrival_max_rise] - [get_property $root_output arrival_min_rise]}]
+        }
+        dict set arrivals $derates [list {*}$latest {*}$latest_flop {*}$earliest $common]
+    }
+
+    # Verdicts
+    if {[dict size $missing]} {
+        set detail "no clock arrival at [dict size $missing] clock pins ([join [lrange [dict keys $missing] 0 2] {, }])"
+        verdict clock_insertion 0 $detail
+        verdict clock_skew 0 $detail
+    } elseif {![dict size $flops]} {
+        verdict clock_insertion 0 "no core-clock flop found"
+        verdict clock_skew 0 "no core-clock flop found"
     } else {
-        lassign $latest late late_pin
-        lassign $earliest early early_pin
-        set spread [expr {[tcl::mathfunc::max {*}$midpoints] - $early}]
-        verdict clock_insertion [expr {$late <= $insertion_limit}] \
-            [format "%.1f ps (limit %.0f) at %s, %d flops" $late $insertion_limit $late_pin $flops]
-        verdict clock_skew [expr {$spread <= $skew_limit}] \
-            [format "%.1f ps (limit %.0f), earliest %.1f ps at %s" $spread $skew_limit $early $early_pin]
+        lassign [dict get $arrivals applied] insertion insertion_pin late late_pin early early_pin common
+        lassign [dict get $arrivals none] - - plain_late - plain_early - plain_common
+        set skew   [expr {$late - $early - $common}]
+        set spread [expr {$plain_late - $plain_early - $plain_common}]
+        if {[llength $root_output] == 1} {
+            set root [format "%.1f ps common to %s" $common [get_full_name $root_output]]
+        } else {
+            set root "no common path taken off, the clk port drives [llength $root_loads] pins"
+        }
+        verdict clock_insertion [expr {$insertion <= $insertion_limit}] \
+            [format "%.1f ps (limit %.0f) at %s, %d clock pins" $insertion $insertion_limit [get_full_name $insertion_pin] [dict size $sinks]]
+        verdict clock_skew [expr {$skew <= $skew_limit}] \
+            [format "%.1f ps (limit %.0f), nominal %.1f ps, latest %.1f ps at %s, earliest %.1f ps at %s, %s, %d flops" \
+                 $skew $skew_limit $spread $late [get_full_name $late_pin] $early [get_full_name $early_pin] $root [dict size $flops]]
     }
 }
 
