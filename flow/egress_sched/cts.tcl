@@ -186,39 +186,14 @@ estimate_parasitics -placement
 # Core branch delay
 # ==============================================================================
 
-# Late arrivals stand for the slow corner and early ones for the fast corner.
-set views [dict create max [list $::env(SLICE_LIB) max_clock_tree_path] \
-                       min [list $::env(SLICE_LIB_FAST) min_clock_tree_path]]
-
-proc core_mean {edge} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {![get_property [get_property $pin instance] is_macro]} {
-      lappend arrivals [get_property $pin arrival_${edge}_rise]
-    }
-  }
-  return [mean $arrivals]
-}
-
-proc slice_mean {edge} {
-  lassign [dict get $::views $edge] liberty kind
-  set arrivals {}
-  foreach slice $::slices {
-    set pin [get_pins [$slice getName]/clk]
-    set slew [get_property $pin slew_${edge}_rise]
-    lappend arrivals [expr {[get_property $pin arrival_${edge}_rise] + [slice_insertion $liberty $kind $slew]}]
-  }
-  return [mean $arrivals]
-}
-
 # Delay cells go in at the head of the core branch while the top's flops are
 # behind the slices by more than half a cell. The gap is the mean of the two
 # corners' gaps, because the top's tree and the slices' trees need not scale
 # alike between the corners.
 set delay_cell BUFx4_ASAP7_75t_L
 for {set added 0} {$added < 16} {incr added} {
-  set slow_gap [expr {[slice_mean max] - [core_mean max]}]
-  set fast_gap [expr {[slice_mean min] - [core_mean min]}]
+  set slow_gap [core_gap max]
+  set fast_gap [core_gap min]
   puts [format "core branch: %d delay cells, top flops behind the slices by %.1f ps slow, %.1f ps fast" \
     $added $slow_gap $fast_gap]
   if {($slow_gap + $fast_gap) / 2 < 10.0} {
@@ -243,7 +218,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+# Hold is repaired to 20 ps here, because flat timing counts the port budgets
+# from the whole block's mean arrival, which the slices' flops set, and there
+# an input to the top's flops read about 10 ps worse than at the top alone.
+repair_timing -hold -hold_margin 20
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement -verbose

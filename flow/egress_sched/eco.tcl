@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clocks.tcl
 read_db $::env(BUILD_DIR)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -108,6 +109,11 @@ write_def $final/egress_sched.def
 write_verilog $final/egress_sched.v
 extract $final/egress_sched.spef
 worst_slacks final
+
+# The clock tree stage balanced the core branch on estimated wires. The
+# extracted gap is printed for the record.
+puts [format "final core branch: top flops behind the slices by %.1f ps slow, %.1f ps fast" \
+  [core_gap max] [core_gap min]]
 report_tns
 report_tns -min
 
