@@ -14,12 +14,55 @@ set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
 # ---------------------------------------------------------------- clock crossing
 # clk and hclk are asynchronous. The crossing holds its request and response
 # words stable and qualifies them by toggle synchronizers, so each crossing
-# path is bounded to one core period and its hold check is dropped.
+# path is bounded to one core period and its hold check is dropped. The bounds
+# run from the crossing's launch registers to their own capture registers, so
+# any other path between the clocks stays timed and fails.
 set crossing_bound 1176
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Registers are named as cells and data pins, because sign-off times the
+# layout flat and a module has no pins there.
+set request_toggle     [get_cells {u_ahb_crossing.request_toggle*}]
+set request_sync       [get_pins  {u_ahb_crossing.u_request_sync.stage[0]*/D}]
+set response_toggle    [get_cells {u_ahb_crossing.response_toggle*}]
+set response_sync      [get_pins  {u_ahb_crossing.u_response_sync.stage[0]*/D}]
+set core_reset         [get_cells {u_ahb_crossing.core_reset_n_q*}]
+set core_reset_sync    [get_pins  {u_ahb_crossing.u_core_reset_sync.stage[0]*/D}]
+set fabric_reset       [get_cells {u_ahb_crossing.fabric_reset_n_q*}]
+set fabric_reset_sync  [get_pins  {u_ahb_crossing.u_fabric_reset_sync.stage[0]*/D}]
+set request_words      [get_cells {u_ahb_crossing.request_write* u_ahb_crossing.request_address* u_ahb_crossing.request_data*}]
+set command_words      [get_pins  {u_ring_master.command_write*/D u_ring_master.command_address*/D u_ring_master.command_data*/D}]
+set response_words     [get_cells {u_ring_master.response_data*}]
+set read_data          [get_pins  {u_ahb_slave.ahb_hrdata*/D}]
+
+# Each toggle enters the four-stage synchronizer of the receiving half.
+set_max_delay  $crossing_bound -ignore_clock_latency -from $request_toggle  -to $request_sync
+set_max_delay  $crossing_bound -ignore_clock_latency -from $response_toggle -to $response_sync
+set_false_path -hold -from $request_toggle  -to $request_sync
+set_false_path -hold -from $response_toggle -to $response_sync
+
+# Each half's reset enters the two-stage synchronizer of the other half.
+set_max_delay  $crossing_bound -ignore_clock_latency -from $core_reset   -to $core_reset_sync
+set_max_delay  $crossing_bound -ignore_clock_latency -from $fabric_reset -to $fabric_reset_sync
+set_false_path -hold -from $core_reset   -to $core_reset_sync
+set_false_path -hold -from $fabric_reset -to $fabric_reset_sync
+
+# Request words are loaded on hclk with the request toggle and held until the
+# next transfer. The ring master copies them only after the synchronized
+# toggle.
+set_max_delay  $crossing_bound -ignore_clock_latency -from $request_words -to $command_words
+set_false_path -hold -from $request_words -to $command_words
+
+# Response data is held in the ring master until the next transfer. The slave
+# loads it into ahb_hrdata only on the edge of the synchronized response
+# toggle.
+set_max_delay  $crossing_bound -ignore_clock_latency -from $response_words -to $read_data
+set_false_path -hold -from $response_words -to $read_data
+
+# scan_en is timed against clk but also enables the scan flops and the clock
+# gate of the fabric half. It is low in func mode and changes only with the
+# clocks stopped, so its paths into hclk get the same bound.
+set_max_delay  $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
 
 # ---------------------------------------------------------------- mode
 if {$mode eq "shift"} {

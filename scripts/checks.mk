@@ -12,9 +12,9 @@ CHECK_CPUS    ?= 12-14
 
 FLAT_TIMING := flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
 OWN_CHECKS  := scan-shift-slice scan-shift-top reset-state-rtl reset-state-netlist \
-               $(FLAT_TIMING) hold-fix-slice hold-fix-top slvt-share ir-sum
+               $(FLAT_TIMING) hold-fix-slice hold-fix-top slvt-share ir-sum crossing-exceptions
 OWN_DEMOS   := scan-shift-demo reset-state-demo flat-timing-demo clock-arrival-demo \
-               hold-fix-demo slvt-share-demo ir-sum-demo
+               hold-fix-demo slvt-share-demo ir-sum-demo crossing-exceptions-demo
 
 .PHONY: own-checks own-checks-demo layout-views scan-shift reset-state flat-timing hold-fix
 .PHONY: $(OWN_CHECKS) $(OWN_DEMOS)
@@ -310,3 +310,42 @@ ir-sum:
 ir-sum-demo:
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice.json tests/cases/ir_sum_top.json
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice.json tests/cases/ir_sum_no_drop.json
+
+# ============================================================================
+# Exceptions between the clocks
+# ============================================================================
+
+# $(call crossing_session,MODE,NETLIST,OUT,EXTRA_SDC,SDC)
+crossing_session = MODE=$(1) SDC=$(or $(5),constraints/egress_sched.$(1).sdc) EXTRA_SDC=$(4) \
+    NETLIST=$(2) SPEF=$(TOP_SPEF_SS) SLICE_LIB=$(SLICE_LIB) \
+    REPORT=$(3).txt $(PNR_RUN) scripts/crossing_exceptions.tcl > $(3).log 2>&1
+
+crossing-exceptions: $(LAYOUT_VIEWS)
+	mkdir -p $(RESULTS) $(CHECKS)/crossing && rm -f $(RESULTS)/$@.txt
+	status=0; for mode in func shift; do \
+	    $(call crossing_session,$$mode,$(TOP_CHECKED),$(CHECKS)/crossing/$$mode) || status=1; \
+	    grep -h "^PASS\|^FAIL" $(CHECKS)/crossing/$$mode.log >> $(RESULTS)/$@.txt \
+	        || { tail -n 20 $(CHECKS)/crossing/$$mode.log; echo "FAIL crossing_exceptions $$mode: no verdict" >> $(RESULTS)/$@.txt; }; \
+	done; cat $(RESULTS)/$@.txt; exit $$status
+
+# A core register added to the netlist that feeds a fabric register is timed
+# and fails, is bounded by the old clock-to-clock exceptions, and is left
+# untimed by a false path. Constraints without the request toggle's bound
+# leave that crossing timed as if it were synchronous.
+CROSSING_DEMO := $(CHECKS)/demo/crossing
+
+crossing-exceptions-demo: $(LAYOUT_VIEWS)
+	rm -rf $(CROSSING_DEMO) && mkdir -p $(CROSSING_DEMO)/constraints
+	sed -f tests/cases/crossing_unlisted_path.sed $(TOP_CHECKED) > $(CROSSING_DEMO)/unlisted.v
+	! cmp -s $(TOP_CHECKED) $(CROSSING_DEMO)/unlisted.v
+	! $(call crossing_session,func,$(CROSSING_DEMO)/unlisted.v,$(CROSSING_DEMO)/timed)
+	grep "^FAIL unlisted_paths .*(unlisted_core_flop to unlisted_fabric_flop/D)" $(CROSSING_DEMO)/timed.txt
+	! $(call crossing_session,func,$(CROSSING_DEMO)/unlisted.v,$(CROSSING_DEMO)/clock_to_clock,tests/cases/crossing_clock_to_clock.sdc)
+	grep "^FAIL exception_scope .*(unlisted_core_flop to unlisted_fabric_flop/D)" $(CROSSING_DEMO)/clock_to_clock.txt
+	! $(call crossing_session,func,$(CROSSING_DEMO)/unlisted.v,$(CROSSING_DEMO)/cut,tests/cases/crossing_cut_path.sdc)
+	grep "^FAIL untimed_paths .*(unlisted_core_flop to unlisted_fabric_flop/D)" $(CROSSING_DEMO)/cut.txt
+	sed -f tests/cases/crossing_toggle_unbounded.sed constraints/egress_sched.sdc > $(CROSSING_DEMO)/constraints/egress_sched.sdc
+	! cmp -s constraints/egress_sched.sdc $(CROSSING_DEMO)/constraints/egress_sched.sdc
+	cp constraints/egress_sched.func.sdc $(CROSSING_DEMO)/constraints/
+	! $(call crossing_session,func,$(TOP_CHECKED),$(CROSSING_DEMO)/unbounded,,$(CROSSING_DEMO)/constraints/egress_sched.func.sdc)
+	grep "^FAIL crossing_bounds .*u_request_sync" $(CROSSING_DEMO)/unbounded.txt
