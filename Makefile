@@ -15,9 +15,10 @@ all: slice
 
 # Landing checks: the sign-off command's function checks at both levels, the
 # slice's flow through placement with its floorplan and scan check and that
-# check's own failing case, equivalence with the RTL, and the early sign-off
-# run of each level.
-ci: function check check-demo equivalence early top-early
+# check's own failing case, equivalence with the RTL, the early sign-off run
+# of each level, and the top's pins against the committed pin order with
+# that comparison's failing case.
+ci: function check check-demo equivalence early top-early egress_sched-pins egress_sched-pins-demo
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -199,23 +200,7 @@ signoff: slice egress_sched-gds
 	signoff run signoff/egress_sched.toml
 	$(MAKE) --no-print-directory egress_sched-taps own-checks
 
-# ---------------------------------------------------------------- hand-off views
-# The views that chip integration takes, with the tap report and the pin
-# orders that the queue-manager and port-logic teams build to.
-HANDOFF := $(BUILD)/handoff
-
-handoff: slice egress_sched-gds egress_sched-taps
-	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports)
-	cp $(SLICE)/final/sched_slice.gds $(TOP)/final/egress_sched.gds $(HANDOFF)/gds/
-	cp $(SLICE)/views/sched_slice.lef $(HANDOFF)/lef/
-	cp $(SLICE)/views/sched_slice_*.lib $(HANDOFF)/lib/
-	cp $(SLICE)/final/sched_slice.v $(TOP)/final/egress_sched.v $(HANDOFF)/netlist/
-	cp $(SLICE)/final/sched_slice.spef $(TOP)/final/egress_sched.spef $(HANDOFF)/spef/
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cp $(TOP)/reports/taps.rpt $(HANDOFF)/reports/
-	python3 scripts/pin_order.py $(TOP)/final/egress_sched.def $(HANDOFF)/reports/egress_sched_pin_order.txt
-	python3 scripts/pin_order.py $(SLICE)/final/sched_slice.def $(HANDOFF)/reports/sched_slice_pin_order.txt
+include flow/handoff.mk
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 

@@ -2,12 +2,19 @@
 # ==============================================================================
 # check_floorplan.py : egress_sched floorplan targets on a DEF
 # ==============================================================================
-"""usage: check_floorplan.py DEF SLICE_LEF [FLOW_DIR]"""
+"""usage: check_floorplan.py [--pin-order ORDER] DEF SLICE_LEF [FLOW_DIR]
+       check_floorplan.py --pin-order ORDER DEF"""
 
 import glob
 import os
 import re
 import sys
+
+# The pin order is read by the script that writes it, without leaving a
+# bytecode cache in the checkout.
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import pin_order
 
 # ------------------------------------------------------------------ targets
 MAX_CHANNEL_UM = 12.0
@@ -135,11 +142,61 @@ def read_def(path):
     return die, components, pins, signal_layers, supply_layers
 
 
+def read_pin_order(path):
+    rows = []
+    for line in open(path):
+        words = line.split()
+        if len(words) == 5 and words[0] in pin_order.EDGES:
+            rows.append((words[0], int(words[1]), words[2], words[3], words[4]))
+    return rows
+
+
 # ==============================================================================
 # Checks
 # ==============================================================================
 
+def check_pin_order(def_path, order_path, check):
+    committed = {row[2]: row for row in read_pin_order(order_path)}
+    placed = {row[2]: row for row in pin_order.rows(open(def_path).read())}
+    missing = sorted(set(committed) - set(placed))
+    extra = sorted(set(placed) - set(committed))
+    moved, reordered = [], []
+    for name in sorted(set(committed) & set(placed)):
+        edge, order, _, layer, position = placed[name]
+        was_edge, was_order, _, was_layer, was_position = committed[name]
+        if (edge, layer, position) != (was_edge, was_layer, was_position):
+            moved.append("%s at %s %s %s um, committed %s %s %s um" % (
+                name, edge, layer, position, was_edge, was_layer, was_position))
+        elif order != was_order:
+            reordered.append(name)
+    first = ["first moved " + moved[0]] if moved else []
+    first += ["first missing " + missing[0]] if missing else []
+    first += ["first extra " + extra[0]] if extra else []
+    check("pins as in %s" % os.path.basename(order_path),
+          bool(committed) and not (missing or extra or moved or reordered),
+          "%d pins: %d moved, %d out of order, %d missing, %d extra%s" % (
+              len(committed), len(moved), len(reordered), len(missing), len(extra),
+              "".join(", " + item for item in first)))
+
+
 def main(argv):
+    argv = list(argv)
+    order_path = None
+    if "--pin-order" in argv:
+        at = argv.index("--pin-order")
+        if at + 1 >= len(argv):
+            print(__doc__)
+            return 1
+        order_path = argv[at + 1]
+        del argv[at:at + 2]
+    results = []
+
+    def check(name, passed, value):
+        results.append((name, passed, value))
+
+    if order_path and len(argv) == 2:
+        check_pin_order(argv[1], order_path, check)
+        return report(results)
     if len(argv) < 3:
         print(__doc__)
         return 1
@@ -150,10 +207,6 @@ def main(argv):
     lefs += [os.path.join(platform, "fakeram_256x64.lef"), slice_lef]
     sizes, classes = read_lef_sizes(lefs)
     die, components, pins, signal_layers, supply_layers = read_def(def_path)
-    results = []
-
-    def check(name, passed, value):
-        results.append((name, passed, value))
 
     # ---------------------------------------------------------------- outline
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -290,6 +343,8 @@ def main(argv):
           bool(settings) and all(top <= TOP_LAYER for _, top in settings),
           ", ".join("%s M%d" % s for s in settings) or "no set_routing_layers")
 
+    if order_path:
+        check_pin_order(def_path, order_path, check)
     return report(results)
 
 

@@ -43,7 +43,7 @@ $(TOP_BUILD)/keys/cts: $(TOP_BUILD)/keys/place $(SLICE_LIB_FAST) $(TOP_FLOW)/cor
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/route: $(TOP_BUILD)/keys/cts $(TOP_FLOW)/route.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID))
-$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID))
 
 # ==============================================================================
@@ -101,7 +101,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/keys/route $(TOP_BUILD)/cts.odb
 
 $(TOP_BUILD)/final/egress_sched.odb: $(TOP_BUILD)/keys/eco $(TOP_BUILD)/route.odb
 	$(call layout_stage,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD),eco,$(TOP_ENV))
-	grep -E "^(routed|final|eco:)|Number of violations" $(TOP_BUILD)/logs/eco.log
+	grep -E "^(routed|final|eco:|core branch)|Number of violations" $(TOP_BUILD)/logs/eco.log
 
 # The slices come from their own routed GDS and the cells from the kit's.
 # The profile tables have no layout and stay empty cells.
@@ -167,7 +167,8 @@ egress_sched-tap-report:
 # ==============================================================================
 
 egress_sched-check: $(TOP_BUILD)/place.odb
-	python3 $(TOP_FLOW)/check_floorplan.py $(TOP_BUILD)/place.def $(SLICE_LEF) $(TOP_FLOW)
+	python3 $(TOP_FLOW)/check_floorplan.py $(TOP_BUILD)/place.def $(SLICE_LEF) $(TOP_FLOW) \
+	  --pin-order doc/egress_sched_pin_order.txt
 
 # A slice turned to MX and clk moved to the south edge must both be caught.
 egress_sched-check-demo: $(TOP_BUILD)/place.odb
@@ -193,3 +194,39 @@ egress_sched-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# ==============================================================================
+# Pin order from the placed slice
+# ==============================================================================
+
+# CI routes no slice, so the top's floorplan is made here from an abstract
+# of the placed slice, whose pins are those of the routed one. The slice's
+# abstract script reads final/, which links to the placed database and its
+# wires estimated from placement.
+PINS_BUILD ?= build/egress_sched_pins
+PINS_SLICE := $(PINS_BUILD)/sched_slice
+PINS_ENV    = FLOW_DIR=$(TOP_FLOW) TOP_NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+              SLICE_LEF=$(PINS_SLICE)/views/sched_slice.lef SLICE_LIB=$(PINS_SLICE)/views/sched_slice_slow.lib
+PIN_ORDER  := doc/egress_sched_pin_order.txt
+
+.PHONY: egress_sched-pins egress_sched-pins-demo
+
+egress_sched-pins: $(TOP_NETLIST) $(SLICE)/4_place.odb
+	rm -rf $(PINS_BUILD) && mkdir -p $(PINS_SLICE)/final
+	$(call write_views,$(SLICE)/4_place.odb,$(PINS_SLICE)/final,sched_slice)
+	ln -s $(abspath $(SLICE)/4_place.odb) $(PINS_SLICE)/final/sched_slice.odb
+	$(call layout_stage,$(SLICE_FLOW)/abstract.tcl,$(PINS_SLICE),abstract,$(SLICE_ENV) CORNER=SS)
+	$(call layout_stage,$(TOP_FLOW)/floorplan.tcl,$(PINS_BUILD),floorplan,$(PINS_ENV))
+	python3 $(TOP_FLOW)/check_floorplan.py --pin-order $(PIN_ORDER) $(PINS_BUILD)/floorplan.def
+
+# The comparison must fail on that floorplan with grant_valid[2] moved.
+egress_sched-pins-demo: egress_sched-pins
+	mkdir -p $(PINS_BUILD)/demo
+	sed -E -f tests/cases/pin_order_moved_pin.sed $(PINS_BUILD)/floorplan.def > $(PINS_BUILD)/demo/moved_pin.def
+	! cmp -s $(PINS_BUILD)/floorplan.def $(PINS_BUILD)/demo/moved_pin.def
+	if python3 $(TOP_FLOW)/check_floorplan.py --pin-order $(PIN_ORDER) $(PINS_BUILD)/demo/moved_pin.def \
+	    > $(PINS_BUILD)/demo/moved_pin.txt; then \
+	  cat $(PINS_BUILD)/demo/moved_pin.txt; echo "pin order check passed a moved pin"; exit 1; \
+	fi
+	cat $(PINS_BUILD)/demo/moved_pin.txt
+	grep -q "^FAIL  pins as in .* first moved grant_valid\[2\] at south" $(PINS_BUILD)/demo/moved_pin.txt
