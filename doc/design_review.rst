@@ -3,10 +3,12 @@ Egress Scheduler Design Review
 ==============================
 
 The plan was reviewed against the requirements before design work began, and
-again when the specification settled points that the plan left open. Each
-finding below was shown with a failing case. The table gives the case, its
-severity, the fix now in the specification or the RTL, and the testbench run
-or layout run that covers it. Run names are the testbench's ``+test`` values.
+again when the specification settled points that the plan left open. The
+first signed-off layout was reviewed in the same way. Each finding below was
+shown with a failing case. The table gives the case, its severity, the fix now
+in the specification, the RTL or the flow, and the testbench run, check or
+layout run that covers it. Testbench runs are named by their ``+test`` values
+and layout runs by their number in the run table.
 
 1. Findings on the plan
 =======================
@@ -112,3 +114,32 @@ count, when a resumed class can be granted again, which winner the lockout
 applies to, when an update counts as retired, answers owed across a core
 reset and the timebase value that starts a pause. Each is now stated once in
 the interface specification.
+
+4. Findings on the signed-off layout
+====================================
+
+The layout that passed sign-off in runs R10 to R12 was reviewed against the
+requirements' targets, which hold at SS with OCV. The findings and their fixes
+are listed below.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+F1    The tap spread was held without OCV. In     high      The spread is defined with 5% OCV and the       H-tree tap report with OCV at
+      run R12 the tap report gave 6.9 ps                    common path removed, held at SS and FF, with    SS and FF (run R18), failing on
+      nominal but 24.0 ps early to late with                the nominal spread beside it. The H-tree nets   a copy with one tap buffer
+      derates, about 20 ps with the path to                 are routed first and alone at 0.16 um, the      resized
+      the root removed. The router had                      kit's next legal width, and held as fixed
+      detoured the western trunk (137 against               wiring while the rest is routed, so that the
+      124 um) and drawn both trunks at minimum              two halves match before any derate (run R16)
+      width
+F2    Two scripts gave different insertion and    medium    One definition of each (design specification,   flat timing across both levels,
+      skew for one database: the tap report                 section 7.3), with OCV, computed only by flat   ``clock_insertion`` and
+      369.8 ps and 52.6 ps at SS, flat timing               timing across both levels                       ``clock_skew`` at SS and FF
+      382.5 ps and 32.1 ps (run R12)                                                                        (run R18), failing on the placed
+                                                                                                            netlists without a clock tree
+F3    The specification still planned about       low       Planned size corrected to about 2,400 from a    per-unit table of the design
+      11,000 cells for the top, which                       per-unit count of the top's synthesis, with     specification, section 8.2, and
+      synthesizes to 2,402 with every unit                  no logic added                                  the top's synthesis count in run
+      present (run R11)                                                                                     R18
+====  ==========================================  ========  ==============================================  ================================

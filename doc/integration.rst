@@ -3,10 +3,10 @@ Egress Scheduler Integration Notes
 ==================================
 
 The egress scheduler is delivered as one hard block per pipe, ``egress_sched``,
-built from four copies of the hardened slice ``sched_slice``. These notes give
-what the chip team needs to place, connect, clock, power and test it. Pin-level
-behaviour is in the interface specification, and the structure and budgets are
-in the design specification.
+built from four copies of the hardened slice ``sched_slice``, and the chip
+carries four copies of the block. Pin-level behaviour is specified in the
+interface specification, and the structure, clocking and budgets in the design
+specification. Each figure below names the run that measured it.
 
 1. Hand-off views
 =================
@@ -14,52 +14,152 @@ in the design specification.
 ``make handoff`` builds the views below from a clean checkout and collects
 them under ``build/handoff/``, which is not committed.
 
-=====================  ==================================================
-View                   Contents
-=====================  ==================================================
-GDS                    assembled top with the four slices, and the slice
-LEF                    slice abstract
-Liberty                slice timing models at SS, TT and FF
-Netlist                final Verilog of each level
-SPEF                   extracted parasitics of each level
-SDC                    constraints by level and mode
-reports                H-tree tap arrivals, pin order of each level
-=====================  ==================================================
-
-The block's own abstract and timing model are not built yet.
+=========  ========================================  ===============================================
+View       File                                      Contents
+=========  ========================================  ===============================================
+GDS        ``gds/egress_sched.gds``                  block with the four slices merged in
+GDS        ``gds/sched_slice.gds``                   slice layout
+LEF        ``lef/egress_sched.lef``                  block abstract: signal pins on M4 and M5,
+                                                     M1 to M7 blocked, VDD and VSS straps on M8
+                                                     and M9 as pins
+LEF        ``lef/sched_slice.lef``                   slice abstract: pins on M4 and M5, M1 to M5
+                                                     blocked, supply pins on M5
+Liberty    ``lib/egress_sched_slow.lib``             block timing model at SS
+Liberty    ``lib/egress_sched_typical.lib``          block timing model at TT
+Liberty    ``lib/egress_sched_fast.lib``             block timing model at FF
+Liberty    ``lib/sched_slice_slow.lib``              slice timing model at SS
+Liberty    ``lib/sched_slice_typical.lib``           slice timing model at TT
+Liberty    ``lib/sched_slice_fast.lib``              slice timing model at FF
+Netlist    ``netlist/egress_sched.v``                final Verilog of the block, slices as cells
+Netlist    ``netlist/sched_slice.v``                 final Verilog of the slice
+SPEF       ``spef/egress_sched.spef``                extracted parasitics of the block
+SPEF       ``spef/sched_slice.spef``                 extracted parasitics of the slice
+SDC        ``sdc/egress_sched.sdc``                  block constraints, read by the mode files
+SDC        ``sdc/egress_sched.func.sdc``             block in functional mode
+SDC        ``sdc/egress_sched.shift.sdc``            block in scan shift mode
+SDC        ``sdc/sched_slice.sdc``                   slice constraints, read by the mode files
+SDC        ``sdc/sched_slice.func.sdc``              slice in functional mode
+SDC        ``sdc/sched_slice.shift.sdc``             slice in scan shift mode
+Report     ``reports/taps.rpt``                      H-tree tap arrivals at SS and FF
+Pin order  ``reports/egress_sched_pin_order.txt``    block pins by edge, checked on the layout
+Pin order  ``reports/sched_slice_pin_order.txt``     slice pins by edge, checked on the layout
+=========  ========================================  ===============================================
 
 2. Placement and pins
 =====================
 
-The block is a strip of about 5:1 with its long side east-west. It sits
-between the queue manager (south) and the egress port logic (north), and its
-height is fixed by the die plan. The pins are placed as listed below.
+2.1 Outline
+-----------
 
-=========  ======================================================================
-Edge       Pins
-=========  ======================================================================
-south      each slice's ``qm_evt_*`` and ``grant_*`` pins, in slice order from
-           west to east, each group under its own slice
-north      ``port_credit`` over its slices, ``pfc_valid`` and ``pfc_data`` at the
-           middle, ``clk`` and ``rst_n`` at the middle
-west       AHB-Lite (``ahb_*``), ``hclk`` and ``hresetn``
-east       scan (``scan_en``, ``scan_in``, ``scan_out``)
-=========  ======================================================================
+The block is a strip of 452.034 x 90.720 um (run R11), 4.98:1, with its long
+side east-west. It is placed in orientation R0, with its south edge towards the
+queue manager and its north edge towards the egress port logic, and its height
+is fixed by the die plan. The views, the pin order and every check were made in
+R0, and no other orientation has been checked. Signals inside the block use M1
+to M7, and M8 and M9 carry only the supply mesh (section 6).
 
-The exact pin order that the queue-manager and port-logic teams build to is
-written from the final layout to ``reports/egress_sched_pin_order.txt`` among
-the hand-off views, edge by edge and west to east.
+2.2 Pins
+--------
 
-3. Clocks and resets
-====================
+The pins are placed on the edges listed below.
 
-``clk`` enters at the middle of the north edge and feeds the block's own
-H-tree, so the chip's clock tree must end at that pin. ``hclk`` is
-asynchronous to it. Both resets are asserted asynchronously and released
-synchronously to their own clock. ``rst_n`` must stay low for at least 16
-``clk`` cycles and ``hresetn`` for at least four ``hclk`` cycles.
+=====  =====  ======================================================================
+Edge   Layer  Pins
+=====  =====  ======================================================================
+south  M5     each slice's ``qm_evt_*`` and ``grant_*`` pins, in slice order from
+              west to east, each group under its own slice
+north  M5     ``port_credit`` over its slices, ``clk`` at the middle, with ``rst_n``,
+              ``pfc_valid`` and ``pfc_data`` beside it
+west   M4     AHB-Lite (``ahb_*``), ``hclk`` and ``hresetn``
+east   M4     scan (``scan_en``, ``scan_in``, ``scan_out``)
+=====  =====  ======================================================================
 
-4. Traffic rules for the neighbours
+The event, grant and credit pins stand over the slice pins that they feed, so
+each of those links crosses the edge band straight. ``clk`` is at
+x = 225.996 um (run R11), and ``rst_n`` and the PFC pins sit beside it on a
+0.192 um pitch. The west and east pins are centred on their edges on a 0.48 um
+pitch. The exact pin order that the queue-manager and port-logic teams build
+to is delivered with the hand-off views.
+
+The block's constraints assume that a BUFx4 drives every input pin, the clocks
+included, and that each output drives about 10 fF. The die port budgets are
+given in the design specification, section 8.1, and count from the mean clock
+arrival at the block's registers.
+
+3. Clocks
+=========
+
+3.1 Core clock
+--------------
+
+``clk`` enters at the middle of the north edge and drives the root buffer of
+the block's own H-tree directly, so the chip's clock tree ends at that pin. The
+latencies below are counted from the pin. The clock targets and their
+definitions are given in the design specification, section 7.
+
+=================================================  ==================  ==================  ===
+Figure                                             SS                  FF                  Run
+=================================================  ==================  ==================  ===
+``clk`` pin to the slice taps, nominal             120.6 to 127.5 ps   78.5 to 84.1 ps     R12
+``clk`` pin to the core-clock registers, nominal   317.2 to 369.8 ps   183.2 to 215.9 ps   R12
+latest late-derated arrival (insertion)            382.5 ps            224.7 ps            R12
+=================================================  ==================  ==================  ===
+
+The chip's tree should count the ``clk`` pin as a sink with about 344 ps of
+latency behind it at SS and about 200 ps at FF, the middle of the registers'
+nominal range. The block's port budgets count from the mean arrival at its
+registers, which lies inside that range.
+
+3.2 Fabric clock
+----------------
+
+``hclk`` enters on the west edge beside the AHB-Lite pins. It is timed at
+250 MHz and is asynchronous to ``clk``. The block builds a small tree of its
+own for ``hclk``, whose latency has not been reported in a run. Every crossing
+between the two clocks is in the AHB crossing. The request and response words
+are held stable and qualified by toggles through four-stage synchronizers, and
+each reset passes a two-stage synchronizer into the other domain. The AHB-Lite
+budgets of 2.0 ns count from the mean ``hclk`` arrival at the block's fabric
+registers.
+
+4. Resets
+=========
+
+The block has one reset for each clock, listed below. Both are asserted
+asynchronously and released synchronously to their own clock by the chip's
+reset controller.
+
+===========  =====  ==============  =======================================  ==============================
+Reset        Clock  Minimum width   Input budget                             Clears
+===========  =====  ==============  =======================================  ==============================
+``rst_n``    clk    16 cycles       470 ps after the mean ``clk`` arrival    the slices and the core side
+                                                                             of the top
+``hresetn``  hclk   4 cycles        2.0 ns after the mean ``hclk`` arrival   the AHB slave and both halves
+                                                                             of the crossing
+===========  =====  ==============  =======================================  ==============================
+
+``rst_n`` is budgeted as the output of a ``clk`` register in the reset
+controller, like the queue manager's events, and reaches every slice without a
+register. A core
+reset alone clears every head, credit counter, paused bit, deficit, token
+count, pointer, ``GRANT_COUNT``, ``TIME_STEP`` and the timebase. The queue
+configuration and the profile tables keep their contents. While ``rst_n`` is
+low, ``qm_evt_ready`` is low, no grant is issued, and PFC events and credit
+pulses are ignored. AHB transfers that reach the core meanwhile are answered
+with ERROR. PFC events and credit pulses count again from the first cycle in
+which ``rst_n`` is high, and ``qm_evt_ready`` can rise one cycle later.
+
+A fabric reset alone clears the AHB slave and both halves of the crossing and
+leaves the core running, so grants, events, credits, pauses and register
+contents are unaffected. A transfer in progress is abandoned, and a write in it
+may or may not take effect. The slave takes a transfer in the first ``hclk``
+cycle after the release.
+
+The minimum widths let the other domain's synchronizer see the reset, so that
+the crossing restarts in step. The interface specification, section 9, gives
+the behaviour cycle by cycle.
+
+5. Traffic rules for the neighbours
 ===================================
 
 The queue manager must answer every grant with exactly one head event and
@@ -69,17 +169,138 @@ after a core reset, starting with the first cycle after release. Every queue's
 configuration must be written once after power-up. These rules are stated in
 full in the interface specification, sections 3, 4 and 9.
 
-5. Power
+6. Power
 ========
 
-The block has one supply pair, VDD and VSS, carried on an M8 and M9 mesh that
-is for power only. The chip's bumps are expected on the pitch stated in the
-design specification. The static IR drop budget of 3% is split into 2% for
-the top and 1% for each slice, because the two drops add.
+6.1 Supply and bumps
+--------------------
 
-6. Test
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins
+are the M9 straps of its mesh, 2.0 um wide on a 6.0 um pitch for each net,
+across the full height of the block. M8 and M9 carry power only, and M7 and M6
+straps take the supply down onto the slices' M5 straps and the top's own rows.
+
+The chip's bumps are expected on a 30 um square grid with pads of 16 um,
+centred at x = 15 + 30i um and y = 15 + 30j um in the block's coordinates
+(i from 0 to 14, j from 0 to 2). VDD bumps stand where i + j is even and VSS
+bumps where it is odd, 23 and 22 in all. Each bump feeds the M9 straps of its
+own net under its pad, and the drop analysis takes those points as its
+sources.
+
+Sign-off gives 164.2 mW for the block on the testbench's workload at the
+typical corner (run R11). That figure counts each slice at the 38.0 mW of its
+own run (run R10) and each SRAM at the requirement's estimate.
+
+6.2 Static drop
+---------------
+
+The static drop limit of 3% of the supply is split between the levels, because
+their drops add. The budgets and the figures of run R12 are listed below.
+
+========  ======  ======  ======
+Level     Budget  VDD     VSS
+========  ======  ======  ======
+slice     1.0%    0.66%   0.67%
+top       2.0%    1.50%   1.45%
+together  3.0%    2.16%   2.12%
+========  ======  ======  ======
+
+The drop is counted from the bumps, so the chip's own drop above them is not
+included.
+
+7. Test
 =======
 
-Each slice has four scan chains and the top has two core chains and one
-fabric chain, 19 in all. ``scan_en`` selects shift, in which both clocks run
-at 100 MHz.
+7.1 Scan enable
+---------------
+
+``scan_en`` must come from a ``clk`` register of the chip's test controller
+placed beside the block, so that it reaches the pin at most 100 ps after the
+mean ``clk`` arrival at the block's registers. Timing in func mode assumes this
+budget, because ``scan_en`` stays timed there. It must change only between
+shift and capture with the clocks stopped, because it also enables the fabric
+half's scan flops and clock gate, which it reaches without a synchronizer. The
+block buffers ``scan_en`` as a tree along the strip.
+
+7.2 Chains
+----------
+
+The block has 19 scan chains with 17,137 scan flops (run R12), listed below.
+Each scan flop has only an inverted output, so a chain with an odd number of
+flops inverts. The order of the flops in each chain is that of the final
+netlist among the views.
+
+==========  =======  =====  ===============  =========
+Chains      Owner    Clock  Flops per chain  Inverting
+==========  =======  =====  ===============  =========
+0 to 3      slice 0  clk    1,015            yes
+4 to 7      slice 1  clk    1,015            yes
+8 to 11     slice 2  clk    1,015            yes
+12 to 15    slice 3  clk    1,015            yes
+16          top      clk    394              no
+17          top      clk    395              yes
+18          top      hclk   108              no
+==========  =======  =====  ===============  =========
+
+In shift mode both clocks run at 100 MHz. Each ``scan_in`` pin is budgeted at
+40% of the period after the mean arrival of its chain's clock, and each
+``scan_out`` pin at 50%.
+
+8. Slice budgets
+================
+
+Each slice is signed off alone against the port budgets below, which its
+constraints and its sign-off configuration hold. Every delay is counted from
+the mean ``clk`` arrival at the slice's own registers (slice mean), and the
+figures are those of func mode. A figure given as a share of the period scales
+with it in shift mode, where the period is 10 ns.
+
+==================  ===============================================  ===  ========  ========  ==========  ======================================
+Group               Pins                                             Dir  Max (ps)  Min (ps)  Reference   Source
+==================  ===============================================  ===  ========  ========  ==========  ======================================
+``qm_evt_*``        ``qm_evt_valid``, ``qm_evt_data``                in   540       0         slice mean  die budget of 470 ps plus 70 ps for
+                                                                                                          the top's buffer and wire
+``qm_evt_*``        ``qm_evt_ready``                                 out  600       0         slice mean  die budget of 530 ps plus 70 ps for
+                                                                                                          the top's buffer and wire
+``port_credit*``    ``port_credit``                                  in   540       0         slice mean  as ``qm_evt_valid``
+``rst_n``           ``rst_n``                                        in   540       0         slice mean  as ``qm_evt_valid``
+``slice_id``        ``slice_id``                                     in   540       0         slice mean  die figure, so that the tied pin has
+                                                                                                          a budget
+``grant_*``         ``grant_valid``, ``grant_data``                  out  600       0         slice mean  as ``qm_evt_ready``
+``pfc_*``           ``pfc_valid``, ``pfc_data``                      in   705.6     -40       slice mean  60% of the period outside the slice
+                                                                                                          for the link, and the -40 ps link
+                                                                                                          minimum for the skew between trees
+``time_now*``       ``time_now``                                     in   705.6     -40       slice mean  as ``pfc_*``
+``profile_*``       ``profile_rsp_valid``, ``profile_rsp_data``      in   705.6     -40       slice mean  as ``pfc_*``
+``profile_*``       ``profile_req_valid``, ``profile_req_index``     out  705.6     0         slice mean  60% of the period outside the slice
+                                                                                                          for the link
+``ring_*``          ``ring_in_*``                                    in   705.6     -40       slice mean  as ``pfc_*``
+``ring_*``          ``ring_out_*``                                   out  705.6     0         slice mean  as ``profile_req_*``
+``scan_*``          ``scan_en``, ``scan_in``                         in   588       0         slice mean  half the period, the die's 40% plus
+                                                                                                          10% for the top's wiring to the east
+                                                                                                          edge
+``scan_*``          ``scan_out``                                     out  705.6     0         slice mean  60% of the period, the die's 50% plus
+                                                                                                          10% for the top's wiring
+==================  ===============================================  ===  ========  ========  ==========  ======================================
+
+The negative minimum on the link inputs makes the receiving slice keep the
+hold margin for the skew between its own tree and the tree of the register
+that launches the link. ``scan_en`` has 100 ps at the die pin but half the
+period at the slice, because the top buffers it along the strip.
+
+9. Estimates and unchecked items
+================================
+
+The items below rest on estimates or were not checked.
+
+- SRAM timing views are typical only. Their cells carry 10% derates instead of
+  5%, and every path through an SRAM is an estimate.
+- SRAM power is the requirement's estimate (1.0 mW for each 32x46 or 64x28 and
+  3.0 mW for each 256x64), so the power figure of section 6.1 and the drop
+  figures of section 6.2 are estimates.
+- The kit's DRC deck ran on 36 of the slice's 81 windows and 92 of the top's
+  460 (runs R10 and R11), and markers of rules that stock blocks also break
+  were not judged.
+- The figures in these notes come from runs R10 to R12, made on the databases
+  that the Makefile's stages built. ``make signoff`` has not yet been run as
+  one command from a clean checkout.

@@ -292,6 +292,9 @@ square grid with VDD and VSS alternating as on a checkerboard and pads of
 7. Clock tree
 =============
 
+7.1 Structure
+-------------
+
 A scripted H-tree on M6 and M7 runs from the ``clk`` pin at the middle of the
 north edge to one tap per slice, at the clock pin in the middle of the slice's
 north edge. The root splits east and west to branch buffers in the two plain
@@ -299,6 +302,53 @@ channels, and each branch splits to its two slices' taps, so every path has the
 same length. The top's own core-clock flip-flops hang on their own branch from
 the root, delayed to arrive with the slices' mean. Each slice builds its own
 tree below its tap.
+
+7.2 Targets
+-----------
+
+The clock targets are listed below, with the check that computes each. They
+hold at SS, 0.63 V, 100 C with 5% OCV. The spread and the skew must also hold
+at FF.
+
+=========================  =======  ==================================================
+Figure                     Limit    Computed by
+=========================  =======  ==================================================
+tap arrival spread         15 ps    H-tree tap report
+H-tree after the root      120 ps   H-tree tap report
+insertion                  595 ps   flat timing across both levels (``clock_insertion``)
+core-domain skew           100 ps   flat timing across both levels (``clock_skew``)
+=========================  =======  ==================================================
+
+The H-tree tap report runs as ``make egress_sched-taps``, and flat timing
+across both levels runs in ``make own-checks``.
+
+Insertion is planned as at most 260 ps in the H-tree and 300 ps in a slice's
+own tree. At most 50 ps of the skew is spent inside a slice. The H-tree keeps
+at most 120 ps of delay after its root, so 5% derates add at most 12 ps
+between taps.
+
+7.3 Definitions
+---------------
+
+A tap is a slice's ``clk`` pin. Arrivals are counted from the block's ``clk``
+port, and early and late arrivals carry the 5% OCV derates.
+
+The tap arrival spread is the latest late arrival at one tap less the
+earliest early arrival at another, with the path that the two taps share
+removed, taken over every pair of taps. For taps on different branches that
+path ends at the output of the H-tree root buffer, and for taps on the same
+branch at the output of their branch buffer. The H-tree tap report gives it at SS and at FF, with
+the nominal spread (without derates) beside it.
+
+The insertion is the latest late arrival at the clock pin of any core-clock
+register or SRAM, in the slices and the top. The limit applies at SS, and flat
+timing across both levels reports the figure at FF as well.
+
+The skew across the core domain is the latest late arrival less the earliest
+early arrival over the clock pins of every core-clock register in the four
+slices and the top. The common path, from the ``clk`` port through the H-tree
+root buffer, is removed. Flat timing across both levels gives it at SS and at
+FF, with the nominal spread beside it.
 
 8. Budgets
 ==========
@@ -317,10 +367,6 @@ top outputs                    grants and ``qm_evt_ready`` 530 ps, AHB 2.0 ns
 slice inputs from die pins     die figure plus 70 ps for the top's buffers and wire
 slice links to the top         60% of the period outside the slice (706 ps), registered at
                                both ends, minimum input delay -40 ps
-tap arrival spread             at most 15 ps between the four taps at each corner
-H-tree after the root          at most 120 ps, so 5% derates add at most 12 ps between taps
-insertion                      H-tree at most 260 ps, slice tree at most 300 ps, total 595 ps
-core-domain skew               at most 100 ps, at most 50 ps inside a slice
 =============================  ==============================================================
 
 The -40 ps minimum input delay on the inner links makes the receiving slice
@@ -338,10 +384,58 @@ static IR drop                 slice 1.0% and top 2.0% of the supply, 3% togethe
 SRAM power for IR              1.0 mW per 32x46 or 64x28, 3.0 mW per 256x64 (estimates)
 hold-fix cells                 at most 10% of standard-cell area
 SLVT cells                     at most 25% of cells
-cells                          slice about 22,000, top about 11,000 of its own
+cells                          slice about 22,000, top about 2,400 of its own, block about
+                               99,000 as placed
+SRAMs                          30 as placed, 7 in each slice and 2 in the top
 =============================  ==============================================================
 
 The IR budget is split between the levels because their drops add.
+
+The block holds 98,936 cells as placed (run R12), 22,976 in each slice and
+7,032 in the top, and 30 SRAMs. A slice synthesizes to 20,035 cells (run R10)
+and gains its clock tree, 1,799 hold-fix cells (run R12) and timing repair in
+the layout. The top's own 2,402 cells roughly triple, mostly by the buffers
+that timing and design repair add on the links and pins that run along the
+strip. On the layout of run R12 the top holds 3,536 such buffers, 349 port
+buffers, 635 hold-fix cells and 104 clock tree cells.
+
+The requirements estimated the top's own logic at about 11,000 cells. The top
+synthesizes to 2,402 standard cells with every unit present (run R11), so its
+planned size is corrected to about 2,400. No logic is added to reach a size.
+The count per unit below was made by synthesizing each unit of the top alone
+from the frozen RTL, with the project's synthesis script and only the unit's
+clocks constrained. A count includes the unit's clock gates and synchronizers
+and leaves out its SRAM macro.
+
+============================  =====  =========  =====
+Unit                          Cells  Registers  Share
+============================  =====  =========  =====
+``ahb_slave``                   208         52   8.1%
+``ahb_crossing``                182         67   7.1%
+``ring_master``                 557        132  21.6%
+``pfc_intake``                  464        220  18.0%
+``timebase``                    644        262  25.0%
+``profile_table``, 2 copies     518        164  20.1%
+total                         2,573        897   100%
+============================  =====  =========  =====
+
+The units sum to 2,573 cells, 171 more than the flat synthesis of the top.
+Registers (897) and clock gates (14) agree exactly. The difference lies in
+inverters and buffers (791 alone against 629 flat) and in ten logic gates, at
+the unit boundaries that the flat synthesis optimizes across. The top module
+itself adds only wiring, one gate and tie cells.
+
+None of the units holds a wide structure in standard cells, so none needs
+more. Each profile table keeps its 256 entries of 64 bits in an SRAM macro,
+and its cells are the request registers of its two slices, the 64-bit response
+register and the ring's access. The AHB slave has one transfer outstanding, and
+the crossing carries one request word and one response word, so both are
+narrow. The ring master holds the command, the top registers and a single ring
+slot, because one transfer is on the ring at a time. Most of the timebase and
+the PFC intake are the two transport stages that bring the time (28 bits) and
+the decoded events (24 bits) to all four slices with equal latency. The unique
+logic of the block is therefore about 22,400 cells as synthesized (20,035 in
+the slice and 2,402 in the top), against the requirement's estimate of 33,000.
 
 9. Verification
 ===============
