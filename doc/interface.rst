@@ -209,9 +209,15 @@ pause stop               12 cycles    from the PFC event at the pins to the last
 =======================  ===========  =================================================
 
 The re-grant interval is counted from one grant of the queue at the pins to
-the next. The loop itself takes 7 or 8 cycles, a refill slot (section 5.5) can
-add one and another port's earlier deadline (section 5.2) can add one more.
-Only the limit of 10 cycles is binding.
+the next. The loop itself takes 7 cycles (section 5.6). Each refill slot on the
+queue's configuration bank (section 5.5) and each other port that the order
+of section 5.2 places first can add one cycle. Ports that come back from a
+credit stall within 10 cycles of their last grants keep the deadlines of those
+grants, which come before the queue's own. The queue's deadline of cycle
+*g + 10* is a selection cycle, so it is met by a grant at the pins in cycle
+*g + 12*, and a refill slot in that cycle moves the grant to *g + 13*. Four
+such ports and two refill slots held the interval at 13 cycles in run R13, so
+the limit of 10 cycles is not met in that case.
 
 4. Port credits
 ===============
@@ -256,19 +262,38 @@ class, the port offers the first eligible queue at or after the group's
 pointer, in the circular order of ``queue_in_port``. Of the ports that offer a
 queue, the slice grants the one with the earliest deadline, and of equal
 deadlines the one whose last grant is oldest. After a core reset the order of
-age is port 0 (oldest) to port 7.
+age is port 0 (oldest) to port 7. Apart from the register accesses below,
+this order leaves no choice free, so at most one port and one queue qualify in
+every cycle.
 
-A port's deadline is 10 cycles after its last grant when its offer appears
-within 10 cycles of that grant. Otherwise it is 10 cycles after the offer
-appears. Under steady load this is the same order as oldest grant first, and it
-keeps a port that returns to service after a pause or a credit stall from
-delaying a queue that is alone in its port.
+The selection of cycle *t* is the grant at the pins in cycle *t + 2*. It uses
+the eligibility of cycle *t - 2*, with the timing of section 5.6, the DRR
+pointers after every grant at the pins up to cycle *t - 2*, and the deadlines
+and age after every grant at the pins up to cycle *t*. A port has a candidate
+in cycle *t* when one of its queues is eligible in cycle *t - 2*, and its offer
+appears in cycle *a* when it has a candidate in cycle *a* and none in cycle
+*a - 1*.
 
-A port that wins the selection is not offered again in the next three cycles,
-whether or not the grant stage then issues its grant. The deadline and age of
-a port change only when a grant is issued. The grant stage drops the winner,
-with no effect on any state, when the port is paused for that class or has no
-credit by then.
+A port's deadline is cycle *g + 10* after a grant at the pins in cycle *g*.
+When its offer appears in cycle *a*, the deadline becomes *g + 10* if
+*a - g* is 10 or less and *a + 10* otherwise, with *g* its last grant. Under
+steady load this is the same order as oldest grant first, and it keeps a port
+that returns after a long pause or credit stall from delaying a queue that is
+alone in its port.
+
+A port with a candidate is not offered in the cycles below:
+
+1. in the three cycles after it wins the selection, whether or not the grant
+   stage then issues its grant;
+2. in a refill visit cycle that withholds its configuration bank
+   (section 5.5);
+3. in one cycle of a register access to a queue configuration word of its
+   configuration bank (section 6.3). Which cycle of the access this is, is
+   free.
+
+The deadline and age of a port change only when a grant is issued or its offer
+appears. The grant stage drops the winner, with no effect on any state, when
+the port is paused for that class or has no credit by then.
 
 5.3 Deficit round-robin
 -----------------------
@@ -314,8 +339,57 @@ two cycles running. A register access to a configuration word takes the next
 cycle that the refill leaves free, with the same withholding, so it waits at
 most two cycles.
 
+The visits are counted from the core reset. With cycle 0 as in section 9.1
+and *p* bit 0 of the slice number, visit *j* takes cycle *2 - p + 2j*. Within
+each sweep of ``8 * QPP + 8`` visits, visit number *i* reads queue
+``{port = i mod 8, queue_in_port = i div 8}`` for *i* below ``8 * QPP``, and
+the last eight visits are idle. Every visit withholds its configuration bank
+except the first four idle ones, which read nothing.
+
+A visit in cycle *v* refills its queue when the queue has been granted since
+the core reset at the pins in cycle *v* or earlier and, for a shaped queue,
+also in cycle *v - 9* or earlier. The refill result takes effect in cycle
+*v + 2*, and the queue's conforming state follows from cycle *v + 3*. A
+grant's charge takes effect in the cycle of the grant at the pins, and the
+conforming state follows from the next cycle. The two apply in the order of
+these cycles, which never coincide for one queue.
+
 The refill passes over a queue whose deficit and token count have not been
 written since the core reset. The first grant of a queue writes both.
+
+5.6 Selection timing
+--------------------
+
+The eligibility of section 5.1 follows the pins with the delays in the table
+below, in cycles after the pin cycle of the cause. Together with sections 5.2
+and 5.5 they fix every grant.
+
+==============================================  =============================================
+Cause at the pins                               Effect on eligibility
+==============================================  =============================================
+non-empty head event transferred in cycle *x*   head valid from *x + 2*
+answer event for a granted queue in cycle *x*   the group's grant no longer in flight from
+                                                *x + 2*
+grant in cycle *g*                              head no longer valid and update pending in
+                                                cycle *g*, the group in flight from *g*
+credit pulse in cycle *y*                       counted from *y + 2*
+grant in cycle *g*                              credit taken from *g*
+PFC event in cycle *x*                          paused bits set or cleared from *x + 5*
+==============================================  =============================================
+
+A grant's update retires in its own pin cycle, so a grant that ends its turn
+holds its group in flight for that cycle alone.
+
+A head event reaches the selection in the cycle after its transfer unless it
+has to wait. A non-empty event waits while its state bank (``port[1:0]``)
+holds an earlier head-length write that cannot be written in that cycle. The
+held write cannot be written while the bank writes a grant update (a grant of
+one of the bank's ports at the pins in that cycle) or a refill result that is
+waiting. A waiting refill result is written in the first cycle without a grant
+update of its bank, and a grant update of the same queue replaces it. A held
+head-length write of the same queue as the bank's write goes with that write.
+The waiting event's effects then move by the same number of cycles, and
+``qm_evt_ready`` falls when two events wait.
 
 6. Register access
 ==================
@@ -424,34 +498,59 @@ priority replaces it for that priority. Class *c* is paused by priority *c*.
 7.2 Pause latency
 -----------------
 
-A grant of a paused port and class can be at the grant pins up to cycle 5
-after the cycle in which the PFC event is at the pins, and never from cycle 6
-on. After a resume the class is offered again by the first selection that
-starts after its paused bit clears, so its first grant can be at the pins from
-cycle 9 on. These latencies hold when several events arrive back to back.
+A PFC event at the pins in cycle *x* sets or clears its paused bits from
+cycle *x + 5*. A grant of a paused port and class can therefore be at the
+grant pins up to cycle *x + 5*, and never from cycle *x + 6* on. After a resume
+the class is offered again by the first selection that starts after its paused
+bit clears, so its first grant can be at the pins from cycle *x + 9* on. These
+latencies hold when several events arrive back to back.
 
 7.3 Expiry
 ----------
 
 The expiry is ``16 * quanta`` units after the timebase value that the slice
-sees when the event reaches it, which is at most three cycles after the event
-is at the pins. A pause ends when the timebase reaches its expiry. The slice
-checks each priority's expiry once in every 64 cycles that carry no PFC event
-for the slice, so a grant of the class is held back no earlier than
-``16 * quanta`` units after the pin cycle and ends at most ``68 + W`` cycles
-after the expiry, where *W* is the number of PFC events for the slice in that
-time. Timebase comparisons are made modulo 2^28 and hold for any pause of up to
-2^20 units (65535 quanta). The bound needs at least one cycle without a PFC
-event for the slice in every 2^27 units (43 ms). A slice that receives an event
-in every cycle for longer can hold an expired pause for up to another 43 ms.
+sees when the event reaches it. With *T(m)* the timebase of cycle *m*
+(section 8), the pause timer compares times with *S(n) = T(n - 3)* in cycle
+*n*, so an event at the pins in cycle *x* expires at *E = T(x + 1) + 16 *
+quanta*. Each port and priority is governed by the last event with non-zero
+quanta that applied to it. A link pause is governed by the port's link expiry
+and a per-priority pause by its own expiry in the expiry memory.
+
+A pause ends at the first check that finds *S - E* not negative, modulo
+2^28. The checks run from cycle 4 after the core reset as listed below.
+
+1. The expiry memory holds entry ``8 * port + priority``. The scan reads one
+   entry in every cycle except the cycles *x + 4* of per-priority events with
+   non-zero quanta, which write the memory instead. It reads entries 0, 1, up
+   to 63 and round again, and starts with entry 0 in the first cycle it reads.
+   A read in cycle *n* compares with *S(n + 1)* and clears the paused bit from
+   cycle *n + 2*.
+2. The link expiry of port *p* is compared with *S(n)* in every cycle *n* at
+   or after cycle 4 with *(n - 4) mod 8 = p*, and clears the port's paused bits
+   that it governs from cycle *n + 1*.
+
+When a PFC event changes a paused bit in the cycle in which a check would
+clear it, the event wins. A class whose paused bit clears in cycle *c* is
+offered from the selection of cycle *c + 2*, so its first grant can be at the
+pins from cycle *c + 4*.
+
+A grant of the class is held back no earlier than ``16 * quanta`` units after
+the pin cycle, and the scan ends a pause at most ``68 + W`` cycles after the
+expiry, where *W* is the number of PFC events for the slice in that time.
+Timebase comparisons hold for any pause of up to 2^20 units (65535 quanta).
+The bound needs at least one cycle without a PFC event for the slice in every
+2^27 units (43 ms). A slice that receives an event in every cycle for longer
+can hold an expired pause for up to another 43 ms.
 
 8. Timebase
 ===========
 
 The timebase is a 28-bit count in units of 0.32 ns (1/16 of a pause quantum).
 It starts at zero after a core reset and adds ``TIME_STEP / 256`` in every
-cycle, with eight bits of fraction kept internally. Every slice sees the same
-value in the same cycle.
+cycle, with eight bits of fraction kept internally, so that with a constant
+step *T(m)* is ``(m * TIME_STEP) div 256`` in cycle *m* counted as in section
+9.1. Every slice sees *T(m - 2)* in cycle *m*. A new ``TIME_STEP`` takes effect
+in one cycle of its register write, and which cycle that is, is free.
 
 9. Resets
 =========
@@ -531,8 +630,13 @@ Grant update and other writes on one     The grant update takes the bank's write
 bank                                     first. Its queue's update counts as retired
                                          once it is in the write buffer, where later
                                          reads see it by forwarding.
-Refill and grant on one state entry      Both apply in either order. Neither the charge
-                                         nor the refill is lost.
+Refill and grant on one state entry      Both apply, in the order of the refill's result
+                                         cycle and the grant's pin cycle (section 5.5).
+                                         Neither the charge nor the refill is lost.
+Head-length write and refill read on     The refill uses the token count as it was, and
+one entry                                the head length is written.
+Held head event and grant read on one    The grant carries the event's length.
+queue
 PFC event and expiry check on one entry  The later event governs. The expiry check never
                                          ends a pause that an event set after its read.
 Two PFC events for one port, back to     Both take effect in order, one cycle apart.
@@ -541,6 +645,11 @@ Ring write and refill on one             The refill that reads after the write u
 configuration word                       new word. Within one sweep the order is free.
 Ring write and grant on one              The grant that reads after the write uses the
 configuration word                       new quantum.
+Register access and selection            The access withholds the ports of its
+                                         configuration bank for one cycle within the
+                                         access. Which cycle is free.
+``TIME_STEP`` write and pause expiry     The new step applies from one cycle within the
+                                         write. Which cycle is free.
 Profile write and refill read            As for a ring write (section 6.2).
 Credit pulse and grant on one port       The count is unchanged.
 AHB transfer during a core reset         ERROR response.

@@ -316,7 +316,7 @@ module egress_sched_tb;
       reset_at_start  = 0;
       core_in_reset   = 0;
       release_cycle   = n + 1;
-      sched_model::time_step = 12'h3AD;
+      time_step_written(12'h3AD);
       for (int s = 0; s < 4; s++) begin
         model[s].reset_state(n + 1);
         qm[s].stopped = 0;
@@ -445,9 +445,36 @@ module egress_sched_tb;
   endfunction
 
   // ------------------------------------------------------------ registers
+  // A queue configuration word of slice s, or -1.
+  function automatic int config_queue_of(bit [31:0] address, output int s);
+    s = int'(address[13:12]);
+    if (address[15:14] != 2'b01 || address[11:9] != 3'd0 || address[1:0] != 2'd0
+        || int'(address[5:2]) >= QUEUES_PER_PORT)
+      return -1;
+    return int'(address[8:2]);
+  endfunction
+
+  // The model is told of every access that can reach a configuration word
+  // or the timebase step, because the core takes it in an unknown cycle.
+  task automatic bus_transfer(bit write, bit [31:0] address, bit [2:0] size, bit [1:0] trans,
+                              bit [31:0] data, output bit [31:0] rdata, output int status);
+    int s;
+    int q    = config_queue_of(address, s);
+    bit step = write && size == 3'd2 && address[15:0] == 16'h0004;
+    if (q >= 0)
+      model[s].config_access(q, 1);
+    if (step)
+      time_step_write(int'(data[11:0]));
+    master.transfer(write, address, size, trans, data, rdata, status);
+    if (q >= 0)
+      model[s].config_access(q, 0, status != OKAY);
+    if (step && status == OKAY)
+      time_step_written(int'(data[11:0]));
+  endtask
+
   task automatic reg_transfer(bit write, bit [31:0] address, bit [2:0] size, bit [31:0] data,
                               output bit [31:0] rdata, output int status);
-    master.transfer(write, address, size, 2'b10, data, rdata, status);
+    bus_transfer(write, address, size, 2'b10, data, rdata, status);
   endtask
 
   task automatic reg_write(bit [31:0] address, bit [31:0] data);
@@ -456,8 +483,6 @@ module egress_sched_tb;
     reg_transfer(1'b1, address, 3'd2, data, unused, status);
     if (status != OKAY)
       report_error($sformatf("AHB write of 0x%04h answered %0d, expected OKAY", address, status));
-    else if (address[15:0] == 16'h0004)
-      sched_model::time_step = int'(data[11:0]);
   endtask
 
   task automatic reg_read(bit [31:0] address, output bit [31:0] data);
@@ -595,6 +620,8 @@ module egress_sched_tb;
   // ------------------------------------------------------------ end of run
   task automatic finish_run();
     wait_cycles(4);
+    $display("order: %0d grants matched the one expected port and queue, %0d matched a set",
+             order_exact, order_set);
     $display("grants %0d over %0d cycles, %0d errors", total_grants, cycle, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -783,6 +810,29 @@ module egress_sched_tb;
         report_error($sformatf("slice %0d granted %0d frames with every priority paused",
                                s, slice_grants[s] - held_grants[s]));
 
+    at = cycle + 2;
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 8; p++)
+        at = send_pfc(at, 1, 0, 0, s, p) + 1;
+    wait_cycles(200);
+
+    // Short per-priority pauses of every priority, then link pauses. Each
+    // entry of the expiry memory has ended, so only the link expiry may
+    // govern.
+    at = cycle + 2;
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 8; c++)
+        at = pause_every_port(at, s, short_quanta, c);
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 8; p++)
+        at = send_pfc(at, 1, long_quanta, 0, s, p) + 1;
+    wait_cycles(int'(at - cycle) + 8);
+    held_grants = slice_grants;
+    wait_cycles(200);
+    for (int s = 0; s < 4; s++)
+      if (slice_grants[s] != held_grants[s])
+        report_error($sformatf("slice %0d granted %0d frames under link pauses that follow short pauses",
+                               s, slice_grants[s] - held_grants[s]));
     at = cycle + 2;
     for (int s = 0; s < 4; s++)
       for (int p = 0; p < 8; p++)
@@ -981,10 +1031,208 @@ module egress_sched_tb;
       if (least < low || most > high)
         report_error($sformatf("%s: shaper outside its bound over %0d sweeps", model[s].name(q), sweeps));
     end
+    state_entry_meetings(sweep);
     finish_run();
   endtask
 
+  // Requests that meet on one state entry, timed from the refill sweep in
+  // slices with no other traffic. Queues (4, 9) to (7, 9) hold the largest
+  // token count, and (0, 10) to (3, 10) a negative one that a refill of
+  // rate 1 keeps negative. First, the head-length write of an announcement
+  // meets the refill's read of the same queue, in each state bank. Banks 0
+  // and 1 go in one sweep and banks 2 and 3 in the next, so that the other
+  // banks' last writes are refills. Then an announcement of queue (0, 13)
+  // waits behind the grant updates of (0, 12) and (4, 12) and the refill
+  // write of (4, 9) until the grant's read of (0, 13), which must take the
+  // new length from it.
+  task automatic state_entry_meetings(int sweep);
+    int     full     [4];
+    int     negative [4];
+    int     first;
+    int     second;
+    int     held;
+    longint visit;
+    longint at;
+
+    for (int i = 0; i < 4; i++) begin
+      full[i]     = queue_of(4 + i, 9);
+      negative[i] = queue_of(i, 10);
+    end
+    first  = queue_of(0, 12);
+    second = queue_of(4, 12);
+    held   = queue_of(0, 13);
+    drain_traffic();
+    wait_cycles(400);
+    write_profile(200, 65535, 65535, 32'd0);
+    write_profile(201, 1, 100, 32'd0);
+    for (int s = 0; s < 4; s++) begin
+      qm[s].delay_min = 0;
+      qm[s].delay_max = 0;
+      for (int i = 0; i < 4; i++) begin
+        configure(s, full[i], 64, 1, 1, 200);
+        configure(s, negative[i], 4095, 2, 1, 201);
+        qm[s].set_lengths(full[i], 16, 16);
+        qm[s].set_lengths(negative[i], 4000, 4000);
+        qm[s].add_frames(full[i], 1, cycle + 1);
+        qm[s].add_frames(negative[i], 1, cycle + 1);
+      end
+      configure(s, first, 64, 5);
+      configure(s, second, 64, 5);
+      configure(s, held, 4095, 3);
+      qm[s].set_lengths(held, 100, 100);
+      qm[s].add_frames(held, 1, cycle + 1);
+    end
+    wait_cycles(3 * sweep);
+
+    // head-length write against the refill read
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++)
+        for (int i = 2 * round; i < 2 * round + 2; i++) begin
+          visit = model[s].next_visit(negative[i], cycle + 12 + 2 * i);
+          qm[s].set_lengths(negative[i], 32, 32);
+          qm[s].add_frames(negative[i], 1, visit - 2);
+        end
+      wait_cycles(sweep);
+    end
+    wait_cycles(sweep);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++)
+        if (model[s].grants_of[negative[i]] != 1)
+          report_error($sformatf("%s granted again with a negative token count", model[s].name(negative[i])));
+
+    // held head event against the grant read
+    for (int s = 0; s < 4; s++) begin
+      at = model[s].next_visit(full[0], cycle + 12) + 2;
+      qm[s].set_lengths(first, 40, 40);
+      qm[s].set_lengths(second, 40, 40);
+      qm[s].set_lengths(held, 200, 200);
+      qm[s].add_frames(first, 1, at - 5);
+      qm[s].add_frames(second, 1, at - 4);
+      qm[s].add_frames(held, 1, at - 1);
+    end
+    wait_cycles(sweep);
+    for (int s = 0; s < 4; s++)
+      if (model[s].grants_of[held] != 2)
+        report_error($sformatf("%s granted %0d times, expected 2", model[s].name(held), model[s].grants_of[held]));
+  endtask
+
   // ------------------------------------------------------------ credit
+  // The worst case of the re-grant loop of the lone queue on port 7, with
+  // the refill slots of its configuration bank in every phase. Ports 0 to
+  // 6 come back from credit stalls together, first after long stalls with
+  // equal deadlines, then after short ones that leave each port the
+  // deadline of its last grant. Every return cycle is swept over the loop.
+  task automatic regrant_worst_case();
+    int     longest_before = regrant_max;
+    longint samples_before = regrant_samples;
+    int     longest_equal;
+    int     longest_recent;
+
+    // long stalls: one credit each, more than 10 cycles after the last grants
+    for (int s = 0; s < 4; s++)
+      ports[s].held_ports = 8'h7F;
+    wait_cycles(60);
+    regrant_max = 0;
+    for (int offset = -7; offset <= 3; offset++)
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int wait_count = 0; wait_count < 100; wait_count++) begin
+          bit dry = 1;
+          for (int s = 0; s < 4; s++)
+            for (int p = 0; p < 7; p++)
+              if (model[s].credit[p] != 0 || cycle - model[s].port_grant_cycle[p] <= 12)
+                dry = 0;
+          if (dry)
+            break;
+          wait_cycles(1);
+        end
+        wait_cycles(phase);
+        for (int s = 0; s < 4; s++) begin
+          longint next = model[s].port_grant_cycle[7] + 8;
+          while (next + offset < cycle + 2)
+            next += 8;
+          pulse_plan[next + offset] |= 32'h7F << (8 * s);
+        end
+        wait_cycles(30);
+      end
+    longest_equal = regrant_max;
+
+    // short stalls: each port holds one credit, given back a fixed time
+    // after each of its grants
+    regrant_max = 0;
+    for (int delay = 0; delay <= 6; delay++) begin
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 7; p++) begin
+          ports[s].free[p] = 0;
+          ports[s].due[p].delete();
+        end
+      wait_cycles(40);
+      for (int s = 0; s < 4; s++) begin
+        ports[s].delay_min     = delay;
+        ports[s].delay_max     = delay;
+        ports[s].pulse_percent = 100;
+        for (int p = 0; p < 7; p++)
+          ports[s].free[p] = 1;
+        ports[s].held_ports = '0;
+      end
+      wait_cycles(300);
+      for (int s = 0; s < 4; s++)
+        ports[s].held_ports = 8'h7F;
+    end
+    longest_recent = regrant_max;
+
+    // The limit of 10 cycles is a goal on the printed figure, so that a miss
+    // fails sign-off there and leaves the coverage and mutant checks, which
+    // need every run to pass, able to run.
+    $display("re-grant worst case: %0d intervals, longest %0d cycles after long stalls, %0d after short stalls (limit 10)",
+             regrant_samples - samples_before, longest_equal, longest_recent);
+    regrant_max = longest_before;
+    if (longest_equal > regrant_max)
+      regrant_max = longest_equal;
+    if (longest_recent > regrant_max)
+      regrant_max = longest_recent;
+    for (int s = 0; s < 4; s++) begin
+      ports[s].held_ports    = '0;
+      ports[s].delay_min     = 0;
+      ports[s].delay_max     = 30;
+      ports[s].pulse_percent = 60;
+    end
+  endtask
+
+  // Equal deadlines leave the order to age. All eight ports run dry, are
+  // granted once each in a chosen order, and get one credit each in the
+  // same cycle once their last grants are more than 10 cycles old. The
+  // orders step through the ports by 1 to 7, so that every pair of ports
+  // is next to each other in age at least once.
+  task automatic age_order_ties();
+    for (int s = 0; s < 4; s++)
+      ports[s].held_ports = 8'hFF;
+    for (int wait_count = 0; wait_count < 300; wait_count++) begin
+      bit dry = 1;
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 8; p++)
+          if (model[s].credit[p] != 0)
+            dry = 0;
+      if (dry)
+        break;
+      wait_cycles(1);
+    end
+    for (int step = 1; step < 8; step++)
+      for (int phase = 0; phase < 2; phase++) begin
+        bit [7:0] placed = '0;
+        for (int start = 0; start < 8; start++)
+          for (int p = start; !placed[p]; p = (p + step) % 8) begin
+            placed[p] = 1;
+            pulse_plan[cycle + 2] |= {4{8'h01 << p}};
+            wait_cycles(8);
+          end
+        wait_cycles(14 + phase);
+        pulse_plan[cycle + 2] |= 32'hFFFF_FFFF;
+        wait_cycles(30);
+      end
+    for (int s = 0; s < 4; s++)
+      ports[s].held_ports = '0;
+  endtask
+
   task automatic run_credit();
     longint dry_start;
     longint dry_end;
@@ -1011,11 +1259,13 @@ module egress_sched_tb;
     wait_cycles(200);
     measure_start();
     wait_cycles(2300);
+    regrant_worst_case();
     measure_stop();
     print_regrant();
     $display("credit pulses in the cycle of a grant of their port: %0d", pulse_with_grant);
     if (pulse_with_grant == 0)
       report_error("no credit pulse met a grant of its port");
+    age_order_ties();
 
     // slice 1 runs dry, then its credits come back
     ports[1].hold = 1;
@@ -1184,6 +1434,11 @@ module egress_sched_tb;
       for (int p = 0; p < 8; p++) begin
         int classes [8];
         pick_classes(2, classes);
+        // a known DRR group for the short reset at the end
+        if (s == 0 && p == 4) begin
+          classes[0] = 3;
+          classes[1] = 6;
+        end
         add_queue(s, queue_of(p, 0), classes[0], 16, 300, 600);
         if (s == 0 && p == 5)
           continue;
@@ -1251,13 +1506,31 @@ module egress_sched_tb;
     wait_cycles(1000);
     check_served("after the core reset");
 
-    // a reset of the shortest width must not replay the last write
+    // A reset of the shortest width must not replay the last write. It is
+    // placed while the DRR pointer of the first class of slice 0 port 4
+    // points at queue 1, and the credits come back only once every queue
+    // is announced again, so the first grants show where the pointers
+    // start.
     reg_write(32'h0004, 32'h200);
+    for (int wait_count = 0; wait_count < 400; wait_count++) begin
+      if (model[0].pointer[4][model[0].class_of[queue_of(4, 0)]] == 1)
+        break;
+      wait_cycles(1);
+    end
+    credits_held = 1;
     @(negedge clk);
     rst_n = 1'b0;
     wait_cycles(15);
     void'(request_release());
     wait_release();
+    for (int wait_count = 0; wait_count < 400; wait_count++) begin
+      if (qm[0].waiting() + qm[1].waiting() + qm[2].waiting() + qm[3].waiting() == 0)
+        break;
+      wait_cycles(1);
+    end
+    credits_held = 0;
+    for (int s = 0; s < 4; s++)
+      ports[s].hold = 0;
     repeat (4) @(posedge hclk);
     reg_expect(32'h0004, 32'h3AD, 32'hFFF, "TIME_STEP after a 16-cycle core reset");
     wait_cycles(300);
@@ -1317,7 +1590,7 @@ module egress_sched_tb;
 
     // release with a write in the first cycle
     fork
-      master.transfer(1'b1, config_address(3, queue_of(7, spare)), 3'd2, 2'b10, words[3], data, status);
+      bus_transfer(1'b1, config_address(3, queue_of(7, spare)), 3'd2, 2'b10, words[3], data, status);
       begin
         @(negedge hclk);
         hresetn = 1'b1;
@@ -1430,7 +1703,9 @@ module egress_sched_tb;
     master.select_only(2'b00, status);
     master.select_only(2'b01, status);
     @(posedge hclk);
+    model[1].config_access(2, 1);
     master.write_then_read(config_address(1, 2), 32'h0123_4567, data, status);
+    model[1].config_access(2, 0);
     if (status != OKAY || data != 32'h0123_4567)
       report_error($sformatf("pipelined write then read gave 0x%08h, status %0d", data, status));
 

@@ -13,6 +13,7 @@ package port_logic_model;
     int     delay_max;
     int     pulse_percent;
     bit     hold;
+    bit [7:0] held_ports;
     bit     keep      [8];
 
     function new();
@@ -20,6 +21,7 @@ package port_logic_model;
       delay_max     = 6;
       pulse_percent = 100;
       hold          = 0;
+      held_ports    = '0;
       for (int p = 0; p < 8; p++) begin
         buffers[p] = 32;
         free[p]    = 0;
@@ -48,7 +50,7 @@ package port_logic_model;
           void'(due[p].pop_front());
           free[p]++;
         end
-        if (!hold && free[p] > 0 && $urandom_range(99, 0) < pulse_percent) begin
+        if (!hold && !held_ports[p] && free[p] > 0 && $urandom_range(99, 0) < pulse_percent) begin
           result[p] = 1'b1;
           free[p]--;
         end

@@ -33,6 +33,13 @@ package sched_model;
 
   localparam longint NEVER      = -64'sd1000000;
 
+  // selection pipeline
+  localparam int RING           = 16;
+  localparam int DEADLINE       = 10;
+  localparam int IDLE_VISITS    = 8;
+  localparam int LOOKAHEAD      = 4;
+  localparam int CONFIG_QUIET   = 64;
+
   // --------------------------------------------------------------------------
   // Shared state
   // --------------------------------------------------------------------------
@@ -45,12 +52,33 @@ package sched_model;
   int          pause_stop_max     = 0;
   longint      pause_stop_samples = 0;
 
+  // A TIME_STEP write lands in an unknown cycle, so the step is a range
+  // until its response.
+  int          step_low           = 12'h3AD;
+  int          step_high          = 12'h3AD;
+
+  // grants whose port and queue the model fixed, and grants checked
+  // against a set of ports or queues
+  longint      order_exact        = 0;
+  longint      order_set          = 0;
+
   function automatic void report_error(string text);
     error_count++;
     if (error_count <= error_print_limit)
       $display("ERROR cycle %0d: %s", now, text);
     else if (error_count == error_print_limit + 1)
       $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic void time_step_write(int step);
+    step_low  = step < time_step ? step : time_step;
+    step_high = step > time_step ? step : time_step;
+  endfunction
+
+  function automatic void time_step_written(int step);
+    time_step = step;
+    step_low  = step;
+    step_high = step;
   endfunction
 
   function automatic int profile_rate(int index);
@@ -137,6 +165,97 @@ package sched_model;
     longint      grants_of     [128];
     longint      units_of      [128];
 
+    // ------------------------------------------------ pipeline at the pins
+    // Pin inputs of the last cycles, by cycle.
+    longint      pin_cycle      [RING];
+    int          pin_grant      [RING];
+    bit          pin_turn_end   [RING];
+    int          pin_length     [RING];
+    bit          pin_push       [RING];
+    bit [19:0]   pin_push_data  [RING];
+    bit [7:0]    pin_pulses     [RING];
+    bit          pin_pfc        [RING];
+    bit [22:0]   pin_pfc_data   [RING];
+
+    longint      cycle0;
+    longint      mirror_cycle;
+
+    // head event intake and state bank buffers
+    int          intake_count;
+    bit [19:0]   intake_entry   [2];
+    bit          event_held     [4];
+    int          event_held_queue  [4];
+    bit          refill_held    [4];
+    int          refill_held_queue [4];
+    bit          state_known    [128];
+
+    // stage 1 flags and credit counters
+    bit          flag_head      [128];
+    bit          flag_pending   [128];
+    bit          flag_awaiting  [128];
+    bit          flag_conforming [128];
+    bit          tokens_known   [128];
+    int          token_count    [128];
+    int          credit_count   [8];
+    bit [7:0]    credit_pulse_q;
+
+    // refill sweep
+    bit          visit_next;
+    int          visit_index;
+    bit          visited;
+    bit          prefetched;
+    int          visited_queue;
+    int          prefetch_queue_q;
+    bit          prefetch_known_q;
+    bit [3:0]    ahead_requested;
+    bit [3:0]    ahead_shaper;
+    bit          current_visit;
+    bit          current_known;
+    bit          current_requested;
+    bit          current_shaper;
+    int          current_queue;
+
+    // pause timer, with expiry times as ranges while the step is uncertain
+    bit [63:0]   paused_may;
+    bit [63:0]   paused_must;
+    bit [63:0]   source_link;
+    longint      expiry_low     [64];
+    longint      expiry_high    [64];
+    longint      link_low       [8];
+    longint      link_high      [8];
+    int          scan_pointer;
+    int          scan_entry;
+    bit          scan_read;
+    longint      stored_low;
+    longint      stored_high;
+    longint      accumulated_low;
+    longint      accumulated_high;
+    longint      time_low       [RING];
+    longint      time_high      [RING];
+
+    // views of each cycle
+    bit [7:0]    candidate_may_at   [RING];
+    bit [7:0]    candidate_must_at  [RING];
+    bit [15:0]   candidate_queues_at [RING][8];
+    bit [7:0]    withhold_may_at    [RING];
+    bit [7:0]    withhold_must_at   [RING];
+    bit [63:0]   paused_may_at      [RING];
+    bit [63:0]   paused_must_at     [RING];
+    bit [7:0]    credit_ok_at       [RING];
+    bit [7:0]    pick_may_at        [RING];
+    bit [7:0]    pick_must_at       [RING];
+
+    // stage 3
+    longint      deadline_low   [8];
+    longint      deadline_high  [8];
+    longint      last_grant     [8];
+    bit [7:0]    older          [8];
+
+    // register accesses to queue configuration words
+    int          config_accesses;
+    bit [7:0]    config_ports;
+    longint      config_quiet_at;
+
     function new(int slice_index, int qpp);
       index = slice_index;
       set_qpp(qpp);
@@ -146,6 +265,13 @@ package sched_model;
         shaper_known[q]  = 0;
         shaper_failed[q] = 0;
       end
+      for (int k = 0; k < 64; k++) begin
+        expiry_low[k]  = 0;
+        expiry_high[k] = 0;
+      end
+      config_accesses = 0;
+      config_ports    = '0;
+      config_quiet_at = NEVER;
       reset_state(0);
     endfunction
 
@@ -196,6 +322,7 @@ package sched_model;
           episode_start[p][c]      = NEVER;
         end
       end
+      reset_pipeline(cycle0);
     endfunction
 
     // ------------------------------------------------------ configuration
@@ -206,6 +333,8 @@ package sched_model;
       profile_index[q] = int'(word[23:16]);
       class_of[q]      = int'(word[26:24]);
       shaped[q]        = word[27];
+      if (!shaped[q])
+        flag_conforming[q] = 1;
       if (shaped[q] && !was_shaped) begin
         shaped_list.push_back(q);
         shaper_known[q] = 1;
@@ -217,6 +346,7 @@ package sched_model;
     // the phase hypotheses of that queue are dropped for the rest of the run.
     function void forget_shaper(int q);
       shaper_known[q] = 0;
+      tokens_known[q] = 0;
     endfunction
 
     function void restart_shaper(int q);
@@ -334,10 +464,20 @@ package sched_model;
     // ------------------------------------------------------------ cycle
     function void begin_cycle(longint n);
       int phase;
+      int r = int'(n % RING);
       for (int p = 0; p < 8; p++)
         pulse_history[p] = pulse_history[p] << 1;
+      pin_cycle[r]  = n;
+      pin_grant[r]  = -1;
+      pin_push[r]   = 0;
+      pin_pulses[r] = '0;
+      pin_pfc[r]    = 0;
       if (in_reset)
         return;
+      time_low[r]       = accumulated_low >> 8;
+      time_high[r]      = accumulated_high >> 8;
+      accumulated_low  += step_low;
+      accumulated_high += step_high;
       phase = int'((n - base_cycle) % sweep_cycles);
       foreach (shaped_list[i])
         refill(shaped_list[i], phase, n);
@@ -371,6 +511,7 @@ package sched_model;
     function void end_cycle(longint n);
       if (in_reset)
         return;
+      pipeline_cycle(n);
       for (int p = 0; p < 8; p++) begin
         bit offering = 0;
         for (int k = 0; k < queues_per_port && !offering; k++)
@@ -398,6 +539,9 @@ package sched_model;
       int     expected_deficit;
       bit     expected_end;
 
+      pin_grant[int'(n % RING)]    = q;
+      pin_turn_end[int'(n % RING)] = turn_end;
+      pin_length[int'(n % RING)]   = length;
       if (k >= queues_per_port) begin
         report_error($sformatf("grant of %s beyond the queues per port", name(q)));
         return;
@@ -542,6 +686,8 @@ package sched_model;
       int q        = int'(data[6:0]);
       int p        = q >> 4;
       int c        = class_of[q];
+      pin_push[int'(x % RING)]      = 1;
+      pin_push_data[int'(x % RING)] = data;
       if (head_valid[q])
         report_error($sformatf("testbench sent an event for the held head of %s", name(q)));
       if (answer_due[q]) begin
@@ -563,6 +709,7 @@ package sched_model;
 
     // ------------------------------------------------------------ credits
     function void credit_pulse(int p);
+      pin_pulses[int'(now % RING)][p] = 1'b1;
       pulse_history[p] |= 1;
       if (credit[p] < 255)
         credit[p]++;
@@ -570,6 +717,8 @@ package sched_model;
 
     // ------------------------------------------------------------ pause
     function void pause_event(longint x, bit link, int quanta, int priority_level, int p);
+      pin_pfc[int'(x % RING)]      = 1;
+      pin_pfc_data[int'(x % RING)] = {link, 16'(quanta), 3'(priority_level), 3'(p)};
       pfc_total++;
       for (int c = 0; c < 8; c++) begin
         pause_event_t e;
@@ -611,6 +760,564 @@ package sched_model;
             known = 0;
         end
       return known;
+    endfunction
+
+
+    // ------------------------------------------------ pipeline at the pins
+    // The selection stages are followed cycle by cycle from the pins. A
+    // flag that rests on a register access, an uncertain time step or a
+    // shaper changed in mid-traffic is carried as may and must, and the
+    // grant is then checked against the set that these allow.
+    function void reset_pipeline(longint release_cycle);
+      cycle0 = release_cycle;
+      for (int r = 0; r < RING; r++) begin
+        pin_cycle[r]         = NEVER;
+        candidate_may_at[r]  = '0;
+        candidate_must_at[r] = '0;
+        pick_may_at[r]       = '0;
+        pick_must_at[r]      = '0;
+        for (int p = 0; p < 8; p++)
+          candidate_queues_at[r][p] = '0;
+      end
+      intake_count = 0;
+      for (int b = 0; b < 4; b++) begin
+        event_held[b]  = 0;
+        refill_held[b] = 0;
+      end
+      for (int q = 0; q < 128; q++) begin
+        state_known[q]   = 0;
+        flag_head[q]     = 0;
+        flag_pending[q]  = 0;
+        flag_awaiting[q] = 0;
+        flag_conforming[q] = 1;
+        tokens_known[q]  = 1;
+        token_count[q]   = 0;
+      end
+      credit_pulse_q = '0;
+      for (int p = 0; p < 8; p++) begin
+        credit_count[p]  = 0;
+        deadline_low[p]  = release_cycle + 1 + DEADLINE;
+        deadline_high[p] = release_cycle + 1 + DEADLINE;
+        last_grant[p]    = NEVER;
+        older[p]         = 8'hFF << (p + 1);
+      end
+      visit_next        = index[0];
+      visit_index       = 0;
+      visited           = 0;
+      prefetched        = 0;
+      ahead_requested   = '0;
+      ahead_shaper      = '0;
+      current_visit     = 0;
+      paused_may        = '0;
+      paused_must       = '0;
+      source_link       = '0;
+      scan_pointer      = 0;
+      scan_entry        = 0;
+      scan_read         = 0;
+      accumulated_low   = 0;
+      accumulated_high  = 0;
+    endfunction
+
+    function int grant_at(longint m);
+      int r = int'(m % RING);
+      return pin_cycle[r] == m ? pin_grant[r] : -1;
+    endfunction
+
+    function int visit_queue_of(int visit);
+      return ((visit & 7) << 4) | ((visit >> 3) & 15);
+    endfunction
+
+    // The next cycle at or after a given one in which the refill reads the
+    // state of queue q.
+    function longint next_visit(int q, longint after);
+      int     visits = 8 * queues_per_port + IDLE_VISITS;
+      int     target = (q & 15) * 8 + (q >> 4);
+      int     visit  = visit_index;
+      bit     next   = visit_next;
+      longint n      = mirror_cycle;
+      for (int step = 0; step < 4 * visits + 4; step++) begin
+        if (next && visit == target && n >= after)
+          return n;
+        if (next)
+          visit = visit == visits - 1 ? 0 : visit + 1;
+        next = !next;
+        n++;
+      end
+      return NEVER;
+    endfunction
+
+    function bit conforming_must(int q);
+      return tokens_known[q] && flag_conforming[q];
+    endfunction
+
+    function bit conforming_may(int q);
+      return !tokens_known[q] || flag_conforming[q];
+    endfunction
+
+    // The bench opens a window for each register access to a queue
+    // configuration word. The access withholds the ports of that word's
+    // bank in one cycle of the window, and one cut by a fabric reset can
+    // still reach the slice later.
+    function void config_access(int q, bit open, bit cut = 0);
+      if (open) begin
+        if (config_accesses == 0 && now >= config_quiet_at)
+          config_ports = '0;
+        config_accesses++;
+        config_ports |= ((q >> 4) & 1) != 0 ? 8'hAA : 8'h55;
+      end else if (config_accesses > 0) begin
+        config_accesses--;
+        if (cut)
+          config_quiet_at = now + CONFIG_QUIET;
+      end
+    endfunction
+
+    // ------------------------------------------------------------ one cycle
+    function void pipeline_cycle(longint n);
+      if (n > cycle0)
+        advance(n - 1);
+      mirror_cycle = n;
+      record_cycle(n);
+      if (n - 2 >= cycle0)
+        check_pick(n - 2);
+    endfunction
+
+    // Registers from cycle m to cycle m + 1.
+    function void advance(longint m);
+      int        r          = int'(m % RING);
+      longint    edge_cycle = m + 1;
+      int        operand    = grant_at(m);
+      int        fired      = grant_at(m + 1);
+      bit        operand_end = operand >= 0 && pin_turn_end[r];
+      bit        push       = pin_cycle[r] == m && pin_push[r];
+      bit [19:0] push_data  = pin_push_data[r];
+      bit [7:0]  pulses     = pin_cycle[r] == m ? pin_pulses[r] : 8'h00;
+      bit        event_valid = intake_count != 0;
+      bit [19:0] head       = intake_entry[0];
+      int        event_queue = int'(head[6:0]);
+      bit        nonempty   = head[7];
+      bit        in_range   = (event_queue & 15) < queues_per_port;
+      int        event_bank = (event_queue >> 4) & 3;
+      bit        refill_valid;
+      bit [3:0]  grant_write;
+      bit [3:0]  use_refill;
+      bit [3:0]  refill_drop;
+      bit [3:0]  event_drain;
+      bit [3:0]  room;
+      bit [3:0]  event_load;
+      bit [3:0]  refill_load;
+      int        write_queue [4];
+      bit        accept;
+      int        count_next;
+      int        visits     = 8 * queues_per_port + IDLE_VISITS;
+      int        queues     = 8 * queues_per_port;
+      bit        visit_read;
+      int        prefetch_index;
+      bit        prefetch_read;
+      bit        prefetch_shaper;
+      bit        request;
+      bit        was_known [128];
+
+      // ---------------------------------------- write port of each bank
+      refill_valid = visit_next && current_visit && current_known && (!current_shaper || current_requested);
+      for (int b = 0; b < 4; b++) begin
+        grant_write[b] = operand >= 0 && ((operand >> 4) & 3) == b;
+        use_refill[b]  = !grant_write[b] && refill_held[b];
+        refill_drop[b] = grant_write[b] && refill_held[b] && refill_held_queue[b] == operand;
+        write_queue[b] = grant_write[b] ? operand : use_refill[b] ? refill_held_queue[b] : event_held_queue[b];
+        event_drain[b] = event_held[b] && (!(grant_write[b] || use_refill[b]) || event_held_queue[b] == write_queue[b]);
+        room[b]        = !event_held[b] || (!grant_write[b] && !refill_held[b]);
+        refill_load[b] = refill_valid && current_shaper && ((current_queue >> 4) & 3) == b;
+      end
+      accept = event_valid && (!nonempty || !in_range || room[event_bank]);
+      for (int b = 0; b < 4; b++)
+        event_load[b] = event_valid && nonempty && in_range && event_bank == b && room[b];
+
+      // ---------------------------------------- head event intake
+      count_next = intake_count + ((push && !accept) ? 1 : 0) - ((accept && !push) ? 1 : 0);
+      if (accept)
+        intake_entry[0] = intake_count == 2 ? intake_entry[1] : push_data;
+      else if (push && intake_count == 0)
+        intake_entry[0] = push_data;
+      if (push && count_next == 2)
+        intake_entry[1] = push_data;
+      intake_count = count_next;
+
+      // ---------------------------------------- refill sweep view
+      visit_read      = visit_index < queues;
+      prefetch_index  = visit_index >= visits - LOOKAHEAD ? visit_index + LOOKAHEAD - visits
+                                                          : visit_index + LOOKAHEAD;
+      prefetch_read   = prefetch_index < queues;
+      prefetch_shaper = configured[prefetch_queue_q] && shaped[prefetch_queue_q];
+      request         = prefetched && prefetch_shaper && prefetch_known_q;
+      was_known       = state_known;
+
+      if (edge_cycle >= cycle0 + 2) begin
+        // state bank buffers
+        for (int b = 0; b < 4; b++) begin
+          if (refill_load[b]) begin
+            refill_held[b]       = 1;
+            refill_held_queue[b] = current_queue;
+          end else if (use_refill[b] || refill_drop[b]) begin
+            refill_held[b] = 0;
+          end
+          if (event_load[b]) begin
+            event_held[b]       = 1;
+            event_held_queue[b] = event_queue;
+          end else if (event_drain[b]) begin
+            event_held[b] = 0;
+          end
+        end
+        if (operand >= 0)
+          state_known[operand] = 1;
+
+        // token counts: a grant charges at its retire and a refill adds in
+        // its result cycle, so their order is the order of those cycles
+        if (operand >= 0 && configured[operand] && shaped[operand]) begin
+          token_count[operand] -= pin_length[r];
+          if (token_count[operand] < -65536)
+            token_count[operand] = -65536;
+          flag_conforming[operand] = token_count[operand] >= 0;
+        end else if (operand >= 0) begin
+          flag_conforming[operand] = 1;
+        end
+        if (refill_valid) begin
+          if (current_shaper) begin
+            int rate  = profile_rate(profile_index[current_queue]);
+            int burst = profile_burst(profile_index[current_queue]);
+            if (token_count[current_queue] <= burst)
+              token_count[current_queue] = token_count[current_queue] + rate > burst ? burst
+                                         : token_count[current_queue] + rate;
+            flag_conforming[current_queue] = token_count[current_queue] >= 0;
+          end else begin
+            flag_conforming[current_queue] = 1;
+          end
+        end
+
+        // queue flags: an event beats a grant, a grant beats a retire
+        if (operand >= 0) begin
+          flag_pending[operand]  = 0;
+          flag_awaiting[operand] = !operand_end;
+        end
+        if (fired >= 0) begin
+          flag_head[fired]    = 0;
+          flag_pending[fired] = 1;
+        end
+        if (accept && in_range) begin
+          flag_head[event_queue]     = nonempty;
+          flag_awaiting[event_queue] = 0;
+        end
+
+        // credit counters
+        for (int p = 0; p < 8; p++) begin
+          bit fire = fired >= 0 && (fired >> 4) == p;
+          if (credit_pulse_q[p] && !fire) begin
+            if (credit_count[p] != 255)
+              credit_count[p]++;
+          end else if (!credit_pulse_q[p] && fire) begin
+            credit_count[p]--;
+          end
+        end
+
+        // refill sweep
+        if (!visit_next) begin
+          current_visit     = visited;
+          current_known     = was_known[visited_queue];
+          current_requested = ahead_requested[0];
+          current_shaper    = ahead_shaper[0];
+          current_queue     = visited_queue;
+          ahead_requested   = {request, ahead_requested[3:1]};
+          ahead_shaper      = {prefetched && prefetch_shaper, ahead_shaper[3:1]};
+        end
+        prefetch_known_q = was_known[visit_queue_of(prefetch_index)];
+        prefetch_queue_q = visit_queue_of(prefetch_index);
+        visited          = visit_next && visit_read;
+        prefetched       = visit_next && prefetch_read;
+        visited_queue    = visit_queue_of(visit_index);
+        if (visit_next)
+          visit_index = visit_index == visits - 1 ? 0 : visit_index + 1;
+        visit_next = !visit_next;
+      end
+      credit_pulse_q = pulses;
+
+      advance_pause(m);
+    endfunction
+
+    // Pause timer from cycle m to cycle m + 1. The block pin event of cycle
+    // x is in the slice's event register in cycle x + 4, and the slice's
+    // registered time in cycle m is the timebase of cycle m - 3.
+    function void advance_pause(longint m);
+      longint    edge_cycle = m + 1;
+      longint    x          = m - 4;
+      int        r          = int'(x % RING);
+      bit        event_valid = x >= cycle0 && pin_cycle[r] == x && pin_pfc[r];
+      bit [22:0] data       = pin_pfc_data[r];
+      bit        link       = data[22];
+      longint    quanta     = longint'(data[21:6]);
+      int        level      = int'(data[5:3]);
+      int        port       = int'(data[2:0]);
+      bit        hold       = quanta != 0;
+      bit        memory_write = event_valid && !link && hold;
+      longint    now_low    = 0;
+      longint    now_high   = 0;
+      longint    end_low;
+      longint    end_high;
+      int        link_port  = m >= cycle0 + 4 ? int'((m - cycle0 - 4) % 8) : 0;
+      bit        entry_must;
+      bit        entry_may;
+      bit        link_must;
+      bit        link_may;
+
+      if (m - 3 >= cycle0) begin
+        now_low  = time_low[int'((m - 3) % RING)];
+        now_high = time_high[int'((m - 3) % RING)];
+      end
+      end_low    = now_low + 16 * quanta;
+      end_high   = now_high + 16 * quanta;
+      entry_must = scan_read && now_low - stored_high >= 0;
+      entry_may  = scan_read && now_high - stored_low >= 0;
+      link_must  = now_low - link_high[link_port] >= 0;
+      link_may   = now_high - link_low[link_port] >= 0;
+
+      // An event wins over a check of the same bit in the same cycle.
+      if (edge_cycle >= cycle0 + 5) begin
+        if (!source_link[scan_entry])
+          expire(scan_entry, entry_must, entry_may);
+        for (int level_index = 0; level_index < 8; level_index++)
+          if (source_link[link_port * 8 + level_index])
+            expire(link_port * 8 + level_index, link_must, link_may);
+        for (int level_index = 0; level_index < 8; level_index++) begin
+          int k = port * 8 + level_index;
+          if (event_valid && (link || level_index == level)) begin
+            paused_may[k]  = hold;
+            paused_must[k] = hold;
+            if (hold)
+              source_link[k] = link;
+          end
+        end
+        scan_entry = scan_pointer;
+        scan_read  = !memory_write;
+      end
+      if (!memory_write) begin
+        stored_low  = expiry_low[scan_pointer];
+        stored_high = expiry_high[scan_pointer];
+        if (edge_cycle >= cycle0 + 5)
+          scan_pointer = (scan_pointer + 1) % 64;
+      end else begin
+        expiry_low[port * 8 + level]  = end_low;
+        expiry_high[port * 8 + level] = end_high;
+      end
+      if (event_valid && link && hold) begin
+        link_low[port]  = end_low;
+        link_high[port] = end_high;
+      end
+    endfunction
+
+    function void expire(int k, bit must, bit may);
+      if (must) begin
+        paused_may[k]  = 0;
+        paused_must[k] = 0;
+      end else if (may) begin
+        paused_must[k] = 0;
+      end
+    endfunction
+
+    // Views of cycle n, and the stage 1 flags that give the candidates
+    // of cycle n + 2.
+    function void record_cycle(longint n);
+      int       r    = int'(n % RING);
+      int       next = int'((n + 2) % RING);
+      int       queues = 8 * queues_per_port;
+      int       visits = 8 * queues_per_port + IDLE_VISITS;
+      int       prefetch_index;
+      bit       reading;
+      bit [7:0] bank_ports;
+
+      paused_may_at[r]  = paused_may;
+      paused_must_at[r] = paused_must;
+      for (int p = 0; p < 8; p++)
+        credit_ok_at[r][p] = credit_count[p] != 0;
+
+      // refill withholding, and register accesses that may withhold
+      prefetch_index = visit_index >= visits - LOOKAHEAD ? visit_index + LOOKAHEAD - visits
+                                                         : visit_index + LOOKAHEAD;
+      reading    = visit_next && (visit_index < queues || prefetch_index < queues);
+      bank_ports = (visit_index & 1) != 0 ? 8'hAA : 8'h55;
+      withhold_must_at[r] = reading ? bank_ports : 8'h00;
+      withhold_may_at[r]  = withhold_must_at[r];
+      if (config_accesses > 0 || n < config_quiet_at)
+        withhold_may_at[r] |= config_ports;
+
+      // stage 1 now, stage 2 next cycle
+      candidate_may_at[next]  = '0;
+      candidate_must_at[next] = '0;
+      for (int p = 0; p < 8; p++) begin
+        bit [7:0]  busy = '0;
+        bit [15:0] request_may  [8];
+        bit [15:0] request_must [8];
+        int        top_must = -1;
+        bit [15:0] choices = '0;
+        for (int c = 0; c < 8; c++) begin
+          request_may[c]  = '0;
+          request_must[c] = '0;
+        end
+        for (int k = 0; k < queues_per_port; k++) begin
+          int q = p * 16 + k;
+          if (configured[q] && (flag_pending[q] || flag_awaiting[q]))
+            busy[class_of[q]] = 1;
+        end
+        for (int k = 0; k < queues_per_port; k++) begin
+          int q = p * 16 + k;
+          int c;
+          bit open_may;
+          bit open_must;
+          if (!configured[q] || !flag_head[q] || flag_pending[q])
+            continue;
+          c         = class_of[q];
+          open_may  = credit_count[p] != 0 && !paused_must[p * 8 + c] && !busy[c];
+          open_must = credit_count[p] != 0 && !paused_may[p * 8 + c] && !busy[c];
+          if (open_may && conforming_may(q))
+            request_may[c][k] = 1;
+          if (open_must && conforming_must(q))
+            request_must[c][k] = 1;
+        end
+        for (int c = 7; c >= 0; c--)
+          if (top_must < 0 && request_must[c] != 0)
+            top_must = c;
+        for (int c = 7; c >= 0 && c >= top_must; c--) begin
+          int k = pointer[p][c];
+          if (request_may[c] == 0)
+            continue;
+          for (int step = 0; step < queues_per_port; step++) begin
+            if (request_may[c][k])
+              choices[k] = 1;
+            if (request_must[c][k])
+              break;
+            k = (k + 1) % queues_per_port;
+          end
+        end
+        candidate_queues_at[next][p] = choices;
+        candidate_may_at[next][p]    = choices != 0;
+        candidate_must_at[next][p]   = top_must >= 0;
+      end
+    endfunction
+
+    function bit surely_before(int p, int q);
+      if (deadline_high[p] < deadline_low[q])
+        return 1;
+      return deadline_low[p] == deadline_high[p] && deadline_low[q] == deadline_high[q]
+             && deadline_low[p] == deadline_low[q] && older[p][q];
+    endfunction
+
+    // Stage 3 of cycle t against the grant at the pins in cycle t + 2.
+    function void check_pick(longint t);
+      int       r       = int'(t % RING);
+      int       after   = int'((t + 1) % RING);
+      int       granted = grant_at(t + 2);
+      int       fired   = grant_at(t + 1);
+      bit [7:0] won_may  = '0;
+      bit [7:0] won_must = '0;
+      bit [7:0] offer_may;
+      bit [7:0] offer_must;
+      bit [7:0] winners = '0;
+      int       sure    = -1;
+
+      for (int back = 1; back <= 3; back++) begin
+        int b = int'((t - back) % RING);
+        if (t - back >= cycle0) begin
+          won_may  |= pick_may_at[b];
+          won_must |= pick_must_at[b];
+        end
+      end
+      offer_may  = candidate_may_at[r] & ~withhold_must_at[r] & ~won_must;
+      offer_must = candidate_must_at[r] & ~withhold_may_at[r] & ~won_may;
+
+      for (int p = 0; p < 8; p++) begin
+        bit possible = offer_may[p];
+        bit certain  = offer_must[p];
+        for (int q = 0; q < 8; q++) begin
+          if (q == p)
+            continue;
+          if (offer_must[q] && surely_before(q, p))
+            possible = 0;
+          if (offer_may[q] && !surely_before(p, q))
+            certain = 0;
+        end
+        winners[p] = possible;
+        if (certain)
+          sure = p;
+      end
+
+      if (granted >= 0) begin
+        int p = granted >> 4;
+        int k = granted & 15;
+        if (!winners[p]) begin
+          report_error($sformatf("stage 3 of cycle %0d chose port %0d of slice %0d, the order allows ports 0x%02h (%s)",
+                                 t, p, index, winners, order_story(offer_may, offer_must)));
+        end else if (!candidate_queues_at[r][p][k]) begin
+          report_error($sformatf("grant of %s, the port offered queues 0x%04h", name(granted),
+                                 candidate_queues_at[r][p]));
+        end else if (sure == p && $countones(candidate_queues_at[r][p]) == 1 && candidate_must_at[r][p]) begin
+          order_exact++;
+        end else begin
+          order_set++;
+        end
+        if (paused_may_at[after][p * 8 + class_of[granted]])
+          report_error($sformatf("grant of %s issued in cycle %0d while its class was paused",
+                                 name(granted), t + 1));
+        if (!credit_ok_at[after][p])
+          report_error($sformatf("grant of %s issued in cycle %0d with no credit", name(granted), t + 1));
+        pick_may_at[r]  = 8'h01 << p;
+        pick_must_at[r] = 8'h01 << p;
+      end else begin
+        if (sure >= 0 && $countones(candidate_queues_at[r][sure]) == 1 && candidate_must_at[r][sure]) begin
+          int k = 0;
+          int q;
+          while (!candidate_queues_at[r][sure][k])
+            k++;
+          q = sure * 16 + k;
+          if (credit_ok_at[after][sure] && !paused_may_at[after][sure * 8 + class_of[q]])
+            report_error($sformatf("no grant in cycle %0d, stage 3 of cycle %0d had %s alone first (%s)",
+                                   t + 2, t, name(q), order_story(offer_may, offer_must)));
+        end
+        pick_may_at[r]  = winners;
+        pick_must_at[r] = sure >= 0 ? 8'h01 << sure : 8'h00;
+      end
+
+      // deadlines and age to cycle t + 1
+      for (int p = 0; p < 8; p++) begin
+        if (fired >= 0 && (fired >> 4) == p) begin
+          deadline_low[p]  = t + 1 + DEADLINE;
+          deadline_high[p] = t + 1 + DEADLINE;
+          last_grant[p]    = t + 1;
+          for (int q = 0; q < 8; q++) begin
+            older[p][q] = 0;
+            older[q][p] = q != p;
+          end
+        end else begin
+          longint due = last_grant[p] != NEVER && t + 1 - last_grant[p] <= DEADLINE ? last_grant[p] + DEADLINE
+                                                                                    : t + 1 + DEADLINE;
+          bit rise_must = !candidate_may_at[r][p] && candidate_must_at[after][p];
+          bit rise_may  = !candidate_must_at[r][p] && candidate_may_at[after][p];
+          if (rise_must) begin
+            deadline_low[p]  = due;
+            deadline_high[p] = due;
+          end else if (rise_may) begin
+            if (due < deadline_low[p])
+              deadline_low[p] = due;
+            if (due > deadline_high[p])
+              deadline_high[p] = due;
+          end
+        end
+      end
+    endfunction
+
+    function string order_story(bit [7:0] offer_may, bit [7:0] offer_must);
+      string text = "";
+      for (int p = 0; p < 8; p++)
+        if (offer_may[p])
+          text = {text, $sformatf("port %0d%s due %0d..%0d; ", p, offer_must[p] ? "" : "?",
+                                  deadline_low[p], deadline_high[p])};
+      return text;
     endfunction
 
   endclass
