@@ -123,10 +123,13 @@ module sel_tree
 
   // --------------------------------------------------------- deadlines
   // remaining[p] counts the cycles to port p's deadline. A grant sets it
-  // to 10. An offer that appears more than 10 cycles after the last grant
-  // starts again from 10. A port back from a pause or a credit stall then
-  // does not overtake one that is due.
+  // to 10. An offer that appears more than 5 cycles after the last grant,
+  // later than the loop of a queue alone in its port, comes back from a
+  // credit stall, a pause or an empty queue, and starts again from 10. Such
+  // ports then do not overtake a lone queue that is due, even when several
+  // come back together.
   localparam logic signed [5:0] DEADLINE = 6'sd10;
+  localparam logic        [3:0] LOOP     = 4'd5;
 
   logic        [3:0] since          [PORTS];
   logic        [3:0] since_next     [PORTS];
@@ -141,7 +144,7 @@ module sel_tree
       end else begin
         since_next[p] = since[p] == '1 ? since[p] : since[p] + 4'd1;
         if (candidate_next[p] && !candidate_valid[p]) begin
-          if (since_next[p] <= 4'd10)
+          if (since_next[p] <= LOOP)
             remaining_next[p] = DEADLINE - $signed({2'b0, since_next[p]});
           else
             remaining_next[p] = DEADLINE;
