@@ -126,7 +126,7 @@ are listed below.
 ID    Failing case                                Severity  Fix                                             Covered by
 ====  ==========================================  ========  ==============================================  ================================
 F1    The tap spread was held without OCV. In     high      The spread is defined with 5% OCV and the       H-tree tap report with OCV at
-      run R12 the tap report gave 6.9 ps                    common path removed, held at SS and FF, with    SS and FF (run R18), failing on
+      run R12 the tap report gave 6.9 ps                    common path removed, held at SS and FF, with    SS and FF (run R19), failing on
       nominal but 24.0 ps early to late with                the nominal spread beside it. The H-tree nets   a copy with one tap buffer
       derates, about 20 ps with the path to                 are routed first and alone at 0.16 um, the      resized
       the root removed. The router had                      kit's next legal width, and held as fixed
@@ -136,10 +136,16 @@ F1    The tap spread was held without OCV. In     high      The spread is define
 F2    Two scripts gave different insertion and    medium    One definition of each (design specification,   flat timing across both levels,
       skew for one database: the tap report                 section 7.3), with OCV, computed only by flat   ``clock_insertion`` and
       369.8 ps and 52.6 ps at SS, flat timing               timing across both levels                       ``clock_skew`` at SS and FF
-      382.5 ps and 32.1 ps (run R12)                                                                        (run R18), failing on the placed
+      382.5 ps and 32.1 ps (run R12)                                                                        (run R19), failing on the placed
                                                                                                             netlists without a clock tree
 F3    The specification still planned about       low       Planned size corrected to about 2,400 from a    per-unit table of the design
       11,000 cells for the top, which                       per-unit count of the top's synthesis, with     specification, section 8.2, and
       synthesizes to 2,402 with every unit                  no logic added                                  the top's synthesis count in run
-      present (run R11)                                                                                     R18
+      present (run R11)                                                                                     R19
+F4    A queue alone in its port was granted       high      An offer that comes more than 5 cycles after    the worst case of the ``credit``
+      again after 13 cycles, against 10, when               the port's last grant, later than the loop of   run, which fails above 10 cycles
+      other ports came back from short credit               a lone queue, starts a fresh deadline in        (runs R17 and R19)
+      stalls together. They kept the deadlines              stage 3, as one after a long stall did
+      of their earlier grants and all ranked
+      ahead of it (run R13)
 ====  ==========================================  ========  ==============================================  ================================

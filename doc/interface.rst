@@ -209,15 +209,22 @@ pause stop               12 cycles    from the PFC event at the pins to the last
 =======================  ===========  =================================================
 
 The re-grant interval is counted from one grant of the queue at the pins to
-the next. The loop itself takes 7 cycles (section 5.6). Each refill slot on the
-queue's configuration bank (section 5.5) and each other port that the order
-of section 5.2 places first can add one cycle. Ports that come back from a
-credit stall within 10 cycles of their last grants keep the deadlines of those
-grants, which come before the queue's own. The queue's deadline of cycle
-*g + 10* is a selection cycle, so it is met by a grant at the pins in cycle
-*g + 12*, and a refill slot in that cycle moves the grant to *g + 13*. Four
-such ports and two refill slots held the interval at 13 cycles in run R13, so
-the limit of 10 cycles is not met in that case.
+the next. The loop itself takes 7 cycles (section 5.6). The queue's offer
+appears 5 cycles after its grant in cycle *g*, so the queue keeps the deadline
+*g + 10* (section 5.2). Each refill slot on the queue's configuration bank
+(section 5.5) can add one cycle, and so can each other port that the order of
+section 5.2 places first. With the queue on its loop, such a port is one of
+these:
+
+1. a port granted before cycle *g* whose offer has lasted since that grant or
+   appeared again within 5 cycles of it;
+2. a port whose offer appeared in cycle *g* or earlier, more than 5 cycles
+   after its own last grant.
+
+A port that comes back from a credit stall after cycle *g*, more than 5 cycles
+after its own last grant, starts a fresh deadline later than *g + 10*. In run
+R17 the interval stayed within the limit with seven ports coming back
+together after long or short credit stalls.
 
 4. Port credits
 ===============
@@ -276,10 +283,13 @@ appears in cycle *a* when it has a candidate in cycle *a* and none in cycle
 
 A port's deadline is cycle *g + 10* after a grant at the pins in cycle *g*.
 When its offer appears in cycle *a*, the deadline becomes *g + 10* if
-*a - g* is 10 or less and *a + 10* otherwise, with *g* its last grant. Under
-steady load this is the same order as oldest grant first, and it keeps a port
-that returns after a long pause or credit stall from delaying a queue that is
-alone in its port.
+*a - g* is 5 or less and *a + 10* otherwise, with *g* its last grant. An offer
+5 cycles after the grant is the loop of a queue alone in its port, answered in
+the cycle after its grant is at the pins (section 3.3). A later offer comes
+back from a credit stall, a pause or an empty queue and starts a fresh
+deadline. Ports that come back together after the last grant of a lone queue
+therefore rank behind it. Under steady load the order is that of oldest grant
+first.
 
 A port with a candidate is not offered in the cycles below:
 

@@ -213,8 +213,13 @@ total                                              8
 
 The slice takes 7 of these cycles, because the head valid bit and stage 1
 are set in the same cycle. A refill slot can withhold the port for one more
-cycle. Stage 3 ranks ports by deadline, so ports that return together from a
-credit stall can add at most one more cycle, and the interval stays within 10.
+cycle. The queue offers again 5 cycles after its grant at the pins, and stage 3
+keeps the deadline of that grant for an offer that comes within 5 cycles. A
+port that returns from a credit stall, a pause or an empty queue offers later
+than that and starts a fresh deadline 10 cycles after its offer, so it ranks
+behind the lone queue unless it came back by the cycle of the queue's last
+grant. With seven ports returning together from long or short credit stalls,
+in every refill phase, the interval reached 9 cycles (run R17).
 
 5.2 Pause stop
 --------------

@@ -117,8 +117,9 @@ module egress_sched_tb;
   // Models and run state
   // ==========================================================================
 
-  localparam int OKAY  = 0;
-  localparam int ERROR = 1;
+  localparam int OKAY          = 0;
+  localparam int ERROR         = 1;
+  localparam int REGRANT_LIMIT = 10;
 
   slice_model   model [4];
   queue_manager qm    [4];
@@ -414,6 +415,8 @@ module egress_sched_tb;
     end
     $display("re-grant: %0d intervals measured, %0d skipped for a late answer", regrant_samples, regrant_skipped);
     $display("FIGURE regrant_cycles %0d", regrant_max);
+    if (regrant_max > REGRANT_LIMIT)
+      report_error($sformatf("a lone queue was granted again after %0d cycles, limit %0d", regrant_max, REGRANT_LIMIT));
   endfunction
 
   function automatic void record_traces();
@@ -1120,8 +1123,9 @@ module egress_sched_tb;
   // The worst case of the re-grant loop of the lone queue on port 7, with
   // the refill slots of its configuration bank in every phase. Ports 0 to
   // 6 come back from credit stalls together, first after long stalls with
-  // equal deadlines, then after short ones that leave each port the
-  // deadline of its last grant. Every return cycle is swept over the loop.
+  // equal deadlines, then after short ones whose offers fall on both sides
+  // of the 5-cycle bound that keeps the deadline of the last grant. Every
+  // return cycle is swept over the loop.
   task automatic regrant_worst_case();
     int     longest_before = regrant_max;
     longint samples_before = regrant_samples;
@@ -1180,9 +1184,6 @@ module egress_sched_tb;
     end
     longest_recent = regrant_max;
 
-    // The limit of 10 cycles is a goal on the printed figure, so that a miss
-    // fails sign-off there and leaves the coverage and mutant checks, which
-    // need every run to pass, able to run.
     $display("re-grant worst case: %0d intervals, longest %0d cycles after long stalls, %0d after short stalls (limit 10)",
              regrant_samples - samples_before, longest_equal, longest_recent);
     regrant_max = longest_before;

@@ -36,6 +36,7 @@ package sched_model;
   // selection pipeline
   localparam int RING           = 16;
   localparam int DEADLINE       = 10;
+  localparam int LONE_LOOP      = 5;
   localparam int IDLE_VISITS    = 8;
   localparam int LOOKAHEAD      = 4;
   localparam int CONFIG_QUIET   = 64;
@@ -1294,8 +1295,10 @@ package sched_model;
             older[q][p] = q != p;
           end
         end else begin
-          longint due = last_grant[p] != NEVER && t + 1 - last_grant[p] <= DEADLINE ? last_grant[p] + DEADLINE
-                                                                                    : t + 1 + DEADLINE;
+          // An offer later than the loop of a lone queue comes back from a
+          // stall or an empty queue and starts a fresh deadline.
+          longint due = last_grant[p] != NEVER && t + 1 - last_grant[p] <= LONE_LOOP ? last_grant[p] + DEADLINE
+                                                                                     : t + 1 + DEADLINE;
           bit rise_must = !candidate_may_at[r][p] && candidate_must_at[after][p];
           bit rise_may  = !candidate_must_at[r][p] && candidate_may_at[after][p];
           if (rise_must) begin
