@@ -27,6 +27,10 @@ R09    7b70a80       sched_slice   sign-off        +87.6   0      +11.1   2     
 R10    7ce11ee       sched_slice   sign-off PASS   +87.6   0      +11.1   2         0      3,278.9
 R11    7ce11ee       egress_sched  sign-off PASS   +84.1   0      +6.4    172       0      2,265
 R12    7ce11ee       both          own checks      +47.2   0      +6.3    \-        \-     \-
+R13    628cbcc       both          RTL bench       \-      \-     \-      \-        \-     \-
+R14    e46f34d       egress_sched  hand-off views  \-      \-     \-      \-        \-     \-
+R15    e124eb7       egress_sched  timing groups   +84.1   0      +6.4    \-        \-     \-
+R16    f85e1be       egress_sched  routed, GDS     +29.2   0      +15.0   \-        0      \-
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 2. Records
@@ -43,3 +47,7 @@ R12    7ce11ee       both          own checks      +47.2   0      +6.3    \-    
 - R09: ``r09_slice_signoff.rst`` and ``sched_slice-signoff-3.txt``
 - R10, R11 and R12: ``r10_signoff_pass.rst``, with ``sched_slice-signoff-4.txt``,
   ``egress_sched-signoff-3.txt``, ``own-checks-1.txt`` and ``egress_sched-taps-1.txt``
+- R13: ``r13_bench_mutants.rst``
+- R14: ``r14_handoff_views.rst``
+- R15: ``r15_crossing_exceptions.rst``
+- R16: ``r16_htree_wires.rst``

@@ -100,4 +100,4 @@ tree stage against 156.
 
 The router's own check found no violation after the H-tree route, after the
 detailed route and after the ECO. The sign-off decks' judgement of the wide
-trunks is in the whole sign-off run of this layout (R17).
+trunks is in the whole sign-off runs that follow (R18 and R19).
