@@ -243,6 +243,7 @@ if {$mode eq "func" && !$::clock_tree_built} {
         set latest      {}
         set latest_flop {}
         set earliest    {}
+        set total       0.0
         foreach pin [dict keys $sinks] {
             set late  [get_property $pin arrival_max_rise]
             set early [get_property $pin arrival_min_rise]
@@ -254,6 +255,7 @@ if {$mode eq "func" && !$::clock_tree_built} {
                 set latest [list $late $pin]
             }
             if {![dict exists $flops $pin]} continue
+            set total [expr {$total + $late}]
             if {![llength $latest_flop] || $late > [lindex $latest_flop 0]} {
                 set latest_flop [list $late $pin]
             }
@@ -266,6 +268,7 @@ if {$mode eq "func" && !$::clock_tree_built} {
             set common [expr {[get_property $root_output arrival_max_rise] - [get_property $root_output arrival_min_rise]}]
         }
         dict set arrivals $derates [list {*}$latest {*}$latest_flop {*}$earliest $common]
+        set mean_arrival [expr {[dict size $flops] ? $total / [dict size $flops] : 0.0}]
     }
 
     # Verdicts
@@ -288,6 +291,8 @@ if {$mode eq "func" && !$::clock_tree_built} {
         }
         verdict clock_insertion [expr {$insertion <= $insertion_limit}] \
             [format "%.1f ps (limit %.0f) at %s, %d clock pins" $insertion $insertion_limit [get_full_name $insertion_pin] [dict size $sinks]]
+        note [format "INFO clock_latency       %-5s %-2s nominal %.1f to %.1f ps, mean %.1f ps over the core-clock flops" \
+                  $mode $corner $plain_early $plain_late $mean_arrival]
         verdict clock_skew [expr {$skew <= $skew_limit}] \
             [format "%.1f ps (limit %.0f), nominal %.1f ps, latest %.1f ps at %s, earliest %.1f ps at %s, %s, %d flops" \
                  $skew $skew_limit $spread $late [get_full_name $late_pin] $early [get_full_name $early_pin] $root [dict size $flops]]
