@@ -31,6 +31,9 @@ R13    628cbcc       both          RTL bench       \-      \-     \-      \-    
 R14    e46f34d       egress_sched  hand-off views  \-      \-     \-      \-        \-     \-
 R15    e124eb7       egress_sched  timing groups   +84.1   0      +6.4    \-        \-     \-
 R16    f85e1be       egress_sched  routed, GDS     +29.2   0      +15.0   \-        0      \-
+R17    59bb33d       both          RTL bench       \-      \-     \-      \-        \-     \-
+R18    6725749       sched_slice   sign-off PASS   +58.9   0      +12.6   \-        0      3,277.8
+R18    6725749       egress_sched  sign-off PASS   +29.1   0      +6.8    \-        0      842.4
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 2. Records
@@ -51,3 +54,6 @@ R16    f85e1be       egress_sched  routed, GDS     +29.2   0      +15.0   \-    
 - R14: ``r14_handoff_views.rst``
 - R15: ``r15_crossing_exceptions.rst``
 - R16: ``r16_htree_wires.rst``
+- R17: ``r17_deadline_rule.rst``
+- R18: ``r18_rehearsal.rst``, with ``sched_slice-signoff-5.txt`` and
+  ``egress_sched-signoff-4.txt``
