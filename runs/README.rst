@@ -34,6 +34,8 @@ R16    f85e1be       egress_sched  routed, GDS     +29.2   0      +15.0   \-    
 R17    59bb33d       both          RTL bench       \-      \-     \-      \-        \-     \-
 R18    6725749       sched_slice   sign-off PASS   +58.9   0      +12.6   \-        0      3,277.8
 R18    6725749       egress_sched  sign-off PASS   +29.1   0      +6.8    \-        0      842.4
+R19    014025e       sched_slice   release PASS    +58.9   0      +12.6   \-        0      3,277.8
+R19    014025e       egress_sched  release PASS    +29.1   0      +6.8    \-        0      842.4
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 2. Records
@@ -57,3 +59,10 @@ R18    6725749       egress_sched  sign-off PASS   +29.1   0      +6.8    \-    
 - R17: ``r17_deadline_rule.rst``
 - R18: ``r18_rehearsal.rst``, with ``sched_slice-signoff-5.txt`` and
   ``egress_sched-signoff-4.txt``
+- R19: ``r19_release_signoff.rst``, with ``sched_slice-signoff-6.txt``,
+  ``egress_sched-signoff-5.txt``, ``own-checks-2.txt`` and
+  ``egress_sched-taps-2.txt``
+
+The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
+drawn from the final databases of R19 by ``make egress_sched-picture`` and
+``make picture``.

@@ -1,6 +1,6 @@
-==============================
+===============================
 R16 H-tree Wires and Tap Spread
-==============================
+===============================
 
 The tap spread of run R12 (6.9 ps at SS) was nominal. With 5% OCV and the
 common path to the root removed, as the specification now defines it, the
