@@ -9,16 +9,16 @@ BUILD   := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff handoff function slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
+.PHONY: all ci signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
 
 # Landing checks: the sign-off command's function checks at both levels, the
 # slice's flow through placement with its floorplan and scan check and that
 # check's own failing case, equivalence with the RTL, the early sign-off run
-# of each level, and the top's pins against the committed pin order with
-# that comparison's failing case.
-ci: function check check-demo equivalence early top-early egress_sched-pins egress_sched-pins-demo
+# of each level, the pins of both levels against their committed tables, the
+# floorplan's stop on each bad table, and the comparison's failing case.
+ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -28,7 +28,8 @@ SLICE_SDC    := constraints/sched_slice.func.sdc
 SLICE_SDCS   := $(wildcard constraints/sched_slice*.sdc)
 SLICE        := $(BUILD)/sched_slice
 SLICE_FLOW   := flow/sched_slice
-SLICE_COMMON := flow/die.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/load.tcl $(LAYOUT_HOOKS)
+SLICE_PINS   := doc/sched_slice_pins.txt
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/load.tcl $(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------- stage keys
 # A stage reruns when the content of its inputs changes, not their dates,
@@ -43,7 +44,7 @@ endef
 
 $(SLICE)/keys/synth: $(SLICE_RTL) $(SLICE_SDCS) tools/synth.tcl tools/tools.mk FORCE
 	$(call write_key,$(SYNTH_ID))
-$(SLICE)/keys/floorplan: $(SLICE)/keys/synth $(SLICE_FLOW)/floorplan.tcl $(SLICE_COMMON) FORCE
+$(SLICE)/keys/floorplan: $(SLICE)/keys/synth $(SLICE_FLOW)/floorplan.tcl flow/pins.tcl $(SLICE_PINS) $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))
 $(SLICE)/keys/power: $(SLICE)/keys/floorplan $(SLICE_FLOW)/power.tcl $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))
@@ -79,7 +80,7 @@ $(SLICE)/synth/sched_slice.v: $(SLICE)/keys/synth
 	$(call synthesize,sched_slice,$(SLICE_SDC),$(SLICE)/synth,$(SLICE_RTL),rst_n)
 
 # ---------------------------------------------------------------- slice layout
-SLICE_ENV := NETLIST=$(SLICE)/synth/sched_slice.v SDC=$(SLICE_SDC)
+SLICE_ENV := NETLIST=$(SLICE)/synth/sched_slice.v SDC=$(SLICE_SDC) PIN_TABLE=$(SLICE_PINS)
 
 floorplan: $(SLICE)/1_floorplan.odb
 power:     $(SLICE)/2_power.odb
@@ -190,6 +191,29 @@ check-demo: $(SLICE)/4_place.odb
 
 early: $(SLICE)/4_place.odb
 	signoff run signoff/sched_slice.toml --early $(SLICE)/4_place.def
+
+# ---------------------------------------------------------------- pin tables
+# The placed slice must have every pin where its table puts it.
+sched_slice-pins: $(SLICE)/4_place.odb
+	python3 flow/egress_sched/check_floorplan.py --pin-order $(SLICE_PINS) $(SLICE)/4_place.def
+
+# The floorplan must stop on each bad table under tests/cases, with the
+# fault that the case names on its "expect:" line.
+PIN_TABLE_CASES := missing_row extra_row off_grid shared_track
+
+pins-demo: $(SLICE)/synth/sched_slice.v
+	@set -e; for case in $(PIN_TABLE_CASES); do \
+	  dir=$(SLICE)/tests/pins_$$case; rm -rf $$dir; mkdir -p $$dir; \
+	  sed -E -f tests/cases/pin_table_$$case.sed $(SLICE_PINS) > $$dir/pins.txt; \
+	  if cmp -s $(SLICE_PINS) $$dir/pins.txt; then echo "pins-demo: $$case left the table as it was"; exit 1; fi; \
+	  if NETLIST=$(SLICE)/synth/sched_slice.v SDC=$(SLICE_SDC) PIN_TABLE=$$dir/pins.txt BUILD_DIR=$$dir \
+	      $(PNR_RUN) $(SLICE_FLOW)/floorplan.tcl > $$dir/floorplan.log 2>&1; then \
+	    echo "pins-demo: the floorplan took the $$case table"; exit 1; fi; \
+	  expect=$$(sed -n 's/^# expect: //p' tests/cases/pin_table_$$case.sed); \
+	  if ! grep -q "^pin table: .*$$expect" $$dir/floorplan.log; then \
+	    echo "pins-demo: $$case stopped the floorplan without its fault"; tail -n 5 $$dir/floorplan.log; exit 1; fi; \
+	  echo "pins-demo: $$case stops the floorplan: $$(grep -m1 "^pin table: .*$$expect" $$dir/floorplan.log)"; \
+	done
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the command at each level,

@@ -10,10 +10,10 @@ BLOCK_VIEWS  := $(BLOCK)/views
 BLOCK_FINAL  := $(BLOCK)/final/egress_sched
 SLICE_FINAL  := $(SLICE)/final/sched_slice
 SLICE_MODELS := $(foreach corner,slow typical fast,$(SLICE)/views/sched_slice_$(corner).lib)
-PIN_ORDERS   := doc/egress_sched_pin_order.txt doc/sched_slice_pin_order.txt
+PIN_TABLES   := doc/egress_sched_pins.txt doc/sched_slice_pins.txt
 HANDOFF      ?= $(BUILD)/handoff
 
-.PHONY: handoff egress_sched-views pin-orders
+.PHONY: handoff egress_sched-views
 
 # ==============================================================================
 # Block abstract and timing models
@@ -47,25 +47,16 @@ $(BLOCK_VIEWS)/egress_sched.lef: $(BLOCK_VIEWS)/keys/abstract $(BLOCK_FINAL).odb
 	test -s $@ && test -s $(BLOCK_VIEWS)/egress_sched_typical.lib && test -s $(BLOCK_VIEWS)/egress_sched_fast.lib
 
 # ==============================================================================
-# Pin orders
-# ==============================================================================
-
-# The committed orders are written from the final layouts of both levels.
-pin-orders:
-	python3 scripts/pin_order.py $(BLOCK_FINAL).def doc/egress_sched_pin_order.txt
-	python3 scripts/pin_order.py $(SLICE_FINAL).def doc/sched_slice_pin_order.txt
-
-# ==============================================================================
 # Hand-off
 # ==============================================================================
 
 # The views that chip integration takes, with the tap report and the pin
-# orders that the queue-manager and port-logic teams build to. The final
+# tables that the queue-manager and port-logic teams build to. The final
 # layouts of both levels must have their pins exactly where the committed
-# orders put them.
+# tables put them.
 handoff: slice egress_sched-gds egress_sched-taps egress_sched-views
-	python3 flow/egress_sched/check_floorplan.py --pin-order doc/egress_sched_pin_order.txt $(BLOCK_FINAL).def
-	python3 flow/egress_sched/check_floorplan.py --pin-order doc/sched_slice_pin_order.txt $(SLICE_FINAL).def
+	python3 flow/egress_sched/check_floorplan.py --pin-order doc/egress_sched_pins.txt $(BLOCK_FINAL).def
+	python3 flow/egress_sched/check_floorplan.py --pin-order doc/sched_slice_pins.txt $(SLICE_FINAL).def
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports)
 	cp $(SLICE_FINAL).gds $(BLOCK_FINAL).gds $(HANDOFF)/gds/
@@ -74,5 +65,5 @@ handoff: slice egress_sched-gds egress_sched-taps egress_sched-views
 	cp $(SLICE_FINAL).v $(BLOCK_FINAL).v $(HANDOFF)/netlist/
 	cp $(SLICE_FINAL).spef $(BLOCK_FINAL).spef $(HANDOFF)/spef/
 	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cp $(BLOCK)/reports/taps.rpt $(PIN_ORDERS) $(HANDOFF)/reports/
+	cp $(BLOCK)/reports/taps.rpt $(PIN_TABLES) $(HANDOFF)/reports/
 	find $(HANDOFF) -type f | sort

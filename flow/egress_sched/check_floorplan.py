@@ -143,11 +143,17 @@ def read_def(path):
 
 
 def read_pin_order(path):
+    """Rows of a pin table; any other line that is not a comment, blank or
+    the heading stops the check."""
     rows = []
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         words = line.split()
-        if len(words) == 5 and words[0] in pin_order.EDGES:
+        if not words or words[0].startswith("#") or line.rstrip() == pin_order.HEADING.rstrip():
+            continue
+        if len(words) == 5 and words[0] in pin_order.EDGES and words[1].isdigit():
             rows.append((words[0], int(words[1]), words[2], words[3], words[4]))
+        else:
+            raise ValueError("%s line %d is not a row: %s" % (path, number, line.strip()))
     return rows
 
 
@@ -156,7 +162,11 @@ def read_pin_order(path):
 # ==============================================================================
 
 def check_pin_order(def_path, order_path, check):
-    committed = {row[2]: row for row in read_pin_order(order_path)}
+    try:
+        committed = {row[2]: row for row in read_pin_order(order_path)}
+    except ValueError as error:
+        check("pins as in %s" % os.path.basename(order_path), False, str(error))
+        return
     placed = {row[2]: row for row in pin_order.rows(open(def_path).read())}
     missing = sorted(set(committed) - set(placed))
     extra = sorted(set(placed) - set(committed))

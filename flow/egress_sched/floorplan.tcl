@@ -196,48 +196,30 @@ foreach inst [$block getInsts] {
 # Pins
 # ==============================================================================
 
-set pin_pitch  0.192
-set side_pitch 0.48
+# Every signal pin comes from the committed pin table: queue-manager,
+# grant and credit pins in line with the slice pins that they feed, clk at
+# the middle of the north edge with the PFC pins and rst_n beside it, AHB on
+# the west edge and scan on the east edge. The table's rows were this
+# script's choice at release 1.0.
+source [file join $::env(FLOW_DIR) .. pins.tcl]
+place_pins_from_table $::env(PIN_TABLE)
 
-# Queue-manager and credit pins line up with the slice pins that they feed.
+# A die pin that feeds a slice pin must stay in line with it, or the slice's
+# outline or place has moved under the table.
+set misaligned 0
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(qm_evt_|grant_)} $name]} {
-    place_pin -pin_name $name -layer M5 -location [list [pin_centre_x [slice_pin_on $bterm]] 0] -force_to_die_boundary
-  } elseif {[regexp {^port_credit} $name]} {
-    place_pin -pin_name $name -layer M5 -location [list [pin_centre_x [slice_pin_on $bterm]] $die_height] -force_to_die_boundary
-  }
-}
-
-# clk at the middle of the north edge, PFC and rst_n beside it
-set middle [expr {[snap [expr {$die_width / 2 - 0.012}]] + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
-set offset 1
-foreach name [lsort -dictionary [concat rst_n [lmap bterm [$block getBTerms] {
-    expr {[string match pfc_* [$bterm getName]] ? [$bterm getName] : [continue]}}]]] {
-  set side [expr {$offset % 2 ? -1 : 1}]
-  set x [expr {$middle + $side * (($offset + 1) / 2) * $pin_pitch}]
-  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
-  incr offset
-}
-
-# AHB on the west edge, scan on the east edge
-foreach {edge_x pattern} [list 0 {^(hclk|hresetn|ahb_)} $die_width {^scan_}] {
-  set names [lsort -dictionary [lmap bterm [$block getBTerms] {
-    expr {[regexp $pattern [$bterm getName]] ? [$bterm getName] : [continue]}}]]
-  set y [expr {$die_height / 2 - ([llength $names] - 1) * $side_pitch / 2}]
-  foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $edge_x [expr {[snap $y] + 0.012}]] -force_to_die_boundary
-    set y [expr {$y + $side_pitch}]
-  }
-}
-
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    if {[$bpin getPlacementStatus] eq "NONE"} {
-      error "pin [$bterm getName] is not placed"
+  if {[regexp {^(qm_evt_|grant_|port_credit)} [$bterm getName]]} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set die_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set slice_x [pin_centre_x [slice_pin_on $bterm]]
+    if {abs($die_x - $slice_x) > 1e-6} {
+      puts "pin table: [$bterm getName] at $die_x um, its slice pin at $slice_x um"
+      incr misaligned
     }
   }
+}
+if {$misaligned} {
+  error "pin table: $misaligned die pins out of line with their slice pins"
 }
 
 # ==============================================================================

@@ -7,6 +7,7 @@ TOP_BUILD    := build/egress_sched
 TOP_SDC      ?= constraints/egress_sched.func.sdc
 TOP_SDCS     ?= $(wildcard constraints/egress_sched*.sdc)
 TOP_NETLIST  ?= $(TOP_BUILD)/synth/egress_sched.v
+TOP_PINS     := doc/egress_sched_pins.txt
 SLICE_VIEWS  := build/sched_slice/views
 SLICE_LEF    ?= $(SLICE_VIEWS)/sched_slice.lef
 SLICE_LIB    ?= $(SLICE_VIEWS)/sched_slice_slow.lib
@@ -19,7 +20,7 @@ $(TOP_BUILD)/% egress_sched-%: THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/% egress_sched-%: CPUS    = $(TOP_CPUS)
 
 TOP_ENV = FLOW_DIR=$(TOP_FLOW) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) \
-          SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SDC=$(TOP_SDC)
+          SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SDC=$(TOP_SDC) PIN_TABLE=$(TOP_PINS)
 
 .PHONY: egress_sched egress_sched-slice-views egress_sched-floorplan egress_sched-pdn egress_sched-place
 .PHONY: egress_sched-timing egress_sched-ir egress_sched-check egress_sched-check-demo
@@ -30,7 +31,8 @@ TOP_ENV = FLOW_DIR=$(TOP_FLOW) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF)
 # Stage keys
 # ==============================================================================
 
-$(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) $(SLICE_LEF) flow/die.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/floorplan.tcl FORCE
+$(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) $(SLICE_LEF) flow/die.tcl flow/pins.tcl $(TOP_PINS) $(TOP_FLOW)/libraries.tcl \
+    $(TOP_FLOW)/floorplan.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/pdn: $(TOP_BUILD)/keys/floorplan $(TOP_FLOW)/pdn.tcl FORCE
 	$(call write_key,$(PNR_ID))
@@ -168,7 +170,7 @@ egress_sched-tap-report:
 
 egress_sched-check: $(TOP_BUILD)/place.odb
 	python3 $(TOP_FLOW)/check_floorplan.py $(TOP_BUILD)/place.def $(SLICE_LEF) $(TOP_FLOW) \
-	  --pin-order doc/egress_sched_pin_order.txt
+	  --pin-order $(TOP_PINS)
 
 # A slice turned to MX and clk moved to the south edge must both be caught.
 egress_sched-check-demo: $(TOP_BUILD)/place.odb
@@ -206,8 +208,9 @@ egress_sched-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
 PINS_BUILD ?= build/egress_sched_pins
 PINS_SLICE := $(PINS_BUILD)/sched_slice
 PINS_ENV    = FLOW_DIR=$(TOP_FLOW) TOP_NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
-              SLICE_LEF=$(PINS_SLICE)/views/sched_slice.lef SLICE_LIB=$(PINS_SLICE)/views/sched_slice_slow.lib
-PIN_ORDER  := doc/egress_sched_pin_order.txt
+              SLICE_LEF=$(PINS_SLICE)/views/sched_slice.lef SLICE_LIB=$(PINS_SLICE)/views/sched_slice_slow.lib \
+              PIN_TABLE=$(TOP_PINS)
+PIN_ORDER  := $(TOP_PINS)
 
 .PHONY: egress_sched-pins egress_sched-pins-demo
 

@@ -31,32 +31,27 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The die is slices * (w + 2 margins) + bands wide and h + 2 margins + bands
-# tall, with w * h the core area, and its aspect sets the core width w.
-set linear [expr {$slices * 2 * $core_margin + $die_side_bands + $top_region_width - $die_aspect * (2 * $core_margin + $die_edge_bands)}]
-set core_width [expr {(-$linear + sqrt($linear * $linear + 4.0 * $slices * $die_aspect * $core_area)) / (2.0 * $slices)}]
-
-foreach lib [[ord::get_db] getLibs] {
-    if {[set row_site [$lib findSite $site]] ne "NULL"} break
-}
-set site_width [expr {double([$row_site getWidth]) / $dbu}]
-set row_height [expr {double([$row_site getHeight]) / $dbu}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# The outline is held at release 1.0, so that the slice's pins and the top's
+# plan keep their places whatever the netlist. The netlist must still fit at
+# no more than the starting utilization with a few points of room.
 set core_top    [expr {$core_margin + $core_height}]
 set core_right  [expr {$core_margin + $core_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization > $max_start_utilization} {
+    error [format "floorplan: the netlist needs %.1f%% of the held core, more than %.0f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $max_start_utilization}]]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
 
 # ---------------------------------------------------------------- macros
 # The state banks serve the grant stage and the refill, and line the west and
@@ -109,41 +104,13 @@ set west_top [stack_macros [list {*}[lrange $state_banks 0 1] [lindex $config_ba
 set east_top [stack_macros [list {*}[lrange $state_banks 2 3] [lindex $config_banks 1]] east]
 
 # ---------------------------------------------------------------- pins
-# The clock enters at the middle of the north edge, where the H-tree's tap
-# lands. Events and grants face the queue manager on the south edge, the
-# links from the top and the port logic come from the north, and the ring
-# runs from west to east.
-proc port_names {patterns} {
-    lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-
-set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_north_south -location [list $middle $die_height] -force_to_die_boundary
-
-set north_west "top:${pin_corner_keepout}-[expr {$middle - 1.0}]"
-set north_east "top:[expr {$middle + 1.0}]-[expr {$die_width - $pin_corner_keepout}]"
-set south_west "bottom:${pin_corner_keepout}-[expr {$middle - 1.0}]"
-set south_east "bottom:[expr {$middle + 1.0}]-[expr {$die_width - $pin_corner_keepout}]"
-set west_side  "left:[expr {$west_top + 1.0}]-[expr {$die_height - $pin_corner_keepout}]"
-set east_side  "right:[expr {$east_top + 1.0}]-[expr {$die_height - $pin_corner_keepout}]"
-
-foreach {region patterns} [list \
-    $north_west {pfc_valid pfc_data*} \
-    $north_west {time_now*} \
-    $north_west {rst_n slice_id*} \
-    $north_west {port_credit*} \
-    $north_east {profile_req_*} \
-    $north_east {profile_rsp_valid profile_rsp_data*} \
-    $south_west {qm_evt_valid qm_evt_ready qm_evt_data*} \
-    $south_east {grant_valid grant_data*} \
-    $west_side  {ring_in_*} \
-    $west_side  {scan_en scan_in*} \
-    $east_side  {ring_out_*} \
-    $east_side  {scan_out*}] {
-    set_io_pin_constraint -pin_names [port_names $patterns] -region $region -group -order
-}
-place_pins -hor_layers $pin_layer_east_west -ver_layers $pin_layer_north_south \
-    -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+# Every signal pin comes from the committed pin table: the clock at the
+# middle of the north edge, where the H-tree's tap lands, events and grants
+# on the south edge towards the queue manager, the links from the top and
+# the port logic on the north edge, and the ring and scan from west to east.
+# The table's first rows were the placer's choice at release 1.0.
+source [file join [file dirname [info script]] .. pins.tcl]
+place_pins_from_table $::env(PIN_TABLE)
 
 # ---------------------------------------------------------------- save
 write_db  $build/1_floorplan.odb

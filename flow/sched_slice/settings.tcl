@@ -12,22 +12,18 @@ set macro_masters          {fakeregfile_32x46 fakeram7_64x28}
 set dont_use_cells         {*DFFHQx4* *DFFASRHQN* *SDF* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # ---------------------------------------------------------------- floorplan
-# The die is an end band, four slices with their channels and the top region
-# wide, and the slice height plus a band at each long edge tall. The slice's
-# width and height are solved so that the die keeps its aspect. The core
-# margin and the macro halo are multiples of the M4 pitch (0.048 um), and the
-# margin also of the row height, so that the SRAM pins sit on M4 tracks.
-source [file join [file dirname [info script]] .. die.tcl]
-set utilization            0.52
-set die_side_bands         [expr {2 * $die_end_band + 2 * $slice_channel}]
-set die_edge_bands         [expr {2 * $die_edge_band}]
+# The core is held at its release 1.0 size, which was solved from the
+# synthesized area at 52% utilization so that the die (an end band, four
+# slices with their channels and the top region wide, the slice height plus
+# a band at each long edge tall) kept an aspect of 5:1. The width is a whole
+# number of sites and the height of rows. The core margin and the macro halo
+# are multiples of the M4 pitch (0.048 um), and the margin also of the row
+# height, so that the SRAM pins sit on M4 tracks.
+set core_width             85.482
+set core_height            76.140
+set max_start_utilization  0.56
 set core_margin            2.16
 set macro_halo             1.44
-
-# ---------------------------------------------------------------- pins
-set pin_layer_north_south  M5
-set pin_layer_east_west    M4
-set pin_corner_keepout     4.0
 
 # ---------------------------------------------------------------- taps and grid
 # The strap pitch is half the usual, so that a strap pair crosses every SRAM
