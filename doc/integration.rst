@@ -41,8 +41,8 @@ SDC        ``sdc/sched_slice.sdc``                   slice constraints, read by 
 SDC        ``sdc/sched_slice.func.sdc``              slice in functional mode
 SDC        ``sdc/sched_slice.shift.sdc``             slice in scan shift mode
 Report     ``reports/taps.rpt``                      H-tree tap arrivals at SS and FF
-Pin order  ``reports/egress_sched_pin_order.txt``    block pins by edge, checked on the layout
-Pin order  ``reports/sched_slice_pin_order.txt``     slice pins by edge, checked on the layout
+Pin table  ``reports/egress_sched_pins.txt``         block pins by edge and position, fixed
+Pin table  ``reports/sched_slice_pins.txt``          slice pins by edge and position, fixed
 =========  ========================================  ===============================================
 
 2. Placement and pins
@@ -54,7 +54,7 @@ Pin order  ``reports/sched_slice_pin_order.txt``     slice pins by edge, checked
 The block is a strip of 452.034 x 90.720 um (run R19), 4.98:1, with its long
 side east-west. It is placed in orientation R0, with its south edge towards the
 queue manager and its north edge towards the egress port logic, and its height
-is fixed by the die plan. The views, the pin order and every check were made in
+is fixed by the die plan. The views, the pin tables and every check were made in
 R0, and no other orientation has been checked. Signals inside the block use M1
 to M7, and M8 and M9 carry only the supply mesh (section 6).
 
@@ -78,8 +78,16 @@ The event, grant and credit pins stand over the slice pins that they feed, so
 each of those links crosses the edge band straight. ``clk`` is at
 x = 225.996 um (run R19), and ``rst_n`` and the PFC pins sit beside it on a
 0.192 um pitch. The west and east pins are centred on their edges on a 0.48 um
-pitch. The exact pin order that the queue-manager and port-logic teams build
-to is delivered with the hand-off views.
+pitch.
+
+The pin positions are fixed. Each level's pins are placed by name from a
+committed pin table, ``doc/egress_sched_pins.txt`` for the block and
+``doc/sched_slice_pins.txt`` for the slice, which the floorplan reads and
+which no netlist change or ECO can move. The slice's outline is held too.
+The tables hold the positions of release 1.0, and a pin moves only where it
+is shown unroutable or illegal there, with the reason in the run record and
+a new release. Both tables are delivered with the hand-off views, and the
+hand-off stops if a final layout's pins differ from them.
 
 The block's constraints assume that a BUFx4 drives every input pin, the clocks
 included, and that each output drives about 10 fF. The die port budgets are

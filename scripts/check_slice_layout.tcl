@@ -40,9 +40,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ---------------------------------------------------------------- utilization
-# The core is a whole number of sites wide and of rows tall, rounded up, which
-# moves the figure by less than one row (0.35% at 80 um), so 0.5% is allowed.
+# ---------------------------------------------------------------- outline
+# The core is held at its release 1.0 size, and the netlist must fit it at no
+# more than the floorplan's ceiling of starting utilization.
 if {$stage eq "floorplan"} {
     set area 0.0
     foreach inst [concat $macros $cells] {
@@ -51,8 +51,11 @@ if {$stage eq "floorplan"} {
     }
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set percent [expr {100.0 * $area / $core_area}]
-    verdict utilization [expr {abs($percent - 100.0 * $utilization) <= 0.5}] \
-        [format "%.2f%% of %.1f um2 (target %.0f%%)" $percent [expr {$core_area / $dbu / $dbu}] [expr {100.0 * $utilization}]]
+    set held [expr {[$core dx] == round($core_width * $dbu) && [$core dy] == round($core_height * $dbu)}]
+    verdict core_held $held [format "core %.3f x %.3f um (held at %.3f x %.3f)" \
+        [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_width $core_height]
+    verdict utilization [expr {$percent <= 100.0 * $max_start_utilization}] \
+        [format "%.2f%% of %.1f um2 (at most %.0f%%)" $percent [expr {$core_area / $dbu / $dbu}] [expr {100.0 * $max_start_utilization}]]
 }
 
 # ---------------------------------------------------------------- macros
