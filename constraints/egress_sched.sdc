@@ -81,6 +81,16 @@ set sram_cells [concat [get_lib_cells fakeram_256x64] [get_lib_cells -quiet {fak
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
+# ---------------------------------------------------------------- design rules
+# At most 32 loads a net. The library sets no fanout limit, and a net with
+# more loads spans many rows, where the placement estimate of its wire is
+# least sure and an ECO on it moves the most endpoints; the tree builder
+# fills its register clusters up to the same limit.
+set_max_fanout 32 [current_design]
+# No transition limit is set: the library's 320 ps is the last point of its
+# slew tables, so repair to it keeps every slew on characterised points, and
+# clock slew has its own, tighter bar at sign-off.
+
 # ---------------------------------------------------------------- drivers and loads
 # The neighbouring blocks drive every die pin, the clocks too, through a
 # BUFx4. An output drives the chip-level wire to its neighbour and one input

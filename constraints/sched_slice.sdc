@@ -25,6 +25,16 @@ set sram_cells [get_lib_cells {fakeregfile_32x46 fakeram7_64x28}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
+# ---------------------------------------------------------------- design rules
+# At most 32 loads a net. The library sets no fanout limit, and a net with
+# more loads spans many rows, where the placement estimate of its wire is
+# least sure and an ECO on it moves the most endpoints; the tree builder
+# fills its register clusters up to the same limit.
+set_max_fanout 32 [current_design]
+# No transition limit is set: the library's 320 ps is the last point of its
+# slew tables, so repair to it keeps every slew on characterised points, and
+# clock slew has its own, tighter bar at sign-off.
+
 # ---------------------------------------------------------------- drivers and loads
 # Every slice input, the clock too, is driven by a BUFx4 in the top's bands.
 # Each output sees the top's input buffer and a few um of wire across the

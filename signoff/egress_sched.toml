@@ -183,6 +183,12 @@ sdc  = ["constraints/egress_sched.func.sdc"]
 name = "shift"
 sdc  = ["constraints/egress_sched.shift.sdc"]
 
+# ---------------------------------------------------------------- design rules
+# The constraints hold every net to 32 loads, and sign-off holds them to
+# setting it.
+[timing]
+max_fanout = 32
+
 # ---------------------------------------------------------------- port budgets
 # The locked budgets hold in func mode. This entry adds drivers and loads and
 # the budgets of the pins that the locked file leaves open. Its input budget

@@ -35,6 +35,12 @@ sdc  = ["constraints/sched_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/sched_slice.shift.sdc"]
 
+# ---------------------------------------------------------------- design rules
+# The constraints hold every net to 32 loads, and sign-off holds them to
+# setting it.
+[timing]
+max_fanout = 32
+
 # ---------------------------------------------------------------- port budgets
 # Pins facing the die carry the die budget plus 70 ps for the top's buffers
 # and wire. Links to the top and the neighbours get 60% of the period outside
