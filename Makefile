@@ -216,12 +216,13 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 	done
 
 # ---------------------------------------------------------------- sign-off
-# Every level from a clean checkout to GDS, then the command at each level,
-# the slice first because the top's levels check reads the slice's run, and
-# last the tap report and the project's own checks.
+# Every level from a clean checkout to GDS, then the command at each level
+# with the release bars, under which nothing may be open, the slice first
+# because the top's levels check reads the slice's run, and last the tap
+# report and the project's own checks.
 signoff: slice egress_sched-gds
-	signoff run signoff/sched_slice.toml
-	signoff run signoff/egress_sched.toml
+	signoff run signoff/sched_slice.toml --release
+	signoff run signoff/egress_sched.toml --release
 	$(MAKE) --no-print-directory egress_sched-taps own-checks
 
 include flow/handoff.mk
