@@ -4,8 +4,22 @@ Run History
 
 Every run that decided something is listed below, with a record of its own.
 Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of
-setup uncertainty unless the record says otherwise. Slack is in ps, and area is the
-level's own standard-cell and macro area in um2. A dash means that the stage did not measure the figure.
+setup uncertainty unless the record says otherwise. Slack is in ps. A dash
+means that the stage did not measure the figure.
+
+Area has one definition for every run: the standard-cell area of the level's
+own cells in um2, without its SRAMs, without the slices at the top and
+without filler, as the run's last stage reported it. R01 and R02 reported the
+synthesized area with the slice's SRAMs, and R03, R05, R06 and R11 the top's
+area with its two profile tables; the table gives those figures less the
+SRAMs' own area (671.9 um2 in the slice, 1,404.5 um2 in the top), or the
+record's own standard-cell figure where it gives one.
+
+Overflow is the number of gcell edges over the adjusted capacity when global
+routing ended, before detailed routing: the router's last report of the
+routed stage, after timing repair has rerouted its nets. Every such edge
+still had free tracks. R16's figure comes from its layout repeated at its
+commit, whose routed DEF was byte for byte the one that R16 kept.
 
 1. Run table
 ============
@@ -15,28 +29,31 @@ The table lists each run with the stage it reached.
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 Run    Commit        Level         Stage reached   WNS     TNS    Hold    Overflow  DRC    Area
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
-R01    3aee58f       sched_slice   synthesis       \+5     0      \-      \-        \-     3,266.5
-R02    d11c8e3       sched_slice   placement       +71.9   0      -31.5   \-        \-     3,383.0
-R03    d11c8e3       egress_sched  placement       -3.4    -3.4   \-      \-        \-     2,010
+R01    3aee58f       sched_slice   synthesis       \+5     0      \-      \-        \-     2,594.6
+R02    d11c8e3       sched_slice   placement       +71.9   0      -31.5   \-        \-     2,711.1
+R03    d11c8e3       egress_sched  placement       -3.4    -3.4   \-      \-        \-     606
 R04    6314f4d       both          RTL bench       \-      \-     \-      \-        \-     \-
-R05    199dcdd       egress_sched  routed, GDS     -113    -185   +11.4   167       0      2,159
-R06    63071e3       egress_sched  sign-off        +84.1   0      +6.4    172       0      2,265
+R05    199dcdd       egress_sched  routed, GDS     -113    -185   +11.4   167       0      754.8
+R06    63071e3       egress_sched  sign-off        +84.1   0      +6.4    172       0      861.1
 R07    d141af5       sched_slice   sign-off        +53.6   0      +12.9   2         0      3,278.9
 R08    d141af5       sched_slice   sign-off        +87.6   0      +11.1   2         0      3,278.9
 R09    7b70a80       sched_slice   sign-off        +87.6   0      +11.1   2         0      3,278.9
 R10    7ce11ee       sched_slice   sign-off PASS   +87.6   0      +11.1   2         0      3,278.9
-R11    7ce11ee       egress_sched  sign-off PASS   +84.1   0      +6.4    172       0      2,265
+R11    7ce11ee       egress_sched  sign-off PASS   +84.1   0      +6.4    172       0      861.1
 R12    7ce11ee       both          own checks      +47.2   0      +6.3    \-        \-     \-
 R13    628cbcc       both          RTL bench       \-      \-     \-      \-        \-     \-
 R14    e46f34d       egress_sched  hand-off views  \-      \-     \-      \-        \-     \-
 R15    e124eb7       egress_sched  timing groups   +84.1   0      +6.4    \-        \-     \-
-R16    f85e1be       egress_sched  routed, GDS     +29.2   0      +15.0   \-        0      \-
+R16    f85e1be       egress_sched  routed, GDS     +29.2   0      +15.0   262       0      \-
 R17    59bb33d       both          RTL bench       \-      \-     \-      \-        \-     \-
-R18    6725749       sched_slice   sign-off PASS   +58.9   0      +12.6   \-        0      3,277.8
-R18    6725749       egress_sched  sign-off PASS   +29.1   0      +6.8    \-        0      842.4
-R19    014025e       sched_slice   release PASS    +58.9   0      +12.6   \-        0      3,277.8
-R19    014025e       egress_sched  release PASS    +29.1   0      +6.8    \-        0      842.4
+R18    6725749       sched_slice   sign-off PASS   +58.9   0      +12.6   8         0      3,277.8
+R18    6725749       egress_sched  sign-off PASS   +29.1   0      +6.8    427       0      842.4
+R19    014025e       sched_slice   release PASS    +58.9   0      +12.6   8         0      3,277.8
+R19    014025e       egress_sched  release PASS    +29.1   0      +6.8    427       0      842.4
+R20    d3082dc       sched_slice   routed, views   +52.8   0      +11.8   5         0      3,271.4
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
+
+R20's slack is the flow's own final figure, since it was not signed off.
 
 2. Records
 ==========
@@ -62,6 +79,7 @@ R19    014025e       egress_sched  release PASS    +29.1   0      +6.8    \-    
 - R19: ``r19_release_signoff.rst``, with ``sched_slice-signoff-6.txt``,
   ``egress_sched-signoff-5.txt``, ``own-checks-2.txt`` and
   ``egress_sched-taps-2.txt``
+- R20: ``r20_pins_held.rst``
 
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
 drawn from the final databases of R19 by ``make egress_sched-picture`` and
