@@ -216,7 +216,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+# Setup is repaired to 30 ps here, and hold to 20 ps below, because flat
+# timing counts the port budgets from the whole block's mean arrival, which
+# the slices' flops set about 18 ps later than the top's own registers at SS.
+# An input to the top's flops therefore arrives that much later in flat
+# timing than at the top alone.
+repair_timing -setup -setup_margin 30
 set cells_before [llength [$block getInsts]]
 # Hold is repaired to 20 ps here, because flat timing counts the port budgets
 # from the whole block's mean arrival, which the slices' flops set, and there

@@ -38,7 +38,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
