@@ -51,9 +51,13 @@ R18    6725749       egress_sched  sign-off PASS   +29.1   0      +6.8    427   
 R19    014025e       sched_slice   release PASS    +58.9   0      +12.6   8         0      3,277.8
 R19    014025e       egress_sched  release PASS    +29.1   0      +6.8    427       0      842.4
 R20    d3082dc       sched_slice   routed, views   +52.8   0      +11.8   5         0      3,271.4
+R21    7aefbcb       sched_slice   sign-off PASS   +92.1   0      +14.0   4         0      3,257.2
+R21    7aefbcb       egress_sched  sign-off PASS   +6.3    0      +7.4    584       0      851.6
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 R20's slack is the flow's own final figure, since it was not signed off.
+R21 passed sign-off at both levels, but flat timing across the levels missed
+setup by 5.4 ps at SS, so it was not a release candidate.
 
 2. Records
 ==========
@@ -80,6 +84,9 @@ R20's slack is the flow's own final figure, since it was not signed off.
   ``egress_sched-signoff-5.txt``, ``own-checks-2.txt`` and
   ``egress_sched-taps-2.txt``
 - R20: ``r20_pins_held.rst``
+- R21: ``r21_record.rst``, with ``sched_slice-signoff-7.txt``,
+  ``egress_sched-signoff-6.txt``, ``own-checks-3.txt`` and
+  ``egress_sched-taps-3.txt``
 
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
 drawn from the final databases of R19 by ``make egress_sched-picture`` and
