@@ -53,6 +53,7 @@ R19    014025e       egress_sched  release PASS    +29.1   0      +6.8    427   
 R20    d3082dc       sched_slice   routed, views   +52.8   0      +11.8   5         0      3,271.4
 R21    7aefbcb       sched_slice   sign-off PASS   +92.1   0      +14.0   4         0      3,257.2
 R21    7aefbcb       egress_sched  sign-off PASS   +6.3    0      +7.4    584       0      851.6
+R22    b0e1e50       egress_sched  sign-off PASS   +52.3   0      +8.1    423       0      851.6
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 R20's slack is the flow's own final figure, since it was not signed off.
@@ -87,6 +88,8 @@ setup by 5.4 ps at SS, so it was not a release candidate.
 - R21: ``r21_record.rst``, with ``sched_slice-signoff-7.txt``,
   ``egress_sched-signoff-6.txt``, ``own-checks-3.txt`` and
   ``egress_sched-taps-3.txt``
+- R22: ``r22_top_margin.rst``, with ``egress_sched-signoff-7.txt``,
+  ``own-checks-4.txt`` and ``egress_sched-taps-4.txt``
 
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
 drawn from the final databases of R19 by ``make egress_sched-picture`` and

@@ -2,19 +2,19 @@ name,figure,value
 egress_sched,bench_grant_rate_gps,3.4014
 egress_sched,bench_pause_stop_cycles,5
 egress_sched,bench_regrant_cycles,8
-egress_sched,cell_area_um2,851.559
+egress_sched,cell_area_um2,851.589
 egress_sched,core_area_um2,41008.5
 egress_sched,die_area_um2,41008.5
 egress_sched,excepted_endpoints,550
 egress_sched,exceptions,15
-egress_sched,hold_slack_ns,0.007413
+egress_sched,hold_slack_ns,0.008122
 egress_sched,max_delays_ns,1.176
 egress_sched,period_ns,1.176
-egress_sched,power_mw,163.841
-egress_sched,setup_slack_ns,0.006302
+egress_sched,power_mw,163.844
+egress_sched,setup_slack_ns,0.05229
 egress_sched,synth_cells,2413
 egress_sched,timed_endpoints,6439
-egress_sched,wire_length_um,133358
+egress_sched,wire_length_um,133977
 sched_slice,bench_grant_rate_gps,3.4014
 sched_slice,bench_pause_stop_cycles,5
 sched_slice,bench_regrant_cycles,8
