@@ -1,18 +1,119 @@
-=====================
-Release Notes for 1.0
-=====================
+=============
+Release Notes
+=============
 
-Release 1.0 of the egress scheduler ``egress_sched`` is tag ``v1.0`` on commit
-014025e. It holds four copies of the hardened slice ``sched_slice`` and the top,
-laid out in ASAP7 for 850 MHz, with the H-tree.
+Each release of the egress scheduler ``egress_sched`` is named by the commit
+that its release run was made from. The repository carries no tags. A
+release is built again by checking out its commit and running
+``make signoff`` and ``make handoff`` with an empty build folder.
 
-1. Sign-off
+=======  ========  =====  ======================================================
+Release  Commit    Run    Sign-off
+=======  ========  =====  ======================================================
+1.1      525354c   R23    SIGNOFF PASS at both levels with the release bars
+1.0      014025e   R19    SIGNOFF PASS at both levels, without the release bars
+=======  ========  =====  ======================================================
+
+The release bars (``signoff run --release``) allow no open item. Release 1.0
+was signed off before the project's ``make signoff`` used them; it had no
+open item either.
+
+Release 1.1
 ===========
 
+Release 1.1 holds the pins of both levels where release 1.0 put them, so that
+the queue-manager and port-logic teams can build to them, and sets the
+fanout limit in the constraints of both levels.
+
+1. Sign-off
+-----------
+
+The release was signed off by run R23, ``make signoff`` run once as one
+command from a fresh clone of commit 525354c with an empty build folder, with
+the slice's layout at six threads and the top's at four. It took 1,896 s
+(31.6 minutes) of wall time. The verdicts of the sign-off command are listed below.
+
+================  =========================================================================
+Level             Verdict
+================  =========================================================================
+``sched_slice``   SIGNOFF PASS sched_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+``egress_sched``  SIGNOFF PASS egress_sched: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+================  =========================================================================
+
+The project's own checks passed 43 of 43, and the H-tree tap report passed
+at SS and FF. The record check compared every main figure with
+``runs/signoff.csv`` and passed at both levels (17 and 18 items). ``make
+handoff`` then rebuilt the block's abstract and timing models and collected
+the 23 hand-off views in 12 s, and its comparison of both final layouts'
+pins with the pin tables passed (288 and 387 pins, none moved). The figures
+are in the README's table and in ``runs/r23_release_signoff.rst``, beside
+those of release 1.0.
+
+2. Changes since release 1.0
+----------------------------
+
+- Every signal pin of both levels is placed by name from a committed pin
+  table, ``doc/sched_slice_pins.txt`` and ``doc/egress_sched_pins.txt``,
+  which hold the positions of release 1.0. The tables are sources, edited by
+  hand. The floorplan stops on a port without a row, a row without a port, a
+  pin off its layer's tracks or off its edge, or two pins on one track, and
+  CI shows each stop on a bad table. The slice's outline is held at
+  89.802 x 80.460 um. Run R20 laid the slice out from a changed netlist and
+  moved no pin.
+- CI compares the placed slice's pins and the top's floorplan pins with
+  their tables.
+- The constraints of both levels hold every net to 32 loads
+  (``set_max_fanout``), and sign-off judges the limit. No transition limit is
+  set: the library's 320 ps is the last point of its slew tables, so repair
+  to it keeps every slew on characterised points, and the clock's slew has a
+  tighter bar of its own at sign-off.
+- Under the fanout limit, ``rst_n`` reaches the top's ring master through a
+  deeper buffer tree, and flat timing missed setup there by 5.4 ps (R21).
+  The top's flow now repairs setup to 30 ps after the tree and 25 ps on
+  global routes, because flat timing counts the die port budgets from the
+  whole block's mean clock arrival, about 18 ps later at SS than the top's
+  own registers' mean that the top's constraints see (R22).
+- The fanout limit changed the slice's netlist and moved its worst setup
+  slack beyond the record check's tolerance, so ``runs/signoff.csv`` was
+  written again, for the slice by run R21 and for the top by run R22
+  (``runs/r21_record.rst``, ``runs/r22_top_margin.rst``).
+- ``make signoff`` runs the sign-off command with the release bars.
+
+3. Hand-off views
+-----------------
+
+``make handoff`` builds and collects the views below for both levels under
+``build/handoff/``. The integration notes list every file.
+
+- GDS of the block, with the slices merged in, and of the slice
+- LEF abstracts of the block and the slice
+- Liberty timing models of the block and the slice at SS, TT and FF
+- final netlists and extracted parasitics (SPEF) of both levels
+- constraints of both levels in the func and shift modes
+- the H-tree tap report at SS and FF
+- the pin tables of both levels, the committed sources, which the hand-off
+  compares with both final layouts
+
+4. Open items
+-------------
+
+No target is missed, so ``signoff/pending`` holds no row. The open and weak
+items are listed in the README, section 5.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 014025e. It holds four copies of the hardened slice
+``sched_slice`` and the top, laid out in ASAP7 for 850 MHz, with the H-tree.
+
+1. Sign-off
+-----------
+
 The release was signed off by run R19, ``make signoff`` run once as one
-command from a fresh clone of commit 014025e with an empty build folder, with the
-slice's layout at six threads and the top's at four. It took 2,178 s (36.3 minutes) of wall
-time. The verdicts of the sign-off command are listed below.
+command from a fresh clone of commit 014025e with an empty build folder, with
+the slice's layout at six threads and the top's at four. It took 2,178 s
+(36.3 minutes) of wall time. The verdicts of the sign-off command are listed
+below.
 
 ================  =========================================================================
 Level             Verdict
@@ -27,24 +128,10 @@ levels in both modes at SS and FF with insertion and skew, hold-fix area, SLVT
 share, the sum of the two levels' IR drop and the scope of the clock-crossing
 exceptions. The H-tree tap report passed at SS and FF. Every figure of the
 run lay within 2% of the recorded ``runs/signoff.csv``. The figures are in
-the README's table and in ``runs/r19_release_signoff.rst``.
+``runs/r19_release_signoff.rst``.
 
-2. Hand-off views
-=================
-
-``make handoff`` builds and collects the views below for both levels under
-``build/handoff/``. The integration notes list every file.
-
-- GDS of the block, with the slices merged in, and of the slice
-- LEF abstracts of the block and the slice
-- Liberty timing models of the block and the slice at SS, TT and FF
-- final netlists and extracted parasitics (SPEF) of both levels
-- constraints of both levels in the func and shift modes
-- the H-tree tap report at SS and FF
-- the pin orders of both levels, which are also committed under ``doc/``
-
-3. Changes since the first sign-off
-===================================
+2. Changes since the first sign-off
+-----------------------------------
 
 - The H-tree nets are routed first at 0.16 um and held while the rest is
   routed, and the tap spread is judged with 5% OCV and the common path
@@ -59,11 +146,11 @@ the README's table and in ``runs/r19_release_signoff.rst``.
 - The block's own abstract and timing models are built, and the pin orders are
   committed and held by CI (R14).
 
-4. Open items
-=============
+3. Open items
+-------------
 
-No target is missed, so ``signoff/pending`` holds no row. The open and weak
-items are listed in the README, section 5. The main ones are the skew margin
-(93.5 ps against 100 ps at SS), the re-grant interval, which a trial outside
-the testbench took to exactly 10 cycles, and the estimates that rest on the
-SRAMs' typical-only views and the requirement's SRAM power.
+No target was missed, so ``signoff/pending`` held no row. The main open items
+were the skew margin (93.5 ps against 100 ps at SS), the re-grant interval,
+which a trial outside the testbench took to exactly 10 cycles, and the
+estimates that rest on the SRAMs' typical-only views and the requirement's
+SRAM power.

@@ -396,17 +396,19 @@ SRAMs                          30 as placed, 7 in each slice and 2 in the top
 
 The IR budget is split between the levels because their drops add.
 
-The block holds 98,772 cells as placed (run R19), 22,952 in each slice and
-6,964 in the top, and 30 SRAMs. A slice synthesizes to 20,030 cells and gains
-its clock tree, 1,547 hold-fix cells and timing repair in the layout. The
-top's own 2,401 cells roughly triple, mostly by the buffers that timing and
-design repair add on the links and pins that run along the strip, and by 435
-hold-fix cells (all figures of run R19).
+The block holds 98,161 cells as placed (run R23), 22,757 in each slice and
+7,133 in the top, and 30 SRAMs. A slice synthesizes to 20,125 cells and gains
+its clock tree, 1,434 hold-fix cells and timing repair in the layout. The
+top's own 2,413 cells roughly triple, mostly by the buffers that timing and
+design repair add on the links and pins that run along the strip, and by 421
+hold-fix cells (all figures of run R23, the release run of 1.1, whose
+constraints hold every net to 32 loads).
 
 The requirements estimated the top's own logic at about 11,000 cells. The top
 synthesizes to 2,402 standard cells with every unit present (run R11), and to
-2,401 with the crossing exceptions scoped by register (run R19), so its
-planned size is corrected to about 2,400. No logic is added to reach a size.
+2,401 with the crossing exceptions scoped by register (run R19), and to
+2,413 under the fanout limit of 32 (run R23), so its planned size is
+corrected to about 2,400. No logic is added to reach a size.
 The count per unit below was made by synthesizing each unit of the top alone
 from the frozen RTL, with the project's synthesis script and only the unit's
 clocks constrained. A count includes the unit's clock gates and synchronizers
@@ -439,8 +441,8 @@ narrow. The ring master holds the command, the top registers and a single ring
 slot, because one transfer is on the ring at a time. Most of the timebase and
 the PFC intake are the two transport stages that bring the time (28 bits) and
 the decoded events (24 bits) to all four slices with equal latency. The unique
-logic of the block is therefore about 22,400 cells as synthesized (20,030 in
-the slice and 2,401 in the top, run R19), against the requirement's estimate
+logic of the block is therefore about 22,500 cells as synthesized (20,125 in
+the slice and 2,413 in the top, run R23), against the requirement's estimate
 of 33,000.
 
 9. Verification

@@ -54,6 +54,8 @@ R20    d3082dc       sched_slice   routed, views   +52.8   0      +11.8   5     
 R21    7aefbcb       sched_slice   sign-off PASS   +92.1   0      +14.0   4         0      3,257.2
 R21    7aefbcb       egress_sched  sign-off PASS   +6.3    0      +7.4    584       0      851.6
 R22    b0e1e50       egress_sched  sign-off PASS   +52.3   0      +8.1    423       0      851.6
+R23    525354c       sched_slice   release PASS    +92.1   0      +14.0   4         0      3,257.2
+R23    525354c       egress_sched  release PASS    +52.3   0      +8.1    423       0      851.6
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 R20's slack is the flow's own final figure, since it was not signed off.
@@ -90,7 +92,10 @@ setup by 5.4 ps at SS, so it was not a release candidate.
   ``egress_sched-taps-3.txt``
 - R22: ``r22_top_margin.rst``, with ``egress_sched-signoff-7.txt``,
   ``own-checks-4.txt`` and ``egress_sched-taps-4.txt``
+- R23: ``r23_release_signoff.rst``, with ``sched_slice-signoff-8.txt``,
+  ``egress_sched-signoff-8.txt``, ``own-checks-5.txt`` and
+  ``egress_sched-taps-5.txt``
 
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
-drawn from the final databases of R19 by ``make egress_sched-picture`` and
+drawn from the final databases of R23 by ``make egress_sched-picture`` and
 ``make picture``.
