@@ -11,6 +11,7 @@ top_layer = "M7"               # M8 and M9 carry power only
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }   # SRAM power estimate for IR analysis
+workload = "test=workload"     # the sustained full-rate run gives the activity
 
 [[timing.clock]]
 name = "clk"
@@ -72,3 +73,7 @@ max = 12
 [[goal]]
 figure = "die_area_um2"              # outline at RTL freeze: 452.034 x 90.720 um, slices at 52%, 12 um channels
 max = 41010
+
+[[goal]]
+figure = "power_mw"                  # workload power at TT: four slices at 34.1 mW and the top's own 12.16 mW of release 1.1
+max = 148.6

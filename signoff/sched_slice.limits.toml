@@ -12,6 +12,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_32x46 = 1.0, fakeram7_64x28 = 1.0 }   # SRAM power estimates for IR analysis
+workload = "test=workload"     # the sustained full-rate run gives the activity
 
 [[timing.clock]]
 name = "clk"
@@ -28,3 +29,7 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "die_area_um2"        # outline at RTL freeze: 89.802 x 80.460 um at 52% starting utilization
 max = 7226
+
+[[goal]]
+figure = "power_mw"            # workload power at TT: 10% below release 1.1 (37.92 mW)
+max = 34.1
