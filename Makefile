@@ -223,7 +223,7 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 signoff: slice egress_sched-gds
 	signoff run signoff/sched_slice.toml --release
 	signoff run signoff/egress_sched.toml --release
-	$(MAKE) --no-print-directory egress_sched-taps own-checks
+	$(MAKE) --no-print-directory egress_sched-taps own-checks power-breakdown
 
 include flow/handoff.mk
 

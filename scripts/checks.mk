@@ -312,6 +312,29 @@ ir-sum-demo:
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice.json tests/cases/ir_sum_no_drop.json
 
 # ============================================================================
+# Workload power breakdown
+# ============================================================================
+
+# The power check's per-instance table of each level, split by unit, cell
+# class and clock gate. The macro estimates are the specification's, and the
+# sum must equal the level's power_mw.
+POWER_OUT    := $(CHECKS)/power
+power_figure  = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+                  $(SIGNOFF_OUT)/$(1)/report.json)
+power_inputs  = --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv --activity $(SIGNOFF_OUT)/$(1)/activity/activity.tcl \
+                --def $(BUILD)/$(1)/final/$(1).def --expect-mw $(call power_figure,$(1))
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(call power_inputs,sched_slice) \
+	    --macro-mw fakeregfile_32x46=1.0 --macro-mw fakeram7_64x28=1.0 --out $(POWER_OUT)/sched_slice.txt
+	python3 scripts/power_breakdown.py $(call power_inputs,egress_sched) --clock clk --clock hclk \
+	    --macro-mw fakeram_256x64=3.0 --macro-mw sched_slice=$(call power_figure,sched_slice) \
+	    --out $(POWER_OUT)/egress_sched.txt
+	sed -n '/^1 Totals/,/^3 Units/p' $(POWER_OUT)/sched_slice.txt $(POWER_OUT)/egress_sched.txt
+
+# ============================================================================
 # Exceptions between the clocks
 # ============================================================================
 
