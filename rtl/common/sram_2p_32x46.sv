@@ -4,6 +4,7 @@
 
 module sram_2p_32x46 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data,
@@ -13,6 +14,26 @@ module sram_2p_32x46 (
   input  logic [45:0] write_mask
 );
 
+  // Port clocks
+  // The macro draws its clock energy on every edge, whatever its enables,
+  // so each port is clocked only in the cycles that use it.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
     .rdata_out (read_data),
     .raddr_in  (read_address),
@@ -21,8 +42,8 @@ module sram_2p_32x46 (
     .waddr_in  (write_address),
     .wen_in    (write_enable),
     .wmask_in  (write_mask),
-    .rclk      (clk),
-    .wclk      (clk)
+    .rclk      (read_clk),
+    .wclk      (write_clk)
   );
 
 endmodule

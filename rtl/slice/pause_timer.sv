@@ -65,11 +65,19 @@ module pause_timer
   logic [5:0]           scan_pointer;
   logic [5:0]           scan_entry;
   logic                 scan_read;
+  logic                 scan_active;
   logic [TIME_BITS-1:0] stored_expiry;
+  logic [ENTRIES-1:0]   source_link;
+
+  // The scan reads only while a class pause is held. Without one, an expiry
+  // that it found would clear nothing, and only a PFC write can hold one.
+  // The pointer still steps, so expiries are found in the same cycles.
+  assign scan_active = |(paused & ~source_link);
 
   sram_1p_64x28 u_expiry (
     .clk          (clk),
-    .enable       (1'b1),
+    .test_enable  (scan_en),
+    .enable       (memory_write || scan_active),
     .write_enable (memory_write),
     .address      (memory_write ? {event_port, event_priority} : scan_pointer),
     .write_data   (expiry),
@@ -81,7 +89,7 @@ module pause_timer
       scan_pointer <= '0;
       scan_read    <= 1'b0;
     end else begin
-      scan_read <= !memory_write;
+      scan_read <= !memory_write && scan_active;
       if (!memory_write)
         scan_pointer <= scan_pointer + 6'd1;
     end
@@ -126,7 +134,6 @@ module pause_timer
   logic [TIME_BITS-1:0] link_left;
   logic                 entry_expired;
   logic                 link_expired;
-  logic [ENTRIES-1:0]   source_link;
   logic [ENTRIES-1:0]   expire;
 
   always_comb begin

@@ -86,6 +86,7 @@ module state_rmw
   for (genvar b = 0; b < BANKS; b++) begin : g_state_bank
     sram_2p_32x46 u_state_bank (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (state_read_enable[b]),
       .read_address  (state_read_address[b]),
       .read_data     (state_read_data[b]),
@@ -149,6 +150,7 @@ module state_rmw
   for (genvar k = 0; k < 2; k++) begin : g_config_bank
     sram_1p_64x28 u_config_bank (
       .clk          (clk),
+      .test_enable  (scan_en),
       .enable       (config_enable[k]),
       .write_enable (config_write_enable[k]),
       .address      (config_address[k]),

@@ -83,6 +83,7 @@ module profile_table
 
   sram_1p_256x64 u_memory (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (request_any || access_issue),
     .write_enable (access_issue && access_write),
     .address      (request_any ? request_index_q : access_index),
