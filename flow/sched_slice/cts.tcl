@@ -15,28 +15,38 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# ---------------------------------------------------------------- SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers, and hold repair would pay for the gap. Their
-# clock pins leave the net here and join the register tree after it is built.
-set sram_clock_pins {}
+# ---------------------------------------------------------------- SRAM clock gates
+# Every SRAM port is clocked through a gate of its own, in its wrapper. The
+# tree builder would put the gates on a tree of their own, clocked well ahead
+# of the registers, and hold repair would pay for the gap. The gates leave
+# the net here and join the register tree after it is built.
+set sram_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_clock_pins $iterm
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            lappend sram_gates [list $inst $load]
+            break
+        }
     }
 }
-foreach iterm $sram_clock_pins {
-    $iterm disconnect
+foreach entry $sram_gates {
+    [[lindex $entry 0] findITerm CLK] disconnect
 }
 
 # ---------------------------------------------------------------- tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
-# ---------------------------------------------------------------- SRAMs on the register tree
+# ---------------------------------------------------------------- SRAM gates on the register tree
 # An SRAM clock pin loads as much as forty registers, which would slow any
-# leaf it joined. Each SRAM therefore gets a buffer of its own, fed from the
-# net that feeds the nearest leaf buffer of the ungated tree, so that it
-# sits at the same depth as the registers around it.
+# leaf it joined. Each gate is therefore fed from the net that feeds the
+# nearest leaf buffer of the ungated tree, so that its SRAM sits at the same
+# depth as the registers around it. The gate is a strong low-threshold one,
+# whose delay is about that of a leaf buffer. A slower gate clocks the SRAM
+# late, and hold repair then buffers the setup-critical SRAM inputs.
 proc ungated_leaf_buffers {net inverted} {
     set leaves {}
     set drives_registers 0
@@ -62,13 +72,12 @@ proc ungated_leaf_buffers {net inverted} {
 }
 
 set leaf_buffers [ungated_leaf_buffers $clock_net 0]
-set sram_pins_by_inst [dict create]
-foreach iterm $sram_clock_pins {
-    dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm
-}
-dict for {name pins} $sram_pins_by_inst {
-    set sram [$block findInst $name]
-    lassign [[lindex $pins 0] getAvgXY] found x y
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $sram_gates {
+    lassign $entry gate pin
+    set sram [$pin getInst]
+    lassign [$pin getAvgXY] found x y
     set nearest ""
     set best 1e18
     foreach buffer $leaf_buffers {
@@ -80,21 +89,19 @@ dict for {name pins} $sram_pins_by_inst {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    foreach iterm $pins {
-        $iterm connect $feed
-    }
+    [$gate findITerm CLK] connect $feed
+    $gate swapMaster $gate_master
 
-    # The buffer stands just outside the halo, on the side of the pins.
+    # The gate stands just outside the halo, on the side of the pin.
     set box [$sram getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    set step [expr {($macro_halo + 1.0) * [$block getDbUnitsPerMicron]}]
-    set bx [expr {$x > $middle ? [$box xMax] + $step : [$box xMin] - $step}]
-    set load_pins [lmap iterm $pins {get_pins "[get_full_name [get_cells $name]]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins \
-        -location [list [expr {$bx / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name sram_clock_buffer -net_name sram_clock
-    puts [format "sram clock: %s from the feed of %s, %.1f um away" $name [$nearest getName] [expr {$best / 1000.0}]]
+    set step [expr {int(($macro_halo + 1.0) * $dbu)}]
+    set gx [expr {$x > $middle ? [$box xMax] + $step : [$box xMin] - $step - [$gate_master getWidth]}]
+    $gate setLocation $gx [expr {$y - [$gate_master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts [format "sram clock: %s %s from the feed of %s, %.1f um away" [$gate getName] [[$pin getMTerm] getName] [$nearest getName] [expr {double($best) / $dbu}]]
 }
+detailed_placement
 
 # ---------------------------------------------------------------- budgets on the tree
 # The port budgets count from the mean clock arrival, so the constraints are

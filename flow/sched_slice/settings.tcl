@@ -53,7 +53,7 @@ set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew         30
-set sram_clock_buffer      BUFx12f_ASAP7_75t_R
+set sram_clock_gate        ICGx4_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- timing repair
 # Hold is repaired past zero, because extraction and flat timing across both
