@@ -38,3 +38,8 @@ foreach corner $corners {
   read_liberty {*}$option $platform/lib/NLDM/$ram_name.lib
   read_liberty {*}$option [dict get $slice_libs $corner]
 }
+
+# ------------------------------------------------------------------ repair cells
+# The database keeps no list of barred cells, so every stage that repairs
+# sets it again. Delay cells and the weakest drives stay out of repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -14,7 +14,6 @@ set block [ord::get_db_block]
 # Trunks above the leaf nets go on M6 and M7, which cross the slices.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -clock -layer M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ==============================================================================
 # Geometry
