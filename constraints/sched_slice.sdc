@@ -56,7 +56,7 @@ set die_output    600
 set link_max      [expr {0.6 * $clk_period}]
 set link_min      -40
 set scan_input    [expr {0.5 * $clk_period}]
-set scan_output   [expr {0.6 * $clk_period}]
+set scan_output   [expr {0.75 * $clk_period}]
 
 # ---------------------------------------------------------------- queue manager and port logic
 set die_inputs  [get_ports {qm_evt_valid qm_evt_data* port_credit* rst_n}]
@@ -83,8 +83,10 @@ set_input_delay {*}$core -max $die_input [get_ports slice_id*]
 set_input_delay {*}$core -min 0          [get_ports slice_id*]
 
 # ---------------------------------------------------------------- scan
-# The scan ports get a tenth of the period more than at the die pins, for the
-# top's wiring between the slice and the east edge.
+# Scan inputs get a tenth of the period more than at the die pins, for the
+# top's wiring from the west edge. Scan outputs get a quarter more, because
+# the western slice's chains cross the whole die to the east edge, about
+# 240 ps of the top's buffers and wire.
 set_input_delay  {*}$core -max $scan_input  [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$core -min 0            [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $scan_output [get_ports scan_out*]

@@ -53,7 +53,9 @@ repair_timing -setup -setup_margin 0 -skip_cell_moves
 # A margin just under zero keeps the repair to real misses. At zero the
 # router pads endpoints that already meet hold, and the neighbours of those
 # buffers broke M1 spacing after the reroute.
+unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin -0.5 -skip_cell_moves
+set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

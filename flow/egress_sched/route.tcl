@@ -39,7 +39,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 25
+# Hold repair may take the delay cells, which setup repair must not use as
+# buffers. With plain buffers alone the hold cells filled 8.3% of the area.
+unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 5
+set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
