@@ -149,3 +149,34 @@ F4    A queue alone in its port was granted       high      An offer that comes 
       of their earlier grants and all ranked
       ahead of it (run R13)
 ====  ==========================================  ========  ==============================================  ================================
+
+5. Findings on the power change of release 1.2
+==============================================
+
+The SRAM clock gates and the gated expiry scan of release 1.2 were reviewed
+against the requirements and the specification before their sign-off. The
+review compared the old and new pause timer in simulation over 13.3 million
+cycles of random PFC traffic with mid-traffic resets, with no mismatch, and
+timed the gates' enables, test enables and the SRAM inputs on the final
+layouts. The finding and the two faults that the first sign-off of the
+change showed are listed below.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+P1    The interface specification still said      low       The interface specification speaks of checks    the paused bits, equal in every
+      that the expiry scan reads the memory in              and says that the memory is read for a check    cycle to the old pause timer's
+      every cycle without a PFC write. After a              only while a per-priority pause is held         in the review's comparison
+      core reset and a pause of port 0,
+      priority 1 in cycle 21, the new design
+      reads nothing before cycle 22
+P2    Flat setup missed by 9.9 ps at SS on        high      Slice scan outputs budgeted at 75% of the       flat timing across both levels,
+      ``scan_out[2]`` (run R26). The slice                  period, the die's 50% plus a quarter for the    ``flat_setup`` func SS (run R27)
+      budgeted its scan outputs at 60% of the               crossing, so that the slice's repair drives
+      period, which left the top 118 ps for a               them
+      240 ps crossing of the die
+P3    The top's hold-fix cells filled 8.3% of     medium    Hold repair on the top's global routes and in   hold-fix area of the top
+      its cell area against 3.5%, once the                  its ECO takes the delay cells, which setup      (run R27)
+      delay cells were barred from all of its               and design repair keep barred
+      repair (run R26)
+====  ==========================================  ========  ==============================================  ================================

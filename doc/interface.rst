@@ -529,12 +529,13 @@ and a per-priority pause by its own expiry in the expiry memory.
 A pause ends at the first check that finds *S - E* not negative, modulo
 2^28. The checks run from cycle 4 after the core reset as listed below.
 
-1. The expiry memory holds entry ``8 * port + priority``. The scan reads one
+1. The expiry memory holds entry ``8 * port + priority``. The scan checks one
    entry in every cycle except the cycles *x + 4* of per-priority events with
-   non-zero quanta, which write the memory instead. It reads entries 0, 1, up
-   to 63 and round again, and starts with entry 0 in the first cycle it reads.
-   A read in cycle *n* compares with *S(n + 1)* and clears the paused bit from
-   cycle *n + 2*.
+   non-zero quanta, which write the memory instead. It checks entries 0, 1, up
+   to 63 and round again, and starts with entry 0 in the first cycle it
+   checks. A check in cycle *n* compares with *S(n + 1)* and clears the paused
+   bit from cycle *n + 2*. The memory is read for a check only while some
+   per-priority pause is held, because a check clears nothing otherwise.
 2. The link expiry of port *p* is compared with *S(n)* in every cycle *n* at
    or after cycle 4 with *(n - 4) mod 8 = p*, and clears the port's paused bits
    that it governs from cycle *n + 1*.

@@ -97,6 +97,14 @@ banks, so a single busy class on every port still needs at most one read and
 one write per bank and cycle. Banking the configuration by ``port[0]`` lets
 the refill's read withhold only the four ports of one bank.
 
+Each wrapper clocks its macro through a clock gate of its own, one for each
+port of a two-port register file, enabled by that port's read or write enable,
+and one for a single-port memory, enabled by its chip enable. The macros'
+models charge their clock energy on every edge, whatever the enables, so an
+SRAM is clocked only in the cycles that access it. The macro's own enables
+stay connected, and ``scan_en`` opens every gate in shift mode. The top's
+profile tables are gated in the same way.
+
 3.3 Eligibility
 ---------------
 
@@ -165,8 +173,11 @@ request in opposite cycle parity.
 The pause timer keeps each port and priority's expiry in the 64x28 memory and
 each port's link-pause expiry in flip-flops. A source bit per port and
 priority names the expiry that governs. Every PFC event is at most one memory
-write and never waits. The expiry scan reads one entry in each cycle without a
-PFC write.
+write and never waits. The expiry scan steps to the next entry in each cycle
+without a PFC write, and reads it only while some priority pause is held. An
+expiry read with no priority pause held would clear nothing, and only a PFC
+write can start one, so the paused bits follow exactly the same cycles as
+with a read in every cycle.
 
 4. Top
 ======
@@ -308,6 +319,14 @@ same length. The top's own core-clock flip-flops hang on their own branch from
 the root, delayed to arrive with the slices' mean. Each slice builds its own
 tree below its tap.
 
+Inside the slice the SRAM clock gates are kept off the tree builder, which
+would clock them on a tree of their own well ahead of the registers. Each gate
+is fed from the net that drives the nearest leaf buffer, so that its SRAM is
+clocked at the depth of the registers around it. It is an SLVT ICGx4, whose
+delay of 48 ps at SS is close to a leaf buffer's, and it is placed at its
+SRAM's clock pin. A slower gate clocks the SRAM late, and hold repair then buffers the
+setup-critical SRAM inputs (run R25).
+
 7.2 Targets
 -----------
 
@@ -387,6 +406,7 @@ Budget                         Value
 =============================  ==============================================================
 static IR drop                 slice 1.0% and top 2.0% of the supply, 3% together
 SRAM power for IR              1.0 mW per 32x46 or 64x28, 3.0 mW per 256x64 (estimates)
+workload power at TT           slice 34.1 mW, block 148.6 mW
 hold-fix cells                 at most 10% of standard-cell area
 SLVT cells                     at most 25% of cells
 cells                          slice about 22,000, top about 2,400 of its own, block about
@@ -396,19 +416,31 @@ SRAMs                          30 as placed, 7 in each slice and 2 in the top
 
 The IR budget is split between the levels because their drops add.
 
-The block holds 98,161 cells as placed (run R23), 22,757 in each slice and
-7,133 in the top, and 30 SRAMs. A slice synthesizes to 20,125 cells and gains
-its clock tree, 1,434 hold-fix cells and timing repair in the layout. The
-top's own 2,413 cells roughly triple, mostly by the buffers that timing and
-design repair add on the links and pins that run along the strip, and by 421
-hold-fix cells (all figures of run R23, the release run of 1.1, whose
-constraints hold every net to 32 loads).
+Workload power is measured by the sign-off command's power check on the
+testbench's workload run, at TT with the extracted parasitics. It is each
+instance's Liberty power plus the fixed SRAM estimate above for each macro, and
+at the top each slice counts with its own run's figure. The SRAM models charge
+1.345 pJ on each clock edge, so a clock pin that sees every cycle draws
+2.29 mW at 850 MHz, and the macros' energy follows the cycles in which they
+are clocked. The limits are 10% below release 1.1 (37.92 mW per slice), and
+four such slices with the top's own 12.16 mW for the block. The breakdown by
+unit and cell class is given by ``scripts/power_breakdown.py`` from the power
+check's reports (runs R24 and R27).
+
+The block holds 99,552 cells as placed (run R27), 23,041 in each slice and
+7,388 in the top, and 30 SRAMs. A slice synthesizes to 20,187 cells and gains
+its clock tree, 1,575 hold-fix cells and timing repair in the layout. The
+top's own 2,418 cells roughly triple, mostly by the buffers that timing and
+design repair add on the links and pins that run along the strip, and by 622
+hold-fix cells (all figures of run R27, with the SRAM clock gates of release
+1.2 and every net held to 32 loads).
 
 The requirements estimated the top's own logic at about 11,000 cells. The top
 synthesizes to 2,402 standard cells with every unit present (run R11), and to
 2,401 with the crossing exceptions scoped by register (run R19), and to
-2,413 under the fanout limit of 32 (run R23), so its planned size is
-corrected to about 2,400. No logic is added to reach a size.
+2,413 under the fanout limit of 32 (run R23), and to 2,418 with the profile
+tables' clock gates (run R27), so its planned size is corrected to about
+2,400. No logic is added to reach a size.
 The count per unit below was made by synthesizing each unit of the top alone
 from the frozen RTL, with the project's synthesis script and only the unit's
 clocks constrained. A count includes the unit's clock gates and synchronizers
@@ -441,8 +473,8 @@ narrow. The ring master holds the command, the top registers and a single ring
 slot, because one transfer is on the ring at a time. Most of the timebase and
 the PFC intake are the two transport stages that bring the time (28 bits) and
 the decoded events (24 bits) to all four slices with equal latency. The unique
-logic of the block is therefore about 22,500 cells as synthesized (20,125 in
-the slice and 2,413 in the top, run R23), against the requirement's estimate
+logic of the block is therefore about 22,600 cells as synthesized (20,187 in
+the slice and 2,418 in the top, run R27), against the requirement's estimate
 of 33,000.
 
 9. Verification
