@@ -287,8 +287,9 @@ Group               Pins                                             Dir  Max (p
 ``scan_*``          ``scan_en``, ``scan_in``                         in   588       0         slice mean  half the period, the die's 40% plus
                                                                                                           10% for the top's wiring to the east
                                                                                                           edge
-``scan_*``          ``scan_out``                                     out  705.6     0         slice mean  60% of the period, the die's 50% plus
-                                                                                                          10% for the top's wiring
+``scan_*``          ``scan_out``                                     out  882       0         slice mean  75% of the period, the die's 50% plus
+                                                                                                          25% for the top's wiring across the
+                                                                                                          die to the east edge
 ==================  ===============================================  ===  ========  ========  ==========  ======================================
 
 The worst slack of each group in flat timing across both levels, over the
