@@ -51,7 +51,7 @@ Pin table  ``reports/sched_slice_pins.txt``          slice pins by edge and posi
 2.1 Outline
 -----------
 
-The block is a strip of 452.034 x 90.720 um (run R23), 4.98:1, with its long
+The block is a strip of 452.034 x 90.720 um (run R28), 4.98:1, with its long
 side east-west. It is placed in orientation R0, with its south edge towards the
 queue manager and its north edge towards the egress port logic, and its height
 is fixed by the die plan. The views, the pin tables and every check were made in
@@ -76,7 +76,7 @@ east   M4     scan (``scan_en``, ``scan_in``, ``scan_out``)
 
 The event, grant and credit pins stand over the slice pins that they feed, so
 each of those links crosses the edge band straight. ``clk`` is at
-x = 225.996 um (run R23), and ``rst_n`` and the PFC pins sit beside it on a
+x = 225.996 um (run R28), and ``rst_n`` and the PFC pins sit beside it on a
 0.192 um pitch. The west and east pins are centred on their edges on a 0.48 um
 pitch.
 
@@ -108,14 +108,14 @@ definitions are given in the design specification, section 7.
 =================================================  ==================  ==================  ===
 Figure                                             SS                  FF                  Run
 =================================================  ==================  ==================  ===
-``clk`` pin to the slice taps, nominal             120.2 to 121.8 ps   71.5 to 72.6 ps     R23
-``clk`` pin to the core-clock flops, nominal       285.4 to 348.7 ps   160.2 to 206.0 ps   R23
-mean of the core-clock flops, nominal              326.0 ps            191.0 ps            R23
-latest late-derated arrival (insertion)            368.9 ps            218.5 ps            R23
+``clk`` pin to the slice taps, nominal             120.5 to 121.8 ps   71.6 to 72.6 ps     R28
+``clk`` pin to the core-clock flops, nominal       303.5 to 359.6 ps   171.3 to 211.6 ps   R28
+mean of the core-clock flops, nominal              337.3 ps            195.6 ps            R28
+latest late-derated arrival (insertion)            377.6 ps            222.1 ps            R28
 =================================================  ==================  ==================  ===
 
-The chip's tree should count the ``clk`` pin as a sink with about 326 ps of
-latency behind it at SS and about 191 ps at FF, the mean arrival at the
+The chip's tree should count the ``clk`` pin as a sink with about 337 ps of
+latency behind it at SS and about 196 ps at FF, the mean arrival at the
 block's flops. The block's port budgets count from that mean arrival.
 
 3.2 Fabric clock
@@ -195,22 +195,25 @@ bumps where it is odd, 23 and 22 in all. Each bump feeds the M9 straps of its
 own net under its pad, and the drop analysis takes those points as its
 sources.
 
-Sign-off gives 163.8 mW for the block on the testbench's workload at the
-typical corner (run R23). That figure counts each slice at the 37.9 mW of its
-own run and each SRAM at the requirement's estimate.
+Sign-off gives 78.4 mW for the block on the testbench's workload at the
+typical corner (run R28). That figure counts each slice at the 17.7 mW of its
+own run, and each SRAM at its model's power on the workload plus the
+requirement's estimate. Each SRAM is clocked only in the cycles that access
+it, so the figure follows the workload's accesses. The supply mesh was sized
+for the 37.9 mW per slice of release 1.1.
 
 6.2 Static drop
 ---------------
 
 The static drop limit of 3% of the supply is split between the levels, because
-their drops add. The budgets and the figures of run R23 are listed below.
+their drops add. The budgets and the figures of run R28 are listed below.
 
 ========  ======  ======  ======
 Level     Budget  VDD     VSS
 ========  ======  ======  ======
-slice     1.0%    0.66%   0.67%
-top       2.0%    1.50%   1.45%
-together  3.0%    2.16%   2.12%
+slice     1.0%    0.29%   0.29%
+top       2.0%    0.70%   0.68%
+together  3.0%    0.99%   0.97%
 ========  ======  ======  ======
 
 The drop is counted from the bumps, so the chip's own drop above them is not
@@ -233,7 +236,7 @@ block buffers ``scan_en`` as a tree along the strip.
 7.2 Chains
 ----------
 
-The block has 19 scan chains with 17,137 scan flops (run R23), listed below.
+The block has 19 scan chains with 17,137 scan flops (run R28), listed below.
 Each scan flop has only an inverted output, so a chain with an odd number of
 flops inverts. The order of the flops in each chain is that of the final
 netlist among the views.
@@ -293,26 +296,26 @@ Group               Pins                                             Dir  Max (p
 ==================  ===============================================  ===  ========  ========  ==========  ======================================
 
 The worst slack of each group in flat timing across both levels, over the
-four slices, is listed below (run R23, func mode, in ps). Every budget holds
+four slices, is listed below (run R28, func mode, in ps). Every budget holds
 with the block's own wiring and clock trees in place. ``slice_id`` is tied at
 the top and has no timed path.
 
 ================  ===  ===========  ==========  ===========  ==========
 Group             Dir  Setup, SS    Hold, SS    Setup, FF    Hold, FF
 ================  ===  ===========  ==========  ===========  ==========
-``qm_evt_*``      in   +119.5       +54.6       +375.5       +15.0
-``qm_evt_*``      out  +321.6       +150.5      +472.2       +63.3
-``port_credit*``  in   +436.1       +65.9       +550.6       +18.9
-``rst_n``         in   +104.0       +182.1      +355.1       +88.9
-``grant_*``       out  +301.3       +132.9      +463.0       +55.5
-``pfc_*``         in   +529.5       +232.2      +850.3       +87.0
-``time_now*``     in   +601.5       +236.0      +885.5       +92.3
-``profile_*``     in   +288.9       +241.3      +728.0       +96.7
-``profile_*``     out  +455.0       +149.7      +802.5       +66.2
-``ring_*``        in   +245.7       +261.3      +682.3       +119.0
-``ring_*``        out  +135.4       +317.1      +592.0       +144.5
-``scan_*``        in   +103.5       +143.2      +369.2       +62.3
-``scan_*``        out  +82.9        +140.8      +279.9       +58.9
+``qm_evt_*``      in   +132.0       +75.2       +403.0       +25.3
+``qm_evt_*``      out  +217.3       +231.9      +422.7       +101.9
+``port_credit*``  in   +435.2       +67.7       +547.5       +20.6
+``rst_n``         in   +107.9       +162.7      +364.4       +80.3
+``grant_*``       out  +177.8       +225.8      +406.3       +102.6
+``pfc_*``         in   +507.0       +251.5      +842.8       +99.5
+``time_now*``     in   +540.7       +253.4      +853.5       +102.0
+``profile_*``     in   +345.2       +275.9      +766.5       +115.3
+``profile_*``     out  +164.0       +193.1      +657.8       +100.7
+``ring_*``        in   +258.4       +279.6      +690.9       +123.8
+``ring_*``        out  +145.8       +281.2      +602.5       +129.2
+``scan_*``        in   +120.5       +144.3      +377.6       +65.2
+``scan_*``        out  +54.1        +183.8      +285.6       +94.1
 ================  ===  ===========  ==========  ===========  ==========
 
 The negative minimum on the link inputs makes the receiving slice keep the
@@ -327,18 +330,19 @@ The items below rest on estimates or were not checked.
 
 - SRAM timing views are typical only. Their cells carry 10% derates instead of
   5%, and every path through an SRAM is an estimate.
-- SRAM power is the requirement's estimate (1.0 mW for each 32x46 or 64x28 and
-  3.0 mW for each 256x64), so the power figure of section 6.1 and the drop
-  figures of section 6.2 are estimates.
+- SRAM power is each model's power on the workload plus the requirement's
+  estimate (1.0 mW for each 32x46 or 64x28 and 3.0 mW for each 256x64). The
+  models charge their clock energy on every edge, so gating the clocks saves
+  all of it in idle cycles, which a real memory might not. The power figure
+  of section 6.1 and the drop figures of section 6.2 are estimates.
 - The kit's DRC deck ran on 36 of the slice's 81 windows and 92 of the top's
-  460 (run R23), and markers of rules that stock blocks also break (9 rules in
-  the slice, 17 in the top) were not judged.
-- The skew across the core domain is 89.4 ps at SS against its limit of
-  100 ps (run R23), the smallest margin of the clock targets. The flow's own
-  extraction of the same layout gave 76.7 ps (run R22).
+  460 (run R28), and markers of rules that stock blocks also break (9 rules in
+  the slice, 16 in the top) were not judged.
+- The skew across the core domain is 83.6 ps at SS against its limit of
+  100 ps (run R28), the smallest margin of the clock targets.
 - The re-grant interval of a lone queue is 9 cycles at worst in the testbench
-  (run R23). A trial outside the testbench, with lone queues on four other
+  (run R28). A trial outside the testbench, with lone queues on four other
   ports and single credits returned to the rest, reached exactly 10, and no
   proof bounds the interval.
-- The figures in these notes come from run R23, the release run of 1.1,
+- The figures in these notes come from run R28, the release run of 1.2,
   ``make signoff`` from a clean checkout, unless another run is named.

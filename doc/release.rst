@@ -10,6 +10,7 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+1.2      68ec4d9   R28    SIGNOFF PASS at both levels with the release bars
 1.1      525354c   R23    SIGNOFF PASS at both levels with the release bars
 1.0      014025e   R19    SIGNOFF PASS at both levels, without the release bars
 =======  ========  =====  ======================================================
@@ -17,6 +18,91 @@ Release  Commit    Run    Sign-off
 The release bars (``signoff run --release``) allow no open item. Release 1.0
 was signed off before the project's ``make signoff`` used them; it had no
 open item either.
+
+Release 1.2
+===========
+
+Release 1.2 halves the block's power on the testbench's workload, with the
+function, the rate, the pins and the outline of release 1.1. Each SRAM is
+clocked only in the cycles that access it, and the pause expiry memory is
+read only while a priority pause is held.
+
+1. Sign-off
+-----------
+
+The release was signed off by run R28, ``make signoff`` run once as one
+command from a fresh clone of commit 68ec4d9 with an empty build folder, with
+the slice's layout at six threads and the top's at four. It took 2,140 s (35.7 minutes) of
+wall time. The verdicts of the sign-off command are listed below.
+
+================  =========================================================================
+Level             Verdict
+================  =========================================================================
+``sched_slice``   SIGNOFF PASS sched_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+``egress_sched``  SIGNOFF PASS egress_sched: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+================  =========================================================================
+
+The project's own checks passed 43 of 43, and the H-tree tap report passed
+at SS and FF. The record check compared every main figure with
+``runs/signoff.csv``, which run R27 wrote, and passed at both levels.
+``make handoff`` then rebuilt the hand-off views, and its comparison of
+both final layouts' pins with the pin tables passed. The figures are in the
+README's table and in ``runs/r28_release_signoff.rst``, beside those of
+release 1.1.
+
+2. Power
+--------
+
+Workload power at TT, as the sign-off command's power check measures it, is
+listed below against the limits of the specification, section 8.2.
+
+================  ==========  ==========  ==========
+Level             Limit       1.1         1.2
+================  ==========  ==========  ==========
+``sched_slice``   34.1 mW     37.92 mW    17.70 mW
+``egress_sched``  148.6 mW    163.84 mW   78.42 mW
+================  ==========  ==========  ==========
+
+The SRAMs' models charge their clock energy on every edge, whatever their
+enables, so the saving follows the cycles in which each SRAM is now
+clocked: a state bank reads in 19% of the workload's cycles and writes in
+15%, a configuration bank is enabled in 39%, and the pause expiry memory and
+the top's profile tables are never accessed on the workload. The fixed SRAM
+estimates (7.0 mW per slice, 6.0 mW at the top) did not change.
+
+3. Changes since release 1.1
+----------------------------
+
+- Every SRAM wrapper clocks its macro through a clock gate of its own, one
+  for each port of a register file and one for a single-port memory,
+  enabled by the enable that the macro samples and opened by ``scan_en`` in
+  shift mode (R24).
+- The pause timer's expiry scan reads its memory only while a priority pause
+  is held. Its pointer still steps in every cycle, so the paused bits follow
+  the same cycles as before (R24, design review P1).
+- The slice's flow feeds each SRAM gate from the net that drives the nearest
+  leaf buffer, as the buffer that each SRAM had, and sizes it to an SLVT
+  ICGx4, whose delay is close to a leaf buffer's (R25).
+- The slice's scan outputs are budgeted at 75% of the period, the die's 50%
+  plus a quarter for the top's wiring across the die, after flat setup
+  missed by 9.9 ps on a scan output (R26, design review P2).
+- The top's flow bars the delay cells and the weakest drives from repair in
+  every stage, and lets hold repair on global routes and in the ECO take
+  the delay cells (R26, design review P3).
+- ``scripts/power_breakdown.py`` splits the power check's reports by unit,
+  cell class and clock gate, and ``make signoff`` runs it last
+  (``make power-breakdown``).
+- The limits hold workload power as a goal at both levels. The power
+  figure and the slack moved beyond the record check's tolerance, so
+  ``runs/signoff.csv`` was written again by run R27.
+- The open-items list is ``tb/pending``. No item is open, so it is not
+  committed.
+
+4. Open items
+-------------
+
+No target is missed. The open and weak items are listed in the README,
+section 5.
 
 Release 1.1
 ===========
@@ -97,8 +183,10 @@ those of release 1.0.
 4. Open items
 -------------
 
-No target is missed, so ``signoff/pending`` holds no row. The open and weak
-items are listed in the README, section 5.
+No target was missed, so ``signoff/pending`` held no row. The main open items
+were the skew margin (89.4 ps against 100 ps at SS), the re-grant interval
+and the estimates that rest on the SRAMs' typical-only views and the
+requirement's SRAM power.
 
 Release 1.0
 ===========

@@ -56,6 +56,14 @@ R21    7aefbcb       egress_sched  sign-off PASS   +6.3    0      +7.4    584   
 R22    b0e1e50       egress_sched  sign-off PASS   +52.3   0      +8.1    423       0      851.6
 R23    525354c       sched_slice   release PASS    +92.1   0      +14.0   4         0      3,257.2
 R23    525354c       egress_sched  release PASS    +52.3   0      +8.1    423       0      851.6
+R24    525354c       both          breakdown       \-      \-     \-      \-        \-     \-
+R25    df8131e       sched_slice   routed, trials  +49.8   0      +13.1   4         0      3,320.2
+R26    c0ea21e       sched_slice   sign-off PASS   +70.9   0      +11.2   4         0      3,320.3
+R26    2c3a8b9       egress_sched  sign-off PASS   +36.2   0      +13.4   533       0      910.0
+R27    ce04795       sched_slice   sign-off PASS   +73.3   0      +13.6   1         0      3,288.3
+R27    ce04795       egress_sched  sign-off PASS   +75.3   0      +8.7    258       0      878.2
+R28    68ec4d9       sched_slice   release PASS    +73.3   0      +13.6   1         0      3,288.3
+R28    68ec4d9       egress_sched  release PASS    +75.3   0      +8.7    258       0      878.2
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 R20's slack is the flow's own final figure, since it was not signed off.
@@ -95,7 +103,18 @@ setup by 5.4 ps at SS, so it was not a release candidate.
 - R23: ``r23_release_signoff.rst``, with ``sched_slice-signoff-8.txt``,
   ``egress_sched-signoff-8.txt``, ``own-checks-5.txt`` and
   ``egress_sched-taps-5.txt``
+- R24: ``r24_power_breakdown.rst``, with ``sched_slice-power-1.txt`` and
+  ``egress_sched-power-1.txt``
+- R25: ``r25_sram_gates.rst``
+- R26: ``r26_gated_signoff.rst``
+- R27: ``r27_record.rst``, with ``sched_slice-signoff-9.txt``,
+  ``egress_sched-signoff-9.txt``, ``own-checks-6.txt``,
+  ``egress_sched-taps-6.txt``, ``sched_slice-power-2.txt`` and
+  ``egress_sched-power-2.txt``
+- R28: ``r28_release_signoff.rst``, with ``sched_slice-signoff-10.txt``,
+  ``egress_sched-signoff-10.txt``, ``own-checks-7.txt`` and
+  ``egress_sched-taps-7.txt``
 
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
-drawn from the final databases of R23 by ``make egress_sched-picture`` and
+drawn from the final databases of R28 by ``make egress_sched-picture`` and
 ``make picture``.

@@ -4,7 +4,10 @@ R24 Workload Power of Release 1.1
 
 Release 1.1 (commit 525354c, run R23) draws 37.92 mW per slice and
 163.84 mW for the block on the testbench's workload at TT, as the sign-off
-power check measures it. The specification now limits these figures to
+power check measures it. The limits that now hold workload power as a goal
+were copied in first, and the sign-off command's lock, design and bench
+checks passed at both levels on the RTL and testbench of 862507f with them
+(3, 14 and 15 items for the slice, 3, 14 and 16 for the top). The specification now limits these figures to
 34.1 mW and 148.6 mW (section 8.2). The check's per-instance tables and
 activity files of R23 were split by unit, cell class and clock gate with
 ``scripts/power_breakdown.py`` against the final DEFs of R23, so this run

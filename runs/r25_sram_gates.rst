@@ -47,21 +47,25 @@ ICGx4, SLVT                 47.7   24.7
 2. Trials
 =========
 
-The settings and their results are listed below. Skew is the spread of the
-registers' clock arrivals in the slice at SS, after the tree and in the
-final database. Hold cells are counted in the final database, for the
-ICGx8DC after the tree.
+The settings and their results are listed below. Insertion is the latest
+register clock arrival in the slice at SS and skew the spread of those
+arrivals, after the tree and in the final database. Hold cells are counted
+in the final database, for the ICGx8DC after the tree.
 
-==============================  =====  =====  ======  =======  =====  ============
-Gate and feed                   Tree   Tree   Final   Final    Final  Hold cells
-                                setup  skew   setup   hold FF  skew
-==============================  =====  =====  ======  =======  =====  ============
-release 1.1, BUFx12f            +59.7  27.2   +60.1   +14.4    28.8   1,434 (3.7%)
-ICGx4 RVT, leaf feed            +14.9  25.5   +33.4   +14.6    24.4   1,961 (4.9%)
-ICGx4 RVT, one stage higher     +41.3  33.4   +58.8   +12.1    32.2   1,532 (3.9%)
-ICGx8DC RVT, leaf feed          +24.8  40.4   \-      \-       \-     1,657 (4.0%)
-ICGx4 SLVT, leaf feed           +18.8  27.2   +49.8   +13.1    25.5   1,751 (4.2%)
-==============================  =====  =====  ======  =======  =====  ============
+==============================  =====  =====  =====  ======  =======  =====  =====  ============
+Gate and feed                   Tree   Tree   Tree   Final   Final    Final  Final  Hold cells
+                                setup  ins.   skew   setup   hold FF  ins.   skew
+==============================  =====  =====  =====  ======  =======  =====  =====  ============
+release 1.1, BUFx12f            +59.7  228.7  27.2   +60.1   +14.4    223.0  28.8   1,434 (3.7%)
+ICGx4 RVT, leaf feed            +14.9  239.1  25.5   +33.4   +14.6    233.2  24.4   1,961 (4.9%)
+ICGx4 RVT, one stage higher     +41.3  246.9  33.4   +58.8   +12.1    239.3  32.2   1,532 (3.9%)
+ICGx8DC RVT, leaf feed          +24.8  253.9  40.4   \-      \-       \-     \-     1,657 (4.0%)
+ICGx4 SLVT, leaf feed           +18.8  239.7  27.2   +49.8   +13.1    233.3  25.5   1,751 (4.2%)
+==============================  =====  =====  =====  ======  =======  =====  =====  ============
+
+Workload power was measured only for the chosen setting, in section 3. The
+settings differ in one cell and its wire for each of the 11 gates, and the
+clock gates of the chosen layout draw 0.05 mW in all.
 
 Feeding the gate one stage higher makes up for its delay, but the gates then
 load the higher nets and the registers behind those nets, and the skew rose
