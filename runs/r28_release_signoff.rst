@@ -90,6 +90,39 @@ the clock tree 1.31 mW and the rest 0.64 mW. All 11 SRAM clock pins of the
 slice and both profile tables stand behind a clock gate, and 1,488 of the
 slice's 4,060 registers (36.7%).
 
+The power by unit is listed below beside release 1.1's (R24), in mW. A
+unit's figure holds its SRAMs with their estimates. At the top, a slice
+counts with its own run's power and the cells that the top adds on its
+pins.
+
+======================  ======  ======
+Unit                    R23     R28
+======================  ======  ======
+slice ``state_rmw``     30.118  12.240
+slice ``sel_tree``      2.168   2.162
+slice ``pause_timer``   3.701   1.419
+slice clock tree        1.397   1.312
+slice ``refill_scan``   0.291   0.311
+slice ``grant_out``     0.165   0.162
+slice ``evt_intake``    0.067   0.076
+slice ``ring_stop``     0.010   0.010
+slice, layout cells     0.005   0.005
+top, four slices        151.73  70.84
+top ``profile_a``       5.438   3.152
+top ``profile_b``       5.438   3.151
+top clock trees         0.476   0.485
+top ``timebase``        0.373   0.375
+top ``pfc_intake``      0.264   0.272
+top ``ring_master``     0.056   0.057
+top ``ahb_crossing``    0.018   0.018
+top ``ahb_slave``       0.018   0.017
+top, layout cells       0.034   0.053
+======================  ======  ======
+
+The slice's ``state_rmw`` fell by 17.88 mW and its ``pause_timer`` by
+2.28 mW, the top's profile tables by 2.29 mW each, and the slice's clock
+tree by 0.085 mW. No other unit moved by more than 0.03 mW.
+
 4. What was not run or is weak
 ==============================
 
