@@ -227,6 +227,8 @@ signoff: slice egress_sched-gds
 
 include flow/handoff.mk
 
+# Open items, when there are any, stand in tb/pending, the one list that the
+# sign-off command reads beside the locked testbench.
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
