@@ -51,6 +51,9 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Instantiated clock gates stay, also those that are always enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# The metal revision's tie cells stay, the unread ones too, so that a metal
+# change can move a bit from one to the other.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 
 # ---------------------------------------------------------------- synthesis
 synthesize -stages $out/stages
