@@ -3,6 +3,7 @@
   "files": [
     "rtl/sched_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/metal_revision.sv",
     "rtl/common/sram_1p_256x64.sv",
     "rtl/common/sram_1p_64x28.sv",
     "rtl/common/sram_2p_32x46.sv",

@@ -4,7 +4,7 @@
 
 .PHONY: top-synth top-early
 
-TOP_RTL    := $(PACKAGE) rtl/common/sram_1p_256x64.sv rtl/common/sync_cell.sv \
+TOP_RTL    := $(PACKAGE) rtl/common/sram_1p_256x64.sv rtl/common/sync_cell.sv rtl/common/metal_revision.sv \
               $(sort $(wildcard rtl/top/*.sv)) $(filter-out $(PACKAGE),$(SLICE_RTL))
 TOP_SDC    := constraints/egress_sched.func.sdc
 TOP_SDCS   := $(wildcard constraints/egress_sched*.sdc)

@@ -125,7 +125,14 @@ module ring_master
   logic        staging_write;
   logic [31:0] staging_low;
 
-  assign block_info = {16'd0, 4'(PORTS), 4'(SLICES), 8'(QUEUES_PER_PORT)};
+  // Bits 19:16 give the metal revision, 0 in the base layers.
+  logic [3:0] metal_rev;
+
+  metal_revision #(.WIDTH(4), .VALUE(4'd0)) u_revision (
+    .value (metal_rev)
+  );
+
+  assign block_info = {12'd0, metal_rev, 4'(PORTS), 4'(SLICES), 8'(QUEUES_PER_PORT)};
 
   always_comb begin
     top_read_data = '0;
