@@ -54,7 +54,7 @@ $(SLICE)/keys/place: $(SLICE)/keys/scan $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/sc
 	$(call write_key,$(PNR_ID))
 $(SLICE)/keys/cts: $(SLICE)/keys/place $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))
-$(SLICE)/keys/groute: $(SLICE)/keys/cts $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
+$(SLICE)/keys/groute: $(SLICE)/keys/cts $(SLICE_FLOW)/groute.tcl flow/spares.tcl $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))
 $(SLICE)/keys/route: $(SLICE)/keys/groute $(SLICE_FLOW)/route.tcl $(SLICE_COMMON) FORCE
 	$(call write_key,$(PNR_ID))

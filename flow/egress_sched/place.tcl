@@ -33,6 +33,24 @@ buffer_ports
 # ------------------------------------------------------------------ global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# ------------------------------------------------------------------ revision ties
+# The metal revision's tie cells stay through repair, the unread ones too.
+# Both cells of a bit stand side by side where the read one was placed, but
+# three rows or more inside the die's edge, whose rows are the most crowded
+# and leave the fewest tracks to reach a pin in a metal change.
+set_dont_touch [get_cells u_ring_master.u_revision.*]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_ring_master.u_revision.*.u_high $name]} continue
+  set low [$block findInst [string map {u_high u_low} $name]]
+  lassign [$low getLocation] x y
+  set y [expr {max([$core yMin] + 3 * $row_height, min($y, [$core yMax] - 4 * $row_height))}]
+  $low setLocation $x $y
+  $inst setLocation $x $y
+}
+
 # ------------------------------------------------------------------ design repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -case_ports

@@ -12,6 +12,28 @@ set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# ------------------------------------------------------------------ spares
+# A grid of 50 by 30 um from the die's corner puts a row of clusters along
+# the upper band and columns in both end strips, both channels and the
+# middle region, one cluster for about 320 placed cells. A grid point on a
+# slice moves up to 18 um to the nearest free row. Spares join after the
+# tree and take free sites only.
+source $::env(FLOW_DIR)/../spares.tcl
+set block [ord::get_db_block]
+set spare_kinds {
+  inv0  INVx2_ASAP7_75t_R
+  buf   BUFx4_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  and2  AND2x2_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+  dff   DFFHQNx1_ASAP7_75t_R
+}
+set spares [place_spare_clusters $block $spare_kinds TIELOx1_ASAP7_75t_R 50.0 30.0 0.0 28.0 18.0]
+hold_spares $spares
+legalize_spares $block $spares
+global_connect
+
 # ------------------------------------------------------------------ layers
 # Signals route on M2 to M7, and over the slices on M6 and M7 alone, which
 # their abstracts leave free. Clock trunks take M6 and M7.

@@ -13,6 +13,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# ---------------------------------------------------------------- spares
+# Spares join once the tree is built and repaired, so that neither the
+# starting utilization nor the tree changes, and take free sites only.
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. spares.tcl]
+set spares [place_spare_clusters $block $spare_kinds $spare_tie \
+    $spare_pitch_x $spare_pitch_y $spare_offset_x $spare_offset_y $spare_reach]
+hold_spares $spares
+legalize_spares $block $spares
+global_connect
+
 # ---------------------------------------------------------------- global route
 set reports $build/reports
 file mkdir $reports

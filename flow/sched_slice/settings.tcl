@@ -64,6 +64,33 @@ set hold_margin            15
 set hold_buffer_percent    10
 set hold_cell_prefix       hold
 
+# ---------------------------------------------------------------- spares
+# Spares join at global routing. One cluster for about 770 placed cells
+# (2%), on a grid of 6 by 5 points, so that no register is further than
+# 15 um from a cluster.
+set spare_kinds {
+    inv0  INVx2_ASAP7_75t_R
+    inv1  INVx2_ASAP7_75t_R
+    buf   BUFx4_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nand3 NAND3x1_ASAP7_75t_R
+    nand4 NAND4xp75_ASAP7_75t_R
+    nor2  NOR2x1_ASAP7_75t_R
+    nor3  NOR3x1_ASAP7_75t_R
+    and2  AND2x2_ASAP7_75t_R
+    or2   OR2x2_ASAP7_75t_R
+    ao21  AO21x1_ASAP7_75t_R
+    ao22  AO22x1_ASAP7_75t_R
+    xor2  XOR2x1_ASAP7_75t_R
+    dff   DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie              TIELOx1_ASAP7_75t_R
+set spare_pitch_x          14.2
+set spare_pitch_y          15.2
+set spare_offset_x         7.1
+set spare_offset_y         7.6
+set spare_reach            7.0
+
 # ---------------------------------------------------------------- routing
 set signal_layers          M2-M5
 set clock_layers           M4-M5
