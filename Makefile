@@ -246,3 +246,4 @@ include flow/eco.mk
 
 # ---------------------------------------------------------------- own checks
 include scripts/checks.mk
+include scripts/compare.mk
