@@ -4,7 +4,15 @@
 
 include tools/simulation.mk
 
-CHECKS        := $(BUILD)/checks
+# CHECK_VARIANT=_eco checks release 1.3.1: the metal change's layouts, its
+# sign-off runs and the patched copy of the sources.
+CHECK_VARIANT ?=
+CHECKS        := $(BUILD)/checks$(CHECK_VARIANT)
+SLICE_RUN     := sched_slice$(CHECK_VARIANT)
+TOP_RUN       := egress_sched$(CHECK_VARIANT)
+CHECK_SLICE_LIB := $(if $(CHECK_VARIANT),$(BUILD)/$(SLICE_RUN)/views/sched_slice_slow.lib,$(SLICE_LIB))
+CHECK_TOP_RTL   := $(if $(CHECK_VARIANT),$(ECO_TOP_RTL),$(TOP_RTL))
+CHECK_SYNTH     := $(if $(CHECK_VARIANT),$(ECO),$(BUILD))
 RESULTS       := $(CHECKS)/results
 SIGNOFF_OUT   := $(BUILD)/signoff
 CHECK_THREADS ?= 3
@@ -12,9 +20,12 @@ CHECK_CPUS    ?= 12-14
 
 FLAT_TIMING := flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
 OWN_CHECKS  := scan-shift-slice scan-shift-top reset-state-rtl reset-state-netlist \
-               $(FLAT_TIMING) hold-fix-slice hold-fix-top slvt-share ir-sum crossing-exceptions
+               $(FLAT_TIMING) hold-fix-slice hold-fix-top slvt-share ir-sum crossing-exceptions \
+               spare-cells-slice spare-cells-top revision-netlist \
+               $(if $(CHECK_VARIANT),layer-compare-slice layer-compare-top,pause-compare)
 OWN_DEMOS   := scan-shift-demo reset-state-demo flat-timing-demo clock-arrival-demo \
-               hold-fix-demo slvt-share-demo ir-sum-demo crossing-exceptions-demo
+               hold-fix-demo slvt-share-demo ir-sum-demo crossing-exceptions-demo \
+               spare-cells-demo revision-demo layer-compare-demo pause-compare-demo
 
 .PHONY: own-checks own-checks-demo layout-views scan-shift reset-state flat-timing hold-fix
 .PHONY: $(OWN_CHECKS) $(OWN_DEMOS)
@@ -28,16 +39,18 @@ own-checks own-checks-demo layout-views $(OWN_CHECKS) $(OWN_DEMOS): CPUS    = $(
 
 # A level is checked on the export and extraction of a sign-off run whose
 # report holds the digest of the final DEF, else on the flow's final netlist
-# and extraction, else on its latest layout database.
+# and extraction, else on its latest layout database. RUN names the run and
+# its build folder, LEVEL the design.
+# $(call source_of,RUN,LEVEL)
 signoff_files   = $(addprefix $(SIGNOFF_OUT)/$(1)/,layout/final.v parasitics/SS.spef parasitics/FF.spef report.json)
 signoff_current = $(if $(filter 4,$(words $(wildcard $(call signoff_files,$(1))))),$(shell \
-                    test -f $(BUILD)/$(1)/final/$(1).def && grep -q "$$(sha256sum < $(BUILD)/$(1)/final/$(1).def | cut -c1-64)" \
+                    test -f $(BUILD)/$(1)/final/$(2).def && grep -q "$$(sha256sum < $(BUILD)/$(1)/final/$(2).def | cut -c1-64)" \
                     $(SIGNOFF_OUT)/$(1)/report.json && echo yes))
-source_of = $(if $(call signoff_current,$(1)),signoff,$(if $(wildcard $(BUILD)/$(1)/final/$(1).spef),final,layout))
+source_of = $(if $(call signoff_current,$(1),$(2)),signoff,$(if $(wildcard $(BUILD)/$(1)/final/$(2).spef),final,layout))
 
-# $(call netlist_of,LEVEL,SOURCE) and $(call spef_of,LEVEL,SOURCE,CORNER)
-netlist_of = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(1).v,$(CHECKS)/layout/$(1).v))
-spef_of    = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef,$(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(1).spef,$(CHECKS)/layout/$(1).spef))
+# $(call netlist_of,RUN,SOURCE,LEVEL) and $(call spef_of,RUN,SOURCE,CORNER,LEVEL)
+netlist_of = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(3).v,$(CHECKS)/layout/$(3).v))
+spef_of    = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef,$(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(4).spef,$(CHECKS)/layout/$(4).spef))
 
 # The last stage database in flow order that is newer than every stage
 # before it, so that a stage left from an earlier run is passed over.
@@ -60,25 +73,25 @@ OWN_GOALS := own-checks own-checks-demo layout-views scan-shift reset-state flat
              $(OWN_CHECKS) $(OWN_DEMOS)
 ifneq ($(filter $(OWN_GOALS),$(MAKECMDGOALS)),)
 
-SLICE_STAGE_DB  := $(call latest_stage,$(addprefix $(SLICE)/,4_place.odb 5_cts.odb 6_groute.odb 7_route.odb 8_eco.odb))
-TOP_STAGE_DB    := $(call latest_stage,$(addprefix $(TOP)/,place.odb cts.odb route.odb))
+SLICE_STAGE_DB  := $(call latest_stage,$(addprefix $(BUILD)/$(SLICE_RUN)/,4_place.odb 5_cts.odb 6_groute.odb 7_route.odb 8_eco.odb))
+TOP_STAGE_DB    := $(call latest_stage,$(addprefix $(BUILD)/$(TOP_RUN)/,place.odb cts.odb route.odb))
 
-SLICE_SOURCE  := $(call source_of,sched_slice)
-TOP_SOURCE    := $(call source_of,egress_sched)
-SLICE_CHECKED := $(call netlist_of,sched_slice,$(SLICE_SOURCE))
-TOP_CHECKED   := $(call netlist_of,egress_sched,$(TOP_SOURCE))
-SLICE_SPEF_SS := $(call spef_of,sched_slice,$(SLICE_SOURCE),SS)
-SLICE_SPEF_FF := $(call spef_of,sched_slice,$(SLICE_SOURCE),FF)
-TOP_SPEF_SS   := $(call spef_of,egress_sched,$(TOP_SOURCE),SS)
-TOP_SPEF_FF   := $(call spef_of,egress_sched,$(TOP_SOURCE),FF)
+SLICE_SOURCE  := $(call source_of,$(SLICE_RUN),sched_slice)
+TOP_SOURCE    := $(call source_of,$(TOP_RUN),egress_sched)
+SLICE_CHECKED := $(call netlist_of,$(SLICE_RUN),$(SLICE_SOURCE),sched_slice)
+TOP_CHECKED   := $(call netlist_of,$(TOP_RUN),$(TOP_SOURCE),egress_sched)
+SLICE_SPEF_SS := $(call spef_of,$(SLICE_RUN),$(SLICE_SOURCE),SS,sched_slice)
+SLICE_SPEF_FF := $(call spef_of,$(SLICE_RUN),$(SLICE_SOURCE),FF,sched_slice)
+TOP_SPEF_SS   := $(call spef_of,$(TOP_RUN),$(TOP_SOURCE),SS,egress_sched)
+TOP_SPEF_FF   := $(call spef_of,$(TOP_RUN),$(TOP_SOURCE),FF,egress_sched)
 
 # Clocks are propagated once both levels hold their trees.
 TREE_BUILT := $(if $(call before_tree,$(SLICE_SOURCE),$(SLICE_STAGE_DB))$(call before_tree,$(TOP_SOURCE),$(TOP_STAGE_DB)),0,1)
 
 # Hold-fix area and SLVT share read the final DEF, else the DEF of the
 # stage database above.
-SLICE_DEF := $(firstword $(wildcard $(SLICE)/final/sched_slice.def) $(SLICE_STAGE_DB:.odb=.def))
-TOP_DEF   := $(firstword $(wildcard $(TOP)/final/egress_sched.def) $(TOP_STAGE_DB:.odb=.def))
+SLICE_DEF := $(firstword $(wildcard $(BUILD)/$(SLICE_RUN)/final/sched_slice.def) $(SLICE_STAGE_DB:.odb=.def))
+TOP_DEF   := $(firstword $(wildcard $(BUILD)/$(TOP_RUN)/final/egress_sched.def) $(TOP_STAGE_DB:.odb=.def))
 
 endif
 
@@ -92,9 +105,9 @@ endef
 # Views of the stage databases are written afresh at every run, because
 # they take seconds and no stage of the flow is made a prerequisite here.
 layout-views:
-	test -f $(SLICE_LIB)
+	test -f $(CHECK_SLICE_LIB)
 	$(if $(filter layout,$(SLICE_SOURCE)),$(call write_views,$(SLICE_STAGE_DB),$(CHECKS)/layout,sched_slice))
-	$(if $(filter layout,$(TOP_SOURCE)),$(call write_views,$(TOP_STAGE_DB),$(CHECKS)/layout,egress_sched,SLICE_LIB=$(SLICE_LIB)))
+	$(if $(filter layout,$(TOP_SOURCE)),$(call write_views,$(TOP_STAGE_DB),$(CHECKS)/layout,egress_sched,SLICE_LIB=$(CHECK_SLICE_LIB)))
 
 LAYOUT_VIEWS := $(if $(filter layout,$(SLICE_SOURCE) $(TOP_SOURCE)),layout-views)
 
@@ -181,7 +194,7 @@ scan-shift-demo: $(LAYOUT_VIEWS)
 # ============================================================================
 
 # RTL instantiates the kit's clock gate, whose model is in the sequential set.
-RESET_RTL := $(TOP_RTL) $(MACRO_MODELS) $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_RTL := $(CHECK_TOP_RTL) $(MACRO_MODELS) $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # $(call reset_run,OUT,PLUSARGS,NETLIST)
 define reset_run
@@ -202,8 +215,9 @@ reset-state-rtl:
 reset-state-netlist:
 	mkdir -p $(RESULTS) && rm -f $(RESULTS)/$@.txt
 	rm -rf $(CHECKS)/reset/netlist && mkdir -p $(CHECKS)/reset/netlist
-	test -f $(TOP)/synth/egress_sched.v && test -f $(SLICE)/synth/sched_slice.v
-	sed -E '$(RVT_NAMES)' $(TOP)/synth/egress_sched.v $(SLICE)/synth/sched_slice.v > $(CHECKS)/reset/netlist/netlist.v
+	test -f $(CHECK_SYNTH)/egress_sched/synth/egress_sched.v && test -f $(CHECK_SYNTH)/sched_slice/synth/sched_slice.v
+	sed -E '$(RVT_NAMES)' $(CHECK_SYNTH)/egress_sched/synth/egress_sched.v $(CHECK_SYNTH)/sched_slice/synth/sched_slice.v \
+	    > $(CHECKS)/reset/netlist/netlist.v
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS)/reset/netlist/netlist.v scripts/reset_state_tb.sv \
 	    > $(CHECKS)/reset/netlist/files.f
 	$(call reset_run,$(CHECKS)/reset/netlist,+view=netlist,netlist) > $(RESULTS)/$@.txt; status=$$?; cat $(RESULTS)/$@.txt; exit $$status
@@ -297,13 +311,121 @@ slvt-share-demo:
 	grep -q "^FAIL slvt_share sched_slice" $(CHECKS)/demo/slvt_share.txt
 
 # ============================================================================
+# Metal revision on the final netlists
+# ============================================================================
+
+# BLOCK_INFO read over AHB from the routed netlists of both levels, which
+# the sign-off bench does not run at a release
+REVISION       := $(if $(CHECK_VARIANT),1,0)
+REVISION_BENCH := tb/sched_model.sv tb/ahb_master.sv tests/revision_tb.sv
+
+# $(call revision_run,OUT,REVISION)
+define revision_run
+	{ $(call simulation,revision_tb,$(1)/files.f,$(1)/simulation.log,,+revision=$(2),netlist); status=$$?; \
+	  grep -h "^BLOCK_INFO\|BENCH" $(1)/simulation.log || tail -n 20 $(1)/simulation.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(1)/simulation.log)" = "BENCH PASS"; }
+endef
+
+define revision_prepare
+	rm -rf $(1) && mkdir -p $(1)
+	test -f $(SLICE_CHECKED) && test -f $(TOP_CHECKED)
+	sed -E '$(RVT_NAMES)' $(TOP_CHECKED) $(SLICE_CHECKED) > $(1)/netlist.v
+	printf '%s\n' rtl/sched_pkg.sv $(CELL_MODELS) $(MACRO_MODELS) $(1)/netlist.v $(REVISION_BENCH) > $(1)/files.f
+endef
+
+revision-netlist: $(LAYOUT_VIEWS)
+	mkdir -p $(RESULTS) && rm -f $(RESULTS)/$@.txt
+	$(call revision_prepare,$(CHECKS)/revision)
+	$(call revision_run,$(CHECKS)/revision,$(REVISION)) > $(CHECKS)/revision/verdict.txt; status=$$?; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict revision_netlist: BLOCK_INFO[19:16] expected $(REVISION), $$(grep -ho 'revision [0-9]*' $(CHECKS)/revision/verdict.txt | head -n 1 || echo 'no read')" \
+	    > $(RESULTS)/$@.txt; cat $(CHECKS)/revision/verdict.txt $(RESULTS)/$@.txt; exit $$status
+
+# The same netlists held to the other revision
+revision-demo: $(LAYOUT_VIEWS)
+	$(call revision_prepare,$(CHECKS)/demo/revision)
+	! $(call revision_run,$(CHECKS)/demo/revision,$(if $(CHECK_VARIANT),0,1))
+	grep "BENCH FAIL" $(CHECKS)/demo/revision/simulation.log
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Reach from any register to a cluster, as the specification states it.
+# The top's clusters hold eight kinds.
+SPARE_LEFS        := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                       asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                       fakeregfile_32x46.lef fakeram7_64x28.lef fakeram_256x64.lef)
+SLICE_SPARE_REACH := 15
+TOP_SPARE_REACH   := 40
+TOP_SPARE_KINDS   := inv0,buf,nand2,nor2,and2,ao22,dff,tie
+SLICE_SPARES_USED := $(BUILD)/sched_slice_eco/reports/10_eco_spares.rpt
+
+# The spares that the metal change took, from its report
+spares_used = $$(awk '/^spare_c/ {print $$1}' $(1) | paste -sd, -)
+
+# $(call spare_check,LEVEL,DEF,REACH,OPTIONS,RESULT)
+define spare_check
+	mkdir -p $(RESULTS) $(CHECKS)/spares && rm -f $(5)
+	python3 scripts/spare_cells.py --max-distance $(3) $(4) --report $(CHECKS)/spares/$(1).txt $(2) $(SPARE_LEFS) \
+	    $(BUILD)/$(SLICE_RUN)/views/sched_slice.lef > /dev/null; status=$$?; \
+	sed -n 's/^spare_cells: \(PASS\|FAIL\)\(.*\)$$/\1 spare_cells $(1)\2/p' $(CHECKS)/spares/$(1).txt > $(5); \
+	grep -h "^spare share\|worst" $(CHECKS)/spares/$(1).txt | sed 's/^ */  /' >> $(5); cat $(5); exit $$status
+endef
+
+spare-cells-slice:
+	$(call spare_check,sched_slice,$(SLICE_DEF),$(SLICE_SPARE_REACH),$(if $(CHECK_VARIANT),--used $(call spares_used,$(SLICE_SPARES_USED)),--base),$(RESULTS)/$@.txt)
+
+# The top's metal change takes no spare.
+spare-cells-top:
+	$(call spare_check,egress_sched,$(TOP_DEF),$(TOP_SPARE_REACH),--kinds $(TOP_SPARE_KINDS) --base,$(RESULTS)/$@.txt)
+
+# The changed slice taken as one that no change has touched, and release
+# 1.3's slice held to a third of its reach
+spare-cells-demo:
+	mkdir -p $(CHECKS)/demo
+	test -f $(SLICE_SPARES_USED)
+	! python3 scripts/spare_cells.py --max-distance $(SLICE_SPARE_REACH) --base \
+	    $(BUILD)/sched_slice_eco/final/sched_slice.def $(SPARE_LEFS) > $(CHECKS)/demo/spares_taken.txt
+	grep "^FAIL unused spares" $(CHECKS)/demo/spares_taken.txt
+	! python3 scripts/spare_cells.py --max-distance 5 --base $(BUILD)/sched_slice/final/sched_slice.def $(SPARE_LEFS) \
+	    > $(CHECKS)/demo/spares_far.txt
+	grep "^FAIL register distance" $(CHECKS)/demo/spares_far.txt
+
+# ============================================================================
+# Layers changed by the metal change
+# ============================================================================
+
+# $(call layer_check,LEVEL,BEFORE,AFTER,RESULT)
+define layer_check
+	mkdir -p $(RESULTS) $(CHECKS)/layers && rm -f $(4)
+	$(PINNED) $(PYTHON_EXE) scripts/layer_compare.py --allow metal --report $(CHECKS)/layers/$(1).txt $(2) $(3) > /dev/null; \
+	status=$$?; sed -n 's/^layer compare: \(PASS\|FAIL\)\(.*\)$$/\1 layer_compare $(1)\2/p' $(CHECKS)/layers/$(1).txt > $(4); \
+	test -s $(4) || echo "FAIL layer_compare $(1): no verdict" > $(4); cat $(4); exit $$status
+endef
+
+layer-compare-slice:
+	$(call layer_check,sched_slice,$(BUILD)/sched_slice/final/sched_slice.gds,$(BUILD)/sched_slice_eco/final/sched_slice.gds,$(RESULTS)/$@.txt)
+
+layer-compare-top:
+	$(call layer_check,egress_sched,$(BUILD)/egress_sched/final/egress_sched.gds,$(BUILD)/egress_sched_eco/final/egress_sched.gds,$(RESULTS)/$@.txt)
+
+# The changed slice with one inverter moved by four sites
+layer-compare-demo:
+	mkdir -p $(CHECKS)/demo
+	$(PYTHON_EXE) tests/cases/gds_moved_cell.py $(BUILD)/sched_slice_eco/final/sched_slice.gds $(CHECKS)/demo/moved_cell.gds
+	! $(PINNED) $(PYTHON_EXE) scripts/layer_compare.py --allow metal $(BUILD)/sched_slice/final/sched_slice.gds \
+	    $(CHECKS)/demo/moved_cell.gds > $(CHECKS)/demo/moved_cell.txt
+	grep "^layer compare: FAIL (instances differ" $(CHECKS)/demo/moved_cell.txt
+
+# ============================================================================
 # IR drop of both levels
 # ============================================================================
 
 ir-sum:
 	mkdir -p $(RESULTS)
-	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/sched_slice/report.json $(SIGNOFF_OUT)/egress_sched/report.json \
-	    $(SLICE)/final/sched_slice.def $(TOP)/final/egress_sched.def > $(RESULTS)/$@.txt; status=$$?; \
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/$(SLICE_RUN)/report.json $(SIGNOFF_OUT)/$(TOP_RUN)/report.json \
+	    $(BUILD)/$(SLICE_RUN)/final/sched_slice.def $(BUILD)/$(TOP_RUN)/final/egress_sched.def > $(RESULTS)/$@.txt; status=$$?; \
 	cat $(RESULTS)/$@.txt; exit $$status
 
 # Drops that add to 3.05% on VDD, and a report whose drop was not measured
@@ -322,15 +444,15 @@ POWER_OUT    := $(CHECKS)/power
 power_figure  = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
                   $(SIGNOFF_OUT)/$(1)/report.json)
 power_inputs  = --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv --activity $(SIGNOFF_OUT)/$(1)/activity/activity.tcl \
-                --def $(BUILD)/$(1)/final/$(1).def --expect-mw $(call power_figure,$(1))
+                --def $(BUILD)/$(1)/final/$(2).def --expect-mw $(call power_figure,$(1))
 
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(POWER_OUT)
-	python3 scripts/power_breakdown.py $(call power_inputs,sched_slice) \
+	python3 scripts/power_breakdown.py $(call power_inputs,$(SLICE_RUN),sched_slice) \
 	    --macro-mw fakeregfile_32x46=1.0 --macro-mw fakeram7_64x28=1.0 --out $(POWER_OUT)/sched_slice.txt
-	python3 scripts/power_breakdown.py $(call power_inputs,egress_sched) --clock clk --clock hclk \
-	    --macro-mw fakeram_256x64=3.0 --macro-mw sched_slice=$(call power_figure,sched_slice) \
+	python3 scripts/power_breakdown.py $(call power_inputs,$(TOP_RUN),egress_sched) --clock clk --clock hclk \
+	    --macro-mw fakeram_256x64=3.0 --macro-mw sched_slice=$(call power_figure,$(SLICE_RUN)) \
 	    --out $(POWER_OUT)/egress_sched.txt
 	sed -n '/^1 Totals/,/^3 Units/p' $(POWER_OUT)/sched_slice.txt $(POWER_OUT)/egress_sched.txt
 
@@ -340,7 +462,7 @@ power-breakdown:
 
 # $(call crossing_session,MODE,NETLIST,OUT,EXTRA_SDC,SDC)
 crossing_session = MODE=$(1) SDC=$(or $(5),constraints/egress_sched.$(1).sdc) EXTRA_SDC=$(4) \
-    NETLIST=$(2) SPEF=$(TOP_SPEF_SS) SLICE_LIB=$(SLICE_LIB) \
+    NETLIST=$(2) SPEF=$(TOP_SPEF_SS) SLICE_LIB=$(CHECK_SLICE_LIB) \
     REPORT=$(3).txt $(PNR_RUN) scripts/crossing_exceptions.tcl > $(3).log 2>&1
 
 crossing-exceptions: $(LAYOUT_VIEWS)
