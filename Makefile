@@ -17,8 +17,10 @@ all: slice
 # slice's flow through placement with its floorplan and scan check and that
 # check's own failing case, equivalence with the RTL, the early sign-off run
 # of each level, the pins of both levels against their committed tables, the
-# floorplan's stop on each bad table, and the comparison's failing case.
-ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo
+# floorplan's stop on each bad table, the comparison's failing case, and the
+# lock, design and bench checks of release 1.3.1 on the patched copy.
+ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
+    eco-function
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -216,14 +218,21 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 	done
 
 # ---------------------------------------------------------------- sign-off
-# Every level from a clean checkout to GDS, then the command at each level
-# with the release bars, under which nothing may be open, the slice first
-# because the top's levels check reads the slice's run, and last the tap
-# report and the project's own checks.
+# Release 1.3 from a clean checkout to GDS, the command at each level with
+# the release bars, under which nothing may be open, the slice first because
+# the top's levels check reads the slice's run, then the tap report and the
+# project's own checks. Then release 1.3.1, the metal change on the 1.3
+# databases, signed off and checked the same way, with the comparison of
+# its layers against 1.3.
 signoff: slice egress_sched-gds
 	signoff run signoff/sched_slice.toml --release
 	signoff run signoff/egress_sched.toml --release
 	$(MAKE) --no-print-directory egress_sched-taps own-checks power-breakdown
+	$(MAKE) --no-print-directory eco eco-synth
+	signoff run signoff/sched_slice_eco.toml --release
+	signoff run signoff/egress_sched_eco.toml --release
+	$(MAKE) --no-print-directory eco-taps
+	$(MAKE) --no-print-directory own-checks power-breakdown CHECK_VARIANT=_eco
 
 include flow/handoff.mk
 

@@ -2,14 +2,16 @@
 # handoff.mk : block views and the hand-off collection
 # ==============================================================================
 
-# This file is read before the top's stages, so its prerequisites name the
-# top's folders here and not through the variables of those stages. The
-# views keep their key in their own folder.
-BLOCK        := $(BUILD)/egress_sched
+# The hand-off is release 1.3.1, the metal change of release 1.3. This file
+# is read before the top's stages, so its prerequisites name the folders of
+# the change here and not through the variables of its stages. The views
+# keep their key in their own folder.
+BLOCK        := $(BUILD)/egress_sched_eco
 BLOCK_VIEWS  := $(BLOCK)/views
 BLOCK_FINAL  := $(BLOCK)/final/egress_sched
-SLICE_FINAL  := $(SLICE)/final/sched_slice
-SLICE_MODELS := $(foreach corner,slow typical fast,$(SLICE)/views/sched_slice_$(corner).lib)
+SLICE_DONE   := $(BUILD)/sched_slice_eco
+SLICE_FINAL  := $(SLICE_DONE)/final/sched_slice
+SLICE_MODELS := $(foreach corner,slow typical fast,$(SLICE_DONE)/views/sched_slice_$(corner).lib)
 PIN_TABLES   := doc/egress_sched_pins.txt doc/sched_slice_pins.txt
 HANDOFF      ?= $(BUILD)/handoff
 
@@ -40,9 +42,9 @@ VIEW_ENV = TOP_DB=$(BLOCK_FINAL).odb TOP_SPEF=$(BLOCK_FINAL).spef SDC=$(BLOCK_VI
 # every model the slow corner's clock-to-output. The abstract is written in
 # the slow session.
 $(BLOCK_VIEWS)/egress_sched.lef: $(BLOCK_VIEWS)/keys/abstract $(BLOCK_FINAL).odb $(BLOCK_VIEWS)/sdc/egress_sched.func.sdc
-	$(call layout_stage,flow/egress_sched/abstract.tcl,$(BLOCK_VIEWS),abstract_slow,$(VIEW_ENV) CORNER=SS SLICE_LIB=$(SLICE)/views/sched_slice_slow.lib)
-	$(call layout_stage,flow/egress_sched/abstract.tcl,$(BLOCK_VIEWS),abstract_typical,$(VIEW_ENV) CORNER=TT SLICE_LIB=$(SLICE)/views/sched_slice_typical.lib)
-	$(call layout_stage,flow/egress_sched/abstract.tcl,$(BLOCK_VIEWS),abstract_fast,$(VIEW_ENV) CORNER=FF SLICE_LIB=$(SLICE)/views/sched_slice_fast.lib)
+	$(call layout_stage,flow/egress_sched/abstract.tcl,$(BLOCK_VIEWS),abstract_slow,$(VIEW_ENV) CORNER=SS SLICE_LIB=$(SLICE_DONE)/views/sched_slice_slow.lib)
+	$(call layout_stage,flow/egress_sched/abstract.tcl,$(BLOCK_VIEWS),abstract_typical,$(VIEW_ENV) CORNER=TT SLICE_LIB=$(SLICE_DONE)/views/sched_slice_typical.lib)
+	$(call layout_stage,flow/egress_sched/abstract.tcl,$(BLOCK_VIEWS),abstract_fast,$(VIEW_ENV) CORNER=FF SLICE_LIB=$(SLICE_DONE)/views/sched_slice_fast.lib)
 	grep -h "^abstract:" $(BLOCK_VIEWS)/logs/abstract_slow.log
 	test -s $@ && test -s $(BLOCK_VIEWS)/egress_sched_typical.lib && test -s $(BLOCK_VIEWS)/egress_sched_fast.lib
 
@@ -54,13 +56,13 @@ $(BLOCK_VIEWS)/egress_sched.lef: $(BLOCK_VIEWS)/keys/abstract $(BLOCK_FINAL).odb
 # tables that the queue-manager and port-logic teams build to. The final
 # layouts of both levels must have their pins exactly where the committed
 # tables put them.
-handoff: slice egress_sched-gds egress_sched-taps egress_sched-views
+handoff: eco eco-taps egress_sched-views
 	python3 flow/egress_sched/check_floorplan.py --pin-order doc/egress_sched_pins.txt $(BLOCK_FINAL).def
 	python3 flow/egress_sched/check_floorplan.py --pin-order doc/sched_slice_pins.txt $(SLICE_FINAL).def
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports)
 	cp $(SLICE_FINAL).gds $(BLOCK_FINAL).gds $(HANDOFF)/gds/
-	cp $(SLICE)/views/sched_slice.lef $(BLOCK_VIEWS)/egress_sched.lef $(HANDOFF)/lef/
+	cp $(SLICE_DONE)/views/sched_slice.lef $(BLOCK_VIEWS)/egress_sched.lef $(HANDOFF)/lef/
 	cp $(SLICE_MODELS) $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/egress_sched_$(corner).lib) $(HANDOFF)/lib/
 	cp $(SLICE_FINAL).v $(BLOCK_FINAL).v $(HANDOFF)/netlist/
 	cp $(SLICE_FINAL).spef $(BLOCK_FINAL).spef $(HANDOFF)/spef/
