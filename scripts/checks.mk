@@ -27,7 +27,7 @@ OWN_DEMOS   := scan-shift-demo reset-state-demo flat-timing-demo clock-arrival-d
                hold-fix-demo slvt-share-demo ir-sum-demo crossing-exceptions-demo \
                spare-cells-demo revision-demo layer-compare-demo pause-compare-demo
 
-.PHONY: own-checks own-checks-demo layout-views scan-shift reset-state flat-timing hold-fix
+.PHONY: own-checks own-checks-demo layout-views scan-shift reset-state flat-timing hold-fix spare-pictures
 .PHONY: $(OWN_CHECKS) $(OWN_DEMOS)
 
 own-checks own-checks-demo layout-views $(OWN_CHECKS) $(OWN_DEMOS): THREADS = $(CHECK_THREADS)
@@ -137,6 +137,7 @@ own-checks-demo: $(OWN_DEMOS)
 
 SCAN_FLOP    := ^\s*SDF[HL]\w*_ASAP7_75t_\w+\s
 PLAIN_FLOP   := ^\s*DFF\w*_ASAP7_75t_\w+\s
+SPARE_FLOP   := ^\s*DFF\w*_ASAP7_75t_\w+\s+spare_c[0-9]+_dff\s
 STDCELL      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS  := $(addprefix $(STDCELL)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -148,20 +149,27 @@ MACRO_MODELS := $(wildcard rtl/models/*.sv)
 RVT_NAMES    := s/(_ASAP7_75t)_(L|SL)\b/\1_R/g
 
 # $(call scan_prepare,OUT,SLICE_NETLIST,TOP_NETLIST)
+# The spare flops, whose clock and data are tied low, are taken out of the
+# copy: with them the simulator ran the top's shift some 200 times slower
+# (2,000 of 17,393 cycles in 90 s, against all of them in 3 s without).
+SPARE_FLOP_CELL := /^\s*DFF\w*_ASAP7_75t_\w+\s+spare_c[0-9]+_dff\s*\(/,/\);\s*$$/d
+
 define scan_prepare
 	rm -rf $(1) && mkdir -p $(1)
 	test -f $(2) $(if $(3),&& test -f $(3))
-	sed -E '$(RVT_NAMES)' $(2) $(3) > $(1)/netlist.v
+	sed -E -e '$(RVT_NAMES)' -e '$(SPARE_FLOP_CELL)' $(2) $(3) > $(1)/netlist.v
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1)/netlist.v scripts/scan_shift_tb.sv > $(1)/files.f
 endef
 
-# Flop counts of the design: each slice copy counts once per instance.
+# Flop counts of the design: each slice copy counts once per instance. The
+# spare flops stand off the chains by design and are not counted.
 # $(call scan_run,OUT,SLICE_NETLIST,TOP_NETLIST,CHAINS)
 SCAN_PARAMETERS = TOP_LEVEL=$(if $(3),1,0) CHAINS=$(4) SCAN_FLOPS=$$scan PLAIN_FLOPS=$$plain
 define scan_run
 	{ copies=$(if $(3),$$(grep -cE '^\s*sched_slice\s' $(3)),1); \
 	  scan=$$(( copies * $$(grep -cE '$(SCAN_FLOP)' $(2)) $(if $(3),+ $$(grep -cE '$(SCAN_FLOP)' $(3))) )); \
-	  plain=$$(( copies * $$(grep -cE '$(PLAIN_FLOP)' $(2)) $(if $(3),+ $$(grep -cE '$(PLAIN_FLOP)' $(3))) )); \
+	  plain=$$(( copies * $$(grep -E '$(PLAIN_FLOP)' $(2) | grep -cvE '$(SPARE_FLOP)') \
+	      $(if $(3),+ $$(grep -E '$(PLAIN_FLOP)' $(3) | grep -cvE '$(SPARE_FLOP)')) )); \
 	  $(call simulation,scan_shift_tb,$(1)/files.f,$(1)/simulation.log,$(SCAN_PARAMETERS),,netlist); status=$$?; \
 	  grep -h "^chain\|^PASS\|^FAIL" $(1)/simulation.log || tail -n 20 $(1)/simulation.log; \
 	  test $$status -eq 0 && grep -q "^PASS scan_shift" $(1)/simulation.log; }
@@ -193,8 +201,10 @@ scan-shift-demo: $(LAYOUT_VIEWS)
 # Four-state check after reset
 # ============================================================================
 
-# RTL instantiates the kit's clock gate, whose model is in the sequential set.
-RESET_RTL := $(CHECK_TOP_RTL) $(MACRO_MODELS) $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# RTL instantiates the kit's clock gate, whose model is in the sequential
+# set, and its tie cells, whose models are in the simple set.
+RESET_RTL := $(CHECK_TOP_RTL) $(MACRO_MODELS) $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # $(call reset_run,OUT,PLUSARGS,NETLIST)
 define reset_run
@@ -228,7 +238,8 @@ reset-state-demo:
 	cp --parents $(TOP_RTL) $(CHECKS)/demo/reset/source
 	patch -s -p1 -d $(CHECKS)/demo/reset/source < tests/cases/reset_state_no_grant_reset.patch
 	printf '%s\n' $(addprefix $(CHECKS)/demo/reset/source/,$(TOP_RTL)) $(MACRO_MODELS) \
-	    $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/reset_state_tb.sv > $(CHECKS)/demo/reset/files.f
+	    $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	    scripts/reset_state_tb.sv > $(CHECKS)/demo/reset/files.f
 	! $(call reset_run,$(CHECKS)/demo/reset)
 	grep -q "^FAIL reset_state rtl" $(CHECKS)/demo/reset/simulation.log
 
@@ -391,6 +402,20 @@ spare-cells-demo:
 	! python3 scripts/spare_cells.py --max-distance 5 --base $(BUILD)/sched_slice/final/sched_slice.def $(SPARE_LEFS) \
 	    > $(CHECKS)/demo/spares_far.txt
 	grep "^FAIL register distance" $(CHECKS)/demo/spares_far.txt
+
+# Placement pictures of both levels with their spares, and of the changed
+# slice with the spares taken and their nets, for the run records
+PICTURE_LEFS = $(addprefix --lef ,$(SPARE_LEFS) $(BUILD)/sched_slice/views/sched_slice.lef)
+
+spare-pictures:
+	mkdir -p $(CHECKS)/pictures
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(BUILD)/sched_slice/final/sched_slice.def $(PICTURE_LEFS) \
+	    --title "sched_slice release 1.3, spare cells" --out $(CHECKS)/pictures/sched_slice_spares.png
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(BUILD)/egress_sched/final/egress_sched.def $(PICTURE_LEFS) \
+	    --title "egress_sched release 1.3, spare cells" --out $(CHECKS)/pictures/egress_sched_spares.png
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(BUILD)/sched_slice_eco/final/sched_slice.def $(PICTURE_LEFS) \
+	    --used $(call spares_used,$(SLICE_SPARES_USED)) --title "sched_slice release 1.3.1, spares taken" \
+	    --out $(CHECKS)/pictures/sched_slice_eco_spares.png
 
 # ============================================================================
 # Layers changed by the metal change
