@@ -23,17 +23,19 @@ BUFFER = re.compile(r"^(BUF|INV|CKINV|HB[1-4])")
 GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(SDFH|SDFL|DFF|ASYNC_DFF|DHL|DLL)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"^spare_c[0-9]+_")
 HOLD_MASTER = re.compile(r"^HB[1-4]")
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "Q", "QN", "SN", "CON", "GCLK", "H", "L"}
 
 CLASSES = ("sram", "slice", "h-tree", "clock tree", "clock gate", "flop",
-           "hold fix", "repeater", "combinational", "physical")
+           "hold fix", "repeater", "combinational", "spare", "physical")
 CLASS_LABELS = {"sram": "sram", "slice": "slice", "h-tree": "h-tree",
                 "clock tree": "clk tree", "clock gate": "clk gate", "flop": "flop",
                 "hold fix": "hold fix", "repeater": "repeater",
-                "combinational": "comb", "physical": "physical"}
+                "combinational": "comb", "spare": "spare", "physical": "physical"}
 LAYOUT_UNIT = "(layout)"
+SPARE_UNIT = "spare cells"
 CLOCK_UNIT = "clock tree"
 TOLERANCE_MW = 0.01
 
@@ -273,6 +275,8 @@ def classify(name, master, clock_cells, hold):
         return "sram"
     if not KIT_CELL.match(master):
         raise BreakdownError("%s is of %s, neither a kit cell nor a known macro" % (name, master))
+    if SPARE.match(name):
+        return "spare"
     if GATE.match(master):
         return "clock gate"
     if REGISTER.match(master):
@@ -479,6 +483,8 @@ def breakdown(options):
     def unit_key(name):
         if name in clock_cells and "." not in name:
             return CLOCK_UNIT
+        if SPARE.match(name):
+            return SPARE_UNIT
         path = module_path(name, masters[name])
         return path[0] if path else False
 
