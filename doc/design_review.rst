@@ -155,10 +155,13 @@ F4    A queue alone in its port was granted       high      An offer that comes 
 
 The SRAM clock gates and the gated expiry scan of release 1.2 were reviewed
 against the requirements and the specification before their sign-off. The
-review compared the old and new pause timer in simulation over 13.3 million
-cycles of random PFC traffic with mid-traffic resets, with no mismatch, and
-timed the gates' enables, test enables and the SRAM inputs on the final
-layouts. The finding and the two faults that the first sign-off of the
+review compared the old and new pause timer in simulation on random PFC
+traffic with mid-traffic resets, with no mismatch, and timed the gates'
+enables, test enables and the SRAM inputs on the final layouts. That first
+comparison was run outside the repository and is not kept. The comparison
+that stands is the own check ``make pause-compare`` (run R29): 3,000,000
+cycles over four seeds with 140 core resets, no mismatch, and a failing copy
+that mismatches in 220,483 cycles. The finding and the two faults that the first sign-off of the
 change showed are listed below.
 
 ====  ==========================================  ========  ==============================================  ================================
@@ -166,7 +169,7 @@ ID    Failing case                                Severity  Fix                 
 ====  ==========================================  ========  ==============================================  ================================
 P1    The interface specification still said      low       The interface specification speaks of checks    the paused bits, equal in every
       that the expiry scan reads the memory in              and says that the memory is read for a check    cycle to the old pause timer's
-      every cycle without a PFC write. After a              only while a per-priority pause is held         in the review's comparison
+      every cycle without a PFC write. After a              only while a per-priority pause is held         in ``make pause-compare`` (R29)
       core reset and a pause of port 0,
       priority 1 in cycle 21, the new design
       reads nothing before cycle 22
@@ -179,4 +182,26 @@ P3    The top's hold-fix cells filled 8.3% of     medium    Hold repair on the t
       its cell area against 3.5%, once the                  its ECO takes the delay cells, which setup      (run R27)
       delay cells were barred from all of its               and design repair keep barred
       repair (run R26)
+====  ==========================================  ========  ==============================================  ================================
+
+6. Findings on release 1.2
+==========================
+
+Release 1.2 was reviewed as delivered. The findings are listed below, with
+the release and the run that cover each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+I1    The design review cited a comparison of     low       The comparison is kept as the own check         ``make pause-compare``, 3,000,000
+      the old and new pause timers over 13.3                ``make pause-compare`` with a failing copy,     cycles without a mismatch (run
+      million cycles that no committed bench,               and section 5 states only what it covers        R29)
+      command or run record held
+I2    The layouts held no spare cell, so any      medium    Release 1.3 lays 450 spares in 30 clusters in   ``scripts/spare_cells.py`` on
+      change of function after masks needed                 each slice and 176 in 22 clusters at the top    both levels (runs R30 and R31)
+      every layer again                                     (specification, section 6.3)
+I3    No functional change had been made          medium    ``BLOCK_INFO[19:16]`` reads a metal revision;   sign-off of both levels' 1.3.1
+      through ``eco/``, a frozen database and               release 1.3.1 makes ``GRANT_COUNT`` clear on    configurations with their frozen
+      a configuration of its own, and software              read in metal and via layers on spares, with    tables, and the layer comparison
+      could not tell a changed part                         sign-off configurations of its own              (runs R31 and R32)
 ====  ==========================================  ========  ==============================================  ================================

@@ -431,7 +431,7 @@ The top's registers are listed below, at byte offsets in the block's window.
 ============  ================  ====  ==========================================
 Offset        Name              Type  Contents
 ============  ================  ====  ==========================================
-0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8)
+0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8), [19:16] metal revision
 0x0004        TIME_STEP         RW    [11:0] timebase step per cycle, 4.8 fixed point, reset 0x3AD
 0x0008        TIME_NOW          RO    [27:0] timebase, two cycles ahead of the slices' copy
 0x0800+8i     PROFILE_LOW[i]    RW    bits 31:0 of profile *i* (0 to 255)
@@ -447,6 +447,10 @@ same sweep can take the old or the new entry (the order is free).
 
 The reset value 0x3AD of ``TIME_STEP`` gives 1.176 ns in units of 0.32 ns.
 
+``BLOCK_INFO`` bits 31:20 read as zero. The metal revision in bits 19:16 tells
+parts that differ only in metal and via layers apart. It reads 0 in release
+1.3 and 1 in release 1.3.1, whose ``GRANT_COUNT`` clears when read.
+
 6.3 Slice registers
 -------------------
 
@@ -459,7 +463,7 @@ Offset        Name                Type  Contents
 0x400+4p      CREDIT[p]           RO    [7:0] credit counter of port *p*
 0x440         PAUSED_LOW          RO    paused bits of ports 0 to 3, port *p* at [8p+7:8p], bit *c* for class *c*
 0x444         PAUSED_HIGH         RO    paused bits of ports 4 to 7
-0x480         GRANT_COUNT         RO    grants issued since the core reset, 32 bits, wrapping
+0x480         GRANT_COUNT         RO    grants issued since the core reset (1.3) or since the last read (1.3.1), 32 bits, wrapping
 ============  ==================  ====  ===========================================
 
 ``QUEUE_CONFIG`` bits 31:28 read as zero. The queue configuration has no
@@ -470,6 +474,13 @@ and no answer to a grant of it is owed, that is after an empty answer and
 before the next announcement. A new quantum, profile or shaper
 enable applies to the first grant or refill that reads the word after the
 write's response has left the core.
+
+In release 1.3 ``GRANT_COUNT`` counts every grant since the core reset. In
+release 1.3.1 (metal revision 1) a read clears it. A read then returns the
+grants issued since the previous read of it or since the core reset, and the
+count restarts from zero. A grant in the cycle in which the read samples the
+count counts toward the next read, so no grant is lost or counted twice.
+Writes to ``GRANT_COUNT`` are ignored in both releases.
 
 6.4 Register ring
 -----------------

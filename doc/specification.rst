@@ -305,6 +305,91 @@ equal lengths. Supply is fed from the chip's bumps, which stand on a 30 um
 square grid with VDD and VSS alternating as on a checkerboard and pads of
 16 um. Each bump feeds the M9 straps of its own net under its pad.
 
+6.3 Spare cells
+---------------
+
+Both levels carry spare cells, so that a later change of function can be
+made in the metal and via layers alone. Spares are laid in clusters on a
+regular grid once the clock tree is built and repaired, ahead of global
+routing, and take free sites while every other cell is held in place. The
+starting utilization, the tree and the repaired paths are therefore those of
+a layout without spares. Each cluster holds one cell of every kind and a
+tie-low cell, whose net holds every spare input low, the flop's data and
+clock pins too. Spare outputs are left open. All spares but the flop are
+kept from timing and design repair, and no spare is on a scan chain or a
+clock net.
+
+The mix follows the changes that a register-level fix of this block needs:
+decoding an address or a state (NAND2 to NAND4, NOR2, NOR3), gating or
+clearing a register's next state (AND2, OR2, and AO21 or AO22, which serve as
+an AND2 with their B inputs left low), a two-way mux (AO22 with an
+inverter), inversion and buffering (two INVx2 and a BUFx4, which also serve
+the timing repair of a change), a count or compare bit (XOR2) and a flop
+(DFFHQNx1). All are RVT cells. The top's registers are fewer and lie along a
+452 um strip, so its clusters are smaller and keep the decode, gate, mux,
+buffer and flop kinds. The grid points that fall on a macro move to the
+nearest free row within the reach given below, and are dropped where a
+cluster already stands within half a pitch.
+
+The grids are listed below. The count is about 2% of each level's placed
+cells (23,055 in a slice and 7,053 in the top, without spares). A register
+is never further from a grid point than half the sum of the two pitches,
+which gives the stated reach, measured from the register's centre to the
+cluster's centroid.
+
+==========  ===========  ===========  ========  ======  =====  ======  ==========
+Level       Cells each   Pitch, um    Move, um  Groups  Cells  Share   Reach, um
+==========  ===========  ===========  ========  ======  =====  ======  ==========
+slice       15           14.2 x 15.2  7         30      450    1.95%   15
+top         8            50 x 30      18        22      176    2.50%   40
+==========  ===========  ===========  ========  ======  =====  ======  ==========
+
+The top's share lies above 2% because its strip needs a row of clusters along
+the upper band and columns in both end strips, both channels and the middle
+region. ``scripts/spare_cells.py`` checks every cluster, its ties, the open
+outputs, the scan chains and clock nets, and every register's reach.
+
+6.4 Metal revision
+------------------
+
+``BLOCK_INFO[19:16]`` is read from ``metal_revision`` in ``rtl/common``. Each
+bit has a tie-high and a tie-low cell of its own, and its read path joins the
+one that the revision names. Synthesis and layout keep both cells. The two
+cells of a bit stand side by side, at least three rows inside the die's
+edge, where the rows are least crowded. A metal change sets a bit by
+swapping the two cells' outputs between their nets, so that the gate that
+reads the bit keeps its net and pin. The revision is 0 in release 1.3 and 1
+in release 1.3.1.
+
+6.5 Metal change of release 1.3.1
+---------------------------------
+
+Release 1.3.1 makes ``GRANT_COUNT`` clear when read (interface specification,
+section 6.3) and sets the metal revision to 1. The RTL and testbench changes
+stand as patches under ``eco/``, which make applies to a copy, so that the
+frozen sources still rebuild release 1.3. Each level's change is a script on
+its routed 1.3 database, and no cell is added, removed, moved or resized.
+
+In the slice, spares decode a read of offset 0x480 from the ring stop's
+request registers (two NAND4, a NAND3, a NOR3, a NOR2), qualify it with the
+taken slot and the core reset (AND2, NAND3, INV), and derive a reset that also
+falls on that read (AND2, BUFx4). The count's gate inputs that take the
+reset move to it. Six count bits whose gates take the reset in another form
+get an AND of their data with the read's complement, through a buffer. The
+count's clock gate opens on the read (OR2), and bit 0 takes the grant of the
+read's cycle (AO21). Spares are taken nearest to the cells that they serve.
+The top swaps revision bit 0's tie outputs. Only the touched nets are routed
+again, and where the router leaves a violation the nets of the cells within
+2 um lose their wires too for another round.
+
+The changed netlists are proved against a synthesis of the patched RTL, the
+patched testbench runs on them, and a comparison of the 1.3 and 1.3.1
+layouts layer by layer (``scripts/layer_compare.py``) shows which masks
+change. Each level has a sign-off configuration of its own for release
+1.3.1, with the same limits, a frozen table that keeps the base layers,
+placement, pins, outline and clock tree of release 1.3, and goals of no
+cell added, removed, moved or resized.
+
 7. Clock tree
 =============
 
@@ -501,8 +586,20 @@ port_rr            a lone queue beside six busy ports and one idle port
 queue_sweep        every queue position, classes opened one at a time by resume and expiry
 =================  ==========================================================================
 
-Sign-off uses the installed ``signoff`` command for both levels. The project's
-own scripts cover scan shift through every chain, a four-state simulation
-after reset, flat timing across both levels, the tap-arrival report,
-insertion and skew across the core domain, hold-fix area, SLVT share,
-utilization and the sum of the two levels' IR drop.
+Release 1.3.1 runs the same twelve runs with the patched testbench. In
+them every ``GRANT_COUNT`` read is checked against the grants since the
+previous read, reads in the registers run meet a grant in the cycle that
+they sample, the reads add up exactly to the grant total once traffic
+stops, a second read returns 0, the core_reset run reads the count as early
+after each core reset as the crossing allows, and ``BLOCK_INFO`` reads
+revision 1. A bench of its own, ``tests/revision_tb.sv``, reads
+``BLOCK_INFO`` and checks the revision that it is given.
+
+Sign-off uses the installed ``signoff`` command for both levels and both
+releases. The project's own scripts cover scan shift through every chain, a
+four-state simulation after reset, flat timing across both levels, the
+tap-arrival report, insertion and skew across the core domain, hold-fix
+area, SLVT share, utilization, the sum of the two levels' IR drop, the spare
+cells of both levels, the metal revision read from the final netlists, the
+pause timer against its release 1.1 copy, and for release 1.3.1 the layers
+that changed from release 1.3.
