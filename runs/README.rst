@@ -64,7 +64,19 @@ R27    ce04795       sched_slice   sign-off PASS   +73.3   0      +13.6   1     
 R27    ce04795       egress_sched  sign-off PASS   +75.3   0      +8.7    258       0      878.2
 R28    68ec4d9       sched_slice   release PASS    +73.3   0      +13.6   1         0      3,288.3
 R28    68ec4d9       egress_sched  release PASS    +75.3   0      +8.7    258       0      878.2
+R29    2540712       sched_slice   RTL compare     \-      \-     \-      \-        \-     \-
+R30    c0bdea5       sched_slice   sign-off PASS   +43.9   0      +13.9   1         0      3,343.1
+R30    c0bdea5       egress_sched  sign-off PASS   +66.6   0      +16.3   131       0      878.9
+R31    c0bdea5       sched_slice   metal change    +40.2   0      +13.9   \-        0      3,343.1
+R31    c0bdea5       egress_sched  metal change    +67.4   0      +16.2   \-        0      878.9
+R32    6fc3c7c       sched_slice   release PASS    +40.2   0      +13.9   1         0      3,343.1
+R32    6fc3c7c       egress_sched  release PASS    +67.4   0      +16.2   131       0      878.9
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
+
+From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
+at the top. R31's rows are release 1.3.1, made in metal on R30's layouts,
+whose global routes it keeps. R32 signed off both releases; its rows give
+release 1.3.1, and its release 1.3 repeats R30.
 
 R20's slack is the flow's own final figure, since it was not signed off.
 R21 passed sign-off at both levels, but flat timing across the levels missed
@@ -115,6 +127,16 @@ setup by 5.4 ps at SS, so it was not a release candidate.
   ``egress_sched-signoff-10.txt``, ``own-checks-7.txt`` and
   ``egress_sched-taps-7.txt``
 
+- R29: ``r29_pause_compare.rst``
+- R30: ``r30_spares_signoff.rst``, with ``sched_slice_spares.png`` and
+  ``egress_sched_spares.png``
+- R31: ``r31_metal_change.rst``, with ``sched_slice_eco_spares.png``
+- R32: ``r32_release_signoff.rst``, with ``sched_slice-signoff-11.txt``,
+  ``egress_sched-signoff-11.txt``, ``sched_slice_eco-signoff-1.txt``,
+  ``egress_sched_eco-signoff-1.txt``, ``own-checks-8.txt``,
+  ``own-checks-eco-1.txt`` and ``egress_sched-taps-8.txt``
+
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
 drawn from the final databases of R28 by ``make egress_sched-picture`` and
-``make picture``.
+``make picture``. The spare pictures are drawn from R30's and R31's final
+layouts by ``make spare-pictures`` (``scripts/spare_picture.py``).
