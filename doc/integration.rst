@@ -12,7 +12,14 @@ specification. Each figure below names the run that measured it.
 =================
 
 ``make handoff`` builds the views below from a clean checkout and collects
-them under ``build/handoff/``, which is not committed.
+them under ``build/handoff/``, which is not committed. They are the views of
+release 1.3.1, the metal change of release 1.3, whose cells and places are
+those of release 1.3. A chip that already holds release 1.3 takes the new
+masks of M1 to M7 and V1 to V6 only. V0, V7, V8, M8, M9 and every base
+layer are unchanged, and so are the pins and the LEF abstracts of both
+levels (run R31). Software tells the two releases apart by
+``BLOCK_INFO[19:16]``, which reads 0 in release 1.3 and 1 in release 1.3.1,
+whose ``GRANT_COUNT`` clears when read.
 
 =========  ========================================  ===============================================
 View       File                                      Contents

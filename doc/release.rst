@@ -10,6 +10,8 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+1.3.1    6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
+1.3      6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
 1.2      68ec4d9   R28    SIGNOFF PASS at both levels with the release bars
 1.1      525354c   R23    SIGNOFF PASS at both levels with the release bars
 1.0      014025e   R19    SIGNOFF PASS at both levels, without the release bars
@@ -18,6 +20,63 @@ Release  Commit    Run    Sign-off
 The release bars (``signoff run --release``) allow no open item. Release 1.0
 was signed off before the project's ``make signoff`` used them; it had no
 open item either.
+
+Release 1.3 and 1.3.1
+=====================
+
+Release 1.3 adds spare cells to both levels and a metal revision field,
+``BLOCK_INFO[19:16]``, which reads 0. Release 1.3.1 is a change of release
+1.3 in metal and via layers alone: ``GRANT_COUNT`` clears when read, and the
+metal revision reads 1. Function, rate, pins and outline are otherwise those
+of release 1.2. Both releases come from one commit, since ``make signoff``
+builds release 1.3 and then makes and signs off release 1.3.1 on its routed
+databases.
+
+1. Sign-off
+-----------
+
+Both releases were signed off by run R32, ``make signoff`` run once as one
+command from a fresh clone of commit 6fc3c7c with an empty build folder,
+with the slice's layout at six threads and the top's at four. The verdicts
+are listed below.
+
+=====================  =========================================================================
+Configuration          Verdict
+=====================  =========================================================================
+``sched_slice``        SIGNOFF PASS, release 1.3
+``egress_sched``       SIGNOFF PASS, release 1.3
+``sched_slice_eco``    SIGNOFF PASS, release 1.3.1, frozen and goals included
+``egress_sched_eco``   SIGNOFF PASS, release 1.3.1, frozen and goals included
+=====================  =========================================================================
+
+The project's own checks passed for both releases, and the H-tree tap
+report passed at SS and FF on both. The figures are in the README's table
+and in ``runs/r32_release_signoff.rst``.
+
+2. Spare cells and revision
+---------------------------
+
+Each slice holds 450 spare cells in 30 clusters and the top 176 in 22, laid
+after the clock tree into free sites (design specification, section 6.3).
+Every register lies within 15 um of a cluster in a slice and within 40 um
+at the top. The revision field has a tie-high and a tie-low cell for each
+bit, so that a later release can set it in metal.
+
+3. The change of release 1.3.1
+------------------------------
+
+- ``GRANT_COUNT`` of each slice clears when read. A read returns the grants
+  issued since the previous read or the core reset, and a grant in the cycle
+  of the read counts toward the next read. Writes stay ignored (interface
+  specification, section 6.3).
+- ``BLOCK_INFO[19:16]`` reads 1.
+- The slice takes 19 of its spares, and the top swaps the outputs of two
+  revision tie cells. No cell is added, removed, moved or resized.
+- Masks: M1 to M7 and V1 to V6 change. V0, V7, V8, M8, M9 and every base
+  layer are those of release 1.3 (run R31).
+- Software that reads ``GRANT_COUNT`` as a running total must read
+  ``BLOCK_INFO[19:16]`` first: revision 1 returns the grants since the last
+  read.
 
 Release 1.2
 ===========

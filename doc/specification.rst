@@ -512,7 +512,9 @@ four such slices with the top's own 12.16 mW for the block. The breakdown by
 unit and cell class is given by ``scripts/power_breakdown.py`` from the power
 check's reports (runs R24 and R27).
 
-The block holds 99,552 cells as placed (run R27), 23,041 in each slice and
+In release 1.3 the block holds 101,249 cells as placed, 99,273 without its
+spare cells, with 23,505 (23,055) in each slice and 7,229 (7,053) in the top
+(run R32). Release 1.2 held 99,552 (run R27), 23,041 in each slice and
 7,388 in the top, and 30 SRAMs. A slice synthesizes to 20,187 cells and gains
 its clock tree, 1,575 hold-fix cells and timing repair in the layout. The
 top's own 2,418 cells roughly triple, mostly by the buffers that timing and
