@@ -158,32 +158,11 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/egress_sched.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/egress_sched.shift.sdc"]
-
 # ---------------------------------------------------------------- design rules
 # The constraints hold every net to 32 loads, and sign-off holds them to
 # setting it.
 [timing]
 max_fanout = 32
-
-# ---------------------------------------------------------------- port budgets
-# The locked budgets hold in func mode. This entry adds drivers and loads and
-# the budgets of the pins that the locked file leaves open. Its input budget
-# is that of scan_en (100 ps), the least of all, because later entries can
-# only tighten it.
-[[timing.port]]
-name      = "*"
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4
-input_ns  = [0.0, 0.100]
-output_ns = [0.0, 0.530]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

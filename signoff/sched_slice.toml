@@ -2,7 +2,7 @@
 # sched_slice.toml : sign-off configuration of the slice
 # ============================================================================
 
-include = ["signoff/sched_slice.limits.toml", "signoff/sched_slice.common.toml"]
+include = ["signoff/sched_slice.limits.toml", "signoff/sched_slice.common.toml", "signoff/sched_slice.grade_850mhz.toml"]
 design  = "designs/sched_slice.json"
 
 # ---------------------------------------------------------------- files

@@ -5,7 +5,7 @@
 # Release 1.3.1 is the grant count change of release 1.3, made in metal and
 # via layers on spare cells. The patched RTL and testbench stand in a copy,
 # and the patched RTL's synthesis is the reference of the equivalence proof.
-include = ["signoff/sched_slice.limits.toml", "signoff/sched_slice.common.toml"]
+include = ["signoff/sched_slice.limits.toml", "signoff/sched_slice.common.toml", "signoff/sched_slice.grade_850mhz.toml"]
 design  = "build/eco/src/designs/sched_slice.json"
 
 # ---------------------------------------------------------------- files
