@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(BUILD_DIR)/pdn.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -31,22 +32,35 @@ stitch_top_chains $block $fabric_flops $fabric_chains
 buffer_ports
 
 # ------------------------------------------------------------------ global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density 0.60 -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------ revision ties
 # The metal revision's tie cells stay through repair, the unread ones too.
-# Both cells of a bit stand side by side where the read one was placed, but
-# three rows or more inside the die's edge, whose rows are the most crowded
-# and leave the fewest tracks to reach a pin in a metal change.
+# Both cells of a bit stand side by side, either where the read one was
+# placed but three rows or more inside the die's edge, whose rows are the
+# most crowded, or one pair every two rows in a column below the profile
+# tables, half way down to the core's edge.
 set_dont_touch [get_cells u_ring_master.u_revision.*]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
+set rams [lmap inst [$block getInsts] {expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set ram_boxes [lmap ram $rams {$ram getBBox}]
+set column_x [expr {([tcl::mathfunc::min {*}[lmap box $ram_boxes {$box xMin}]] + \
+                     [tcl::mathfunc::max {*}[lmap box $ram_boxes {$box xMax}]]) / 2}]
+set column_y [expr {([$core yMin] + [tcl::mathfunc::min {*}[lmap box $ram_boxes {$box yMin}]]) / 2}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match u_ring_master.u_revision.*.u_high $name]} continue
   set low [$block findInst [string map {u_high u_low} $name]]
-  lassign [$low getLocation] x y
-  set y [expr {max([$core yMin] + 3 * $row_height, min($y, [$core yMax] - 4 * $row_height))}]
+  if {$revision_place eq "region"} {
+    regexp {g_bit\\?\[(\d+)} $name -> bit
+    set x $column_x
+    set y [expr {$column_y + 2 * $bit * $row_height}]
+  } else {
+    lassign [$low getLocation] x y
+    set y [expr {max([$core yMin] + 3 * $row_height, min($y, [$core yMax] - 4 * $row_height))}]
+  }
   $low setLocation $x $y
   $inst setLocation $x $y
 }

@@ -36,7 +36,8 @@ $(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) $(SLICE_LEF) flow/die.tcl flow/pins.
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/pdn: $(TOP_BUILD)/keys/floorplan $(TOP_FLOW)/pdn.tcl FORCE
 	$(call write_key,$(PNR_ID))
-$(TOP_BUILD)/keys/place: $(TOP_BUILD)/keys/pdn $(SLICE_LIB) $(TOP_SDCS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl FORCE
+$(TOP_BUILD)/keys/place: $(TOP_BUILD)/keys/pdn $(SLICE_LIB) $(TOP_SDCS) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/place.tcl \
+    $(TOP_FLOW)/scan.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/timing: $(TOP_BUILD)/keys/place $(TOP_FLOW)/timing.tcl FORCE
 	$(call write_key,$(PNR_ID))

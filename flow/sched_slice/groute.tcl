@@ -18,11 +18,17 @@ set_dont_use $dont_use_cells
 # starting utilization nor the tree changes, and take free sites only.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. spares.tcl]
-set spares [place_spare_clusters $block $spare_kinds $spare_tie \
-    $spare_pitch_x $spare_pitch_y $spare_offset_x $spare_offset_y $spare_reach]
-hold_spares $spares
-legalize_spares $block $spares
-global_connect
+proc add_spares {block} {
+    global spare_kinds spare_tie spare_pitch_x spare_pitch_y spare_offset_x spare_offset_y spare_reach
+    set spares [place_spare_clusters $block $spare_kinds $spare_tie \
+        $spare_pitch_x $spare_pitch_y $spare_offset_x $spare_offset_y $spare_reach]
+    hold_spares $spares
+    legalize_spares $block $spares
+    global_connect
+}
+if {$spare_stage eq "tree"} {
+    add_spares $block
+}
 
 # ---------------------------------------------------------------- global route
 set reports $build/reports
@@ -39,6 +45,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+if {$spare_stage eq "repair"} {
+    add_spares $block
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion.rpt
 global_connect

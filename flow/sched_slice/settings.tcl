@@ -67,7 +67,9 @@ set hold_cell_prefix       hold
 # ---------------------------------------------------------------- spares
 # Spares join at global routing. One cluster for about 770 placed cells
 # (2%), on a grid of 6 by 5 points, so that no register is further than
-# 15 um from a cluster.
+# 15 um from a cluster. They join ahead of the repair there (tree) or after
+# it (repair), where they take only the sites that the repair left free.
+set spare_stage            tree
 set spare_kinds {
     inv0  INVx2_ASAP7_75t_R
     inv1  INVx2_ASAP7_75t_R
