@@ -9,7 +9,8 @@ BUILD   := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
+.PHONY: all ci signoff release-layouts release-1.3-layouts release-1.3-checks release-1.3.1-signoff
+.PHONY: release-1.3.1-checks release-1.4-signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
 
@@ -18,9 +19,10 @@ all: slice
 # check's own failing case, equivalence with the RTL, the early sign-off run
 # of each level, the pins of both levels against their committed tables, the
 # floorplan's stop on each bad table, the comparison's failing case, and the
-# lock, design and bench checks of release 1.3.1 on the patched copy.
+# lock, design and bench checks of releases 1.3.1 and 1.4 on their patched
+# copies.
 ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
-    eco-function
+    eco-function grade-function
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -218,21 +220,41 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 	done
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.3 from a clean checkout to GDS, the command at each level with
-# the release bars, under which nothing may be open, the slice first because
-# the top's levels check reads the slice's run, then the tap report and the
-# project's own checks. Then release 1.3.1, the metal change on the 1.3
-# databases, signed off and checked the same way, with the comparison of
-# its layers against 1.3.
-signoff: slice egress_sched-gds
+# Releases 1.3, 1.3.1 and 1.4 from a clean checkout to GDS, each level with
+# the release bars, under which nothing may be open, then the tap report and
+# the project's own checks of each release. Release 1.3.1 is the metal
+# change on the 1.3 databases, with the comparison of its layers against
+# 1.3. Release 1.4, the speed grade, is laid out beside release 1.3, and the
+# own checks of one release run beside the sign-off runs of the next. The
+# slice comes first at each release, because the top's levels check reads
+# the slice's run.
+signoff: release-layouts
 	signoff run signoff/sched_slice.toml --release
 	signoff run signoff/egress_sched.toml --release
-	$(MAKE) --no-print-directory egress_sched-taps own-checks power-breakdown
+	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
+	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
+	$(MAKE) --no-print-directory grade-checks
+
+release-layouts:
+	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade
 	$(MAKE) --no-print-directory eco eco-synth
+
+release-1.3-layouts: slice egress_sched-gds
+
+release-1.3-checks:
+	$(MAKE) --no-print-directory egress_sched-taps own-checks power-breakdown
+
+release-1.3.1-signoff:
 	signoff run signoff/sched_slice_eco.toml --release
 	signoff run signoff/egress_sched_eco.toml --release
+
+release-1.3.1-checks:
 	$(MAKE) --no-print-directory eco-taps
 	$(MAKE) --no-print-directory own-checks power-breakdown CHECK_VARIANT=_eco
+
+release-1.4-signoff:
+	signoff run signoff/sched_slice_1ghz.toml --release --out $(GRADE_SIGNOFF)/sched_slice
+	signoff run signoff/egress_sched_1ghz.toml --release --out $(GRADE_SIGNOFF)/egress_sched
 
 include flow/handoff.mk
 
@@ -252,6 +274,9 @@ include flow/egress_sched.mk
 
 # ---------------------------------------------------------------- release 1.3.1
 include flow/eco.mk
+
+# ---------------------------------------------------------------- release 1.4
+include flow/grade.mk
 
 # ---------------------------------------------------------------- own checks
 include scripts/checks.mk

@@ -56,7 +56,11 @@ $(BLOCK_VIEWS)/egress_sched.lef: $(BLOCK_VIEWS)/keys/abstract $(BLOCK_FINAL).odb
 # tables that the queue-manager and port-logic teams build to. The final
 # layouts of both levels must have their pins exactly where the committed
 # tables put them.
-handoff: eco eco-taps egress_sched-views
+HANDOFF_BUILDS ?= eco eco-taps
+HANDOFF_GRADES ?= grade-handoff
+HANDOFF_SDC    ?= constraints/*.sdc
+
+handoff: $(HANDOFF_BUILDS) egress_sched-views $(HANDOFF_GRADES)
 	python3 flow/egress_sched/check_floorplan.py --pin-order doc/egress_sched_pins.txt $(BLOCK_FINAL).def
 	python3 flow/egress_sched/check_floorplan.py --pin-order doc/sched_slice_pins.txt $(SLICE_FINAL).def
 	rm -rf $(HANDOFF)
@@ -66,6 +70,6 @@ handoff: eco eco-taps egress_sched-views
 	cp $(SLICE_MODELS) $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/egress_sched_$(corner).lib) $(HANDOFF)/lib/
 	cp $(SLICE_FINAL).v $(BLOCK_FINAL).v $(HANDOFF)/netlist/
 	cp $(SLICE_FINAL).spef $(BLOCK_FINAL).spef $(HANDOFF)/spef/
-	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cp -r $(HANDOFF_SDC) $(HANDOFF)/sdc/
 	cp $(BLOCK)/reports/taps.rpt $(PIN_TABLES) $(HANDOFF)/reports/
 	find $(HANDOFF) -type f | sort

@@ -327,7 +327,7 @@ slvt-share-demo:
 
 # BLOCK_INFO read over AHB from the routed netlists of both levels, which
 # the sign-off bench does not run at a release
-REVISION       := $(if $(CHECK_VARIANT),1,0)
+REVISION       ?= $(if $(CHECK_VARIANT),1,0)
 REVISION_BENCH := tb/sched_model.sv tb/ahb_master.sv tests/revision_tb.sv
 
 # $(call revision_run,OUT,REVISION)
@@ -355,7 +355,7 @@ revision-netlist: $(LAYOUT_VIEWS)
 # The same netlists held to the other revision
 revision-demo: $(LAYOUT_VIEWS)
 	$(call revision_prepare,$(CHECKS)/demo/revision)
-	! $(call revision_run,$(CHECKS)/demo/revision,$(if $(CHECK_VARIANT),0,1))
+	! $(call revision_run,$(CHECKS)/demo/revision,$(if $(filter 1,$(REVISION)),0,1))
 	grep "BENCH FAIL" $(CHECKS)/demo/revision/simulation.log
 
 # ============================================================================
