@@ -24,7 +24,7 @@ GRADE_TOP_CPUS ?= 12-14
 GRADE_MAKE      = $(MAKE) --no-print-directory -C $(GRADE_TREE) CPUS=$(GRADE_CPUS) TOP_CPUS=$(GRADE_TOP_CPUS) \
                     REVISION=1 HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF_SDC="constraints/*.sdc constraints/1ghz" HANDOFF=$(abspath $(BUILD))/handoff_1ghz
 
-.PHONY: grade-sources grade-slice grade-top grade grade-function grade-checks grade-handoff grade-demo
+.PHONY: grade-sources grade-slice grade-top grade grade-function grade-checks grade-handoff grade-revision-trial grade-demo
 
 # ---------------------------------------------------------------- copy
 $(GRADE)/keys/tree: $(GRADE_COPIED) FORCE
@@ -68,3 +68,27 @@ grade-checks: $(GRADE_TREE)/patched
 
 grade-handoff: grade
 	$(GRADE_MAKE) handoff BLOCK=build/egress_sched SLICE_DONE=build/sched_slice
+
+# ---------------------------------------------------------------- failing case
+# The grade's bench must fail on the grade's RTL with the 850 MHz reset step,
+# where a pause taken after a core reset ends early in real time.
+GRADE_DEMO := $(GRADE)/demo_step
+
+grade-demo: THREADS = 3
+grade-demo: CPUS    = 12-14
+grade-demo: $(GRADE_TREE)/patched
+	rm -rf $(GRADE_DEMO) && mkdir -p $(GRADE_DEMO)
+	cp -p --parents $(ECO_COPIED) $(GRADE_DEMO)
+	for patch in $(filter-out grade/rtl.patch,$(GRADE_PATCHES)); do patch -s -p1 -d $(GRADE_DEMO) < $$patch || exit 1; done
+	grep -q "TIME_STEP_RESET = 12'h3AD" $(GRADE_DEMO)/rtl/sched_pkg.sv
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	    $(GRADE_DEMO)/design.json | sed 's|^|$(GRADE_DEMO)/|' > $(GRADE_DEMO)/files.f
+	printf '%s\n' rtl/models/*.sv $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	    >> $(GRADE_DEMO)/files.f
+	$(call simulation,egress_sched_tb,$(GRADE_DEMO)/files.f,$(GRADE_DEMO)/core_reset.log,,+test=core_reset +period_ns=1.0) || true
+	test "$$(tail -n 1 $(GRADE_DEMO)/core_reset.log)" = "BENCH FAIL"
+	grep -m1 "link pause of slice 1 port 3 ended after" $(GRADE_DEMO)/core_reset.log
+
+# The metal revision change tried once on the grade's routed top
+grade-revision-trial: grade-top
+	$(GRADE_MAKE) revision-trial
