@@ -120,3 +120,27 @@ eco-equivalence: $(SLICE_ECO)/final/sched_slice.odb $(ECO)/sched_slice/synth/sch
 eco-function: $(ECO_SRC)/patched
 	signoff run signoff/sched_slice_eco.toml --only lock,design,bench
 	signoff run signoff/egress_sched_eco.toml --only lock,design,bench
+
+# ---------------------------------------------------------------- revision trial
+# A metal revision change on this build's routed top, as a trial of how far
+# one changed bit reaches: the nets that it routes again and the layers that
+# it changes. Nothing else reads the trial's layout.
+TRIAL_REVISION ?= 3
+TOP_TRIAL      := $(BUILD)/egress_sched_trial
+
+.PHONY: revision-trial
+
+revision-trial: $(TOP_BUILD)/final/egress_sched.gds
+	rm -rf $(TOP_TRIAL)
+	$(call layout_stage,$(TOP_FLOW)/metal_eco.tcl,$(TOP_TRIAL),eco,$(TOP_ENV) START_DB=$(TOP_BUILD)/final/egress_sched.odb \
+	    METAL_REVISION=$(TRIAL_REVISION))
+	grep -hE "^(eco:|before|final)|DRT-0199" $(TOP_TRIAL)/logs/eco.log
+	FLOW_HOME=$(FLOW_HOME) DEF_IN=$(TOP_TRIAL)/final/egress_sched.def GDS_OUT=$(TOP_TRIAL)/final/egress_sched.gds \
+	  LEF_FILES="$(TOP_LEFS)" GDS_FILES="$(TOP_GDS_IN)" BLACK_BOXES="^fake" \
+	  $(PINNED) $(PYTHON_EXE) $(TOP_FLOW)/gds.py > $(TOP_TRIAL)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_TRIAL)/logs/gds.log; exit 1; }
+	python3 scripts/net_compare.py $(TOP_BUILD)/final/egress_sched.def $(TOP_TRIAL)/final/egress_sched.def \
+	    > $(TOP_TRIAL)/reports/nets.txt
+	head -n 3 $(TOP_TRIAL)/reports/nets.txt
+	$(PINNED) $(PYTHON_EXE) scripts/layer_compare.py --allow metal --report $(TOP_TRIAL)/reports/layers.txt \
+	    $(TOP_BUILD)/final/egress_sched.gds $(TOP_TRIAL)/final/egress_sched.gds > /dev/null
+	grep -h "^layer compare" $(TOP_TRIAL)/reports/layers.txt

@@ -32,8 +32,7 @@ stitch_top_chains $block $fabric_flops $fabric_chains
 buffer_ports
 
 # ------------------------------------------------------------------ global placement
-set routability [expr {$place_routability ? "-routability_driven" : ""}]
-global_placement -timing_driven {*}$routability -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------ revision ties
 # The metal revision's tie cells stay through repair, the unread ones too.
