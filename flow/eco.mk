@@ -84,8 +84,8 @@ eco-slice: $(SLICE_ECO)/final/sched_slice.gds $(SLICE_ECO)/views/sched_slice.lef
 TOP_ECO_ENV = FLOW_DIR=$(TOP_FLOW) SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_ECO)/views/sched_slice.lef \
               SLICE_LIB=$(SLICE_ECO)/views/sched_slice_slow.lib SLICE_LIB_FAST=$(SLICE_ECO)/views/sched_slice_fast.lib
 
-$(TOP_ECO)/keys/eco: $(TOP_BUILD)/keys/eco $(TOP_FLOW)/metal_eco.tcl flow/eco_edit.tcl $(TOP_FLOW)/corners.tcl \
-    $(TOP_FLOW)/htree_wires.tcl FORCE
+$(TOP_ECO)/keys/eco: $(TOP_BUILD)/keys/eco $(TOP_FLOW)/metal_eco.tcl $(TOP_FLOW)/settings.tcl flow/eco_edit.tcl \
+    $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID) revision $(METAL_REVISION))
 
 $(TOP_ECO)/final/egress_sched.odb: $(TOP_ECO)/keys/eco $(TOP_BUILD)/final/egress_sched.odb $(SLICE_ECO)/views/sched_slice.lef

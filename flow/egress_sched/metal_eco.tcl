@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/htree_wires.tcl
 source $::env(FLOW_DIR)/../eco_edit.tcl
 read_db $::env(START_DB)
@@ -68,7 +69,17 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # The H-tree is held, so that the router leaves it as it is.
 set htree [htree_nets]
 hold_nets $htree
+set others {}
+if {$eco_hold_others} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || $net in $::eco_touched} continue
+    lappend others $net
+  }
+  puts "eco: [llength $others] other nets held"
+  hold_nets $others
+}
 eco_route $reports/eco_metal_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 0
+release_nets $others
 release_nets $htree
 check_placement
 eco_report $reports/eco_metal_spares.rpt
