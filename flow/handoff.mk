@@ -14,6 +14,7 @@ SLICE_FINAL  := $(SLICE_DONE)/final/sched_slice
 SLICE_MODELS := $(foreach corner,slow typical fast,$(SLICE_DONE)/views/sched_slice_$(corner).lib)
 PIN_TABLES   := doc/egress_sched_pins.txt doc/sched_slice_pins.txt
 HANDOFF      ?= $(BUILD)/handoff
+VIEW_FUNC_SDC ?= constraints/egress_sched.func.sdc
 
 .PHONY: handoff egress_sched-views
 
@@ -24,7 +25,7 @@ HANDOFF      ?= $(BUILD)/handoff
 egress_sched-views: $(BLOCK_VIEWS)/egress_sched.lef
 
 $(BLOCK_VIEWS)/keys/abstract: $(BLOCK)/keys/eco flow/egress_sched/abstract.tcl constraints/egress_sched.sdc \
-    constraints/egress_sched.func.sdc $(SLICE_MODELS) FORCE
+    $(VIEW_FUNC_SDC) $(SLICE_MODELS) FORCE
 	$(call write_key,$(PNR_ID))
 
 # A driving cell on the clock port would count into every arc of a model,
@@ -34,7 +35,8 @@ $(BLOCK_VIEWS)/sdc/egress_sched.func.sdc: $(BLOCK_VIEWS)/keys/abstract
 	sed -E 's/^(set_driving_cell .*)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' constraints/egress_sched.sdc \
 	    > $(@D)/egress_sched.sdc
 	grep -q "^set_driving_cell .*\[all_inputs -no_clocks\]$$" $(@D)/egress_sched.sdc
-	cp constraints/egress_sched.func.sdc $@
+	sed 's/ \.\. egress_sched\.sdc\]/ egress_sched.sdc]/' $(VIEW_FUNC_SDC) > $@
+	grep -q "^source .* egress_sched.sdc\]$$" $@
 
 VIEW_ENV = TOP_DB=$(BLOCK_FINAL).odb TOP_SPEF=$(BLOCK_FINAL).spef SDC=$(BLOCK_VIEWS)/sdc/egress_sched.func.sdc
 
