@@ -19,7 +19,9 @@ masks of M1 to M7 and V1 to V6 only. V0, V7, V8, M8, M9 and every base
 layer are unchanged, and so are the pins and the LEF abstracts of both
 levels (run R31). Software tells the two releases apart by
 ``BLOCK_INFO[19:16]``, which reads 0 in release 1.3 and 1 in release 1.3.1,
-whose ``GRANT_COUNT`` clears when read.
+whose ``GRANT_COUNT`` clears when read. The views of release 1.4, the speed
+grade at 1.0 GHz, are collected beside them under ``build/handoff_1ghz/``
+(section 9).
 
 =========  ========================================  ===============================================
 View       File                                      Contents
@@ -330,8 +332,88 @@ hold margin for the skew between its own tree and the tree of the register
 that launches the link. ``scan_en`` has 100 ps at the die pin but half the
 period at the slice, because the top buffers it along the strip.
 
-9. Estimates and unchecked items
-================================
+9. Speed grade at 1.0 GHz
+=========================
+
+9.1 Differences
+---------------
+
+Release 1.4 runs the core clock at 1.000 ns (1.0 GHz) with the function of
+release 1.3.1. Its outline, signal pins, pin tables, supply pins, reset and
+traffic rules are those of the 850 MHz releases, so the queue-manager and
+port-logic teams build to the same tables for both grades. The items that
+differ are listed below.
+
+==============================  ===========================  ===========================
+Item                            Releases 1.3 and 1.3.1       Release 1.4
+==============================  ===========================  ===========================
+core clock                      1.176 ns (850 MHz)           1.000 ns (1.0 GHz)
+grant rate of the block         3.4 G/s                      4.0 G/s
+hand-off folder                 ``build/handoff/``           ``build/handoff_1ghz/``
+layouts                         release 1.3's base layers    new base layers
+``TIME_STEP`` after reset       0x3AD (941)                  0x320 (800)
+shaper rate unit                100 Mb/s                     117.6 Mb/s
+``BLOCK_INFO[19:16]``           0 (1.3), 1 (1.3.1)           1
+slice link budgets              705.6 ps                     600 ps
+workload power limit, block     148.6 mW                     174.8 mW
+==============================  ===========================  ===========================
+
+9.2 Views
+---------
+
+``make handoff`` collects the views of release 1.4 under
+``build/handoff_1ghz/``, with the same files as section 1. Every view comes
+from the grade's layouts and constraints, the Liberty models of the block and
+the slice included. The models of the two grades must not be mixed in one
+chip's timing. A chip that moves from release 1.3.1 to release 1.4 takes a
+full mask set, not only the metal and via layers. The grade's functional
+constraints stand in ``sdc/1ghz/``, and ``sdc/egress_sched.func.sdc`` and
+``sdc/sched_slice.func.sdc`` read them. The shift-mode files are those of the
+850 MHz releases.
+
+9.3 Budgets
+-----------
+
+The die port budgets do not change, because most of each is the wire of the
+neighbouring block (design specification, section 10.3). The queue manager,
+the port logic, the PFC source and the reset controller therefore keep the
+budgets of the design specification, section 8.1. Only the shares of the
+period shrink. The core chains' ``scan_in`` and ``scan_out`` pins are
+budgeted at 400 ps and 500 ps in func mode, and the slice's links at 600 ps,
+its scan inputs at 500 ps and its scan outputs at 750 ps. The slice's
+die-facing pins keep 540 ps in and 600 ps out.
+
+9.4 Software
+------------
+
+Software that serves both grades must tell them apart and program the values
+of the grade that it finds. The register values that differ are listed below
+(interface specification, sections 5.4, 6.2 and 8).
+
+=================================  ==============  ==============  ==============
+Register field                     1.3             1.3.1           1.4
+=================================  ==============  ==============  ==============
+``BLOCK_INFO[19:16]``              0               1               1
+``TIME_STEP`` after a core reset   0x3AD           0x3AD           0x320
+``GRANT_COUNT``                    running total   clears on read  clears on read
+rate unit of a profile             100 Mb/s        100 Mb/s        117.6 Mb/s
+rate field for 10 Gb/s             100             100             85
+=================================  ==============  ==============  ==============
+
+Software tells release 1.3.1's function by the metal revision and the grade
+by ``TIME_STEP``, read after a core reset and before any write of it. A step
+written by software must be that of the grade's clock, or every pause runs
+short or long by the ratio of the two periods.
+
+9.5 Figures
+-----------
+
+The figures of sections 3, 6 and 8 and of section 10 were measured on the
+850 MHz layouts. The grade's clock latencies, slacks, power and drop are
+recorded in run R36.
+
+10. Estimates and unchecked items
+=================================
 
 The items below rest on estimates or were not checked.
 

@@ -3,7 +3,8 @@ Egress Scheduler Interface Specification
 ==========================================
 
 The egress scheduler ``egress_sched`` issues one grant per cycle for each of
-its four slices, at 850 MHz. Each slice (``sched_slice``) serves eight 100G
+its four slices, at 850 MHz in releases 1.0 to 1.3.1 and at 1.0 GHz in
+release 1.4, the speed grade. Each slice (``sched_slice``) serves eight 100G
 ports of 16 queues each. This document gives everything that is seen at the
 block's pins and registers: fields, protocols, cycle latencies, reset
 behaviour, the register map and the outcome wherever two requests meet on one
@@ -27,7 +28,7 @@ and grant buses, bit *k* of their valid and ready, and bits ``[8k+7:8k]`` of
 ============================  ===  =====  =====  =====================================
 Port                          Dir  Width  Clock  Function
 ============================  ===  =====  =====  =====================================
-``clk``                       in   1             core clock, 850 MHz
+``clk``                       in   1             core clock, 850 MHz or 1.0 GHz
 ``rst_n``                     in   1      clk    core reset, active low, synchronous
 ``qm_evt_valid``              in   4      clk    head event valid, one bit per slice
 ``qm_evt_ready``              out  4      clk    head event ready, one bit per slice
@@ -336,6 +337,19 @@ backlogged queue is granted between ``N * rate - burst - 4095`` and
 ``N * rate + burst + 4095`` units, provided the rate is below its share of the
 port and the slice.
 
+The rate is counted per sweep and not per second, so its unit follows the
+core clock. The units at ``QPP = 16`` are listed below. Software works out the
+rate field as the rate in Mb/s times 272 times the clock period in ns,
+divided by 32,000 and rounded. The burst is a token count and does not depend
+on the clock.
+
+============  ========  ==========  =============  ==================
+Release       Clock     Sweep       One rate unit  Field for 10 Gb/s
+============  ========  ==========  =============  ==================
+1.0 to 1.3.1  850 MHz   319.9 ns    100.0 Mb/s     100
+1.4           1.0 GHz   272.0 ns    117.6 Mb/s     85
+============  ========  ==========  =============  ==================
+
 5.5 Refill slots
 ----------------
 
@@ -432,7 +446,7 @@ The top's registers are listed below, at byte offsets in the block's window.
 Offset        Name              Type  Contents
 ============  ================  ====  ==========================================
 0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8), [19:16] metal revision
-0x0004        TIME_STEP         RW    [11:0] timebase step per cycle, 4.8 fixed point, reset 0x3AD
+0x0004        TIME_STEP         RW    [11:0] timebase step per cycle, 4.8 fixed point, reset 0x3AD (850 MHz) or 0x320 (1.0 GHz)
 0x0008        TIME_NOW          RO    [27:0] timebase, two cycles ahead of the slices' copy
 0x0800+8i     PROFILE_LOW[i]    RW    bits 31:0 of profile *i* (0 to 255)
 0x0804+8i     PROFILE_HIGH[i]   RW    bits 63:32 of profile *i*
@@ -445,11 +459,35 @@ copy A. The written entry is used by every refill that reads it after the
 write's response has left the core. A refill read that meets the write in the
 same sweep can take the old or the new entry (the order is free).
 
-The reset value 0x3AD of ``TIME_STEP`` gives 1.176 ns in units of 0.32 ns.
+``TIME_STEP`` resets to the core clock period of the release in units of
+0.32 ns, with eight bits of fraction, as listed below.
+
+============  ========  ===============  ===================
+Release       Clock     TIME_STEP reset  Counted per cycle
+============  ========  ===============  ===================
+1.0 to 1.3.1  1.176 ns  0x3AD (941)      1.17625 ns
+1.4           1.000 ns  0x320 (800)      1.00000 ns
+============  ========  ===============  ===================
+
+Software tells the 1.0 GHz grade by this reset value. It must read
+``TIME_STEP`` after a core reset and before it writes the register, because a
+write replaces the value until the next core reset.
 
 ``BLOCK_INFO`` bits 31:20 read as zero. The metal revision in bits 19:16 tells
-parts that differ only in metal and via layers apart. It reads 0 in release
-1.3 and 1 in release 1.3.1, whose ``GRANT_COUNT`` clears when read.
+parts that differ only in metal and via layers apart. Its value in each
+release is listed below.
+
+=======  ==============  ============================================
+Release  Metal revision  Function
+=======  ==============  ============================================
+1.3      0               ``GRANT_COUNT`` counts since the core reset
+1.3.1    1               ``GRANT_COUNT`` clears when read
+1.4      1               as release 1.3.1, at 1.0 GHz
+=======  ==============  ============================================
+
+Release 1.4 reads 1 because it carries the function of release 1.3.1, which
+software tells by this field. Release 1.4 is a new set of base layers, and a
+later metal change of it counts up from 1.
 
 6.3 Slice registers
 -------------------
@@ -463,7 +501,7 @@ Offset        Name                Type  Contents
 0x400+4p      CREDIT[p]           RO    [7:0] credit counter of port *p*
 0x440         PAUSED_LOW          RO    paused bits of ports 0 to 3, port *p* at [8p+7:8p], bit *c* for class *c*
 0x444         PAUSED_HIGH         RO    paused bits of ports 4 to 7
-0x480         GRANT_COUNT         RO    grants issued since the core reset (1.3) or since the last read (1.3.1), 32 bits, wrapping
+0x480         GRANT_COUNT         RO    grants issued since the core reset (1.3) or since the last read (1.3.1 and 1.4), 32 bits, wrapping
 ============  ==================  ====  ===========================================
 
 ``QUEUE_CONFIG`` bits 31:28 read as zero. The queue configuration has no
@@ -476,11 +514,12 @@ enable applies to the first grant or refill that reads the word after the
 write's response has left the core.
 
 In release 1.3 ``GRANT_COUNT`` counts every grant since the core reset. In
-release 1.3.1 (metal revision 1) a read clears it. A read then returns the
-grants issued since the previous read of it or since the core reset, and the
-count restarts from zero. A grant in the cycle in which the read samples the
-count counts toward the next read, so no grant is lost or counted twice.
-Writes to ``GRANT_COUNT`` are ignored in both releases.
+releases 1.3.1 and 1.4 (metal revision 1) a read clears it. A read then
+returns the grants issued since the previous read of it or since the core
+reset, and the count restarts from zero. A grant in the cycle in which the
+read samples the count counts toward the next read, so no grant is lost or
+counted twice.
+Writes to ``GRANT_COUNT`` are ignored in every release.
 
 6.4 Register ring
 -----------------
@@ -573,6 +612,22 @@ cycle, with eight bits of fraction kept internally, so that with a constant
 step *T(m)* is ``(m * TIME_STEP) div 256`` in cycle *m* counted as in section
 9.1. Every slice sees *T(m - 2)* in cycle *m*. A new ``TIME_STEP`` takes effect
 in one cycle of its register write, and which cycle that is, is free.
+
+A pause lasts its full time only while the step matches the core clock.
+``TIME_STEP`` resets to the step of the release's clock (section 6.2), so
+that a pause taken before software writes the step does not end early.
+Software that writes the step must write the value of the clock that it runs
+at. With the 850 MHz step at 1.0 GHz every cycle counts as 1.176 ns, and a
+pause of 0xFFFF quanta would expire after 285.3 us instead of 335.5 us, 15%
+early.
+
+The 850 MHz releases have a known limitation here. Their exact step is 940.8,
+and the reset value 941 is rounded up, so their timebase runs 0.02% fast and
+a pause expires early by that share of its length. A pause of 0xFFFF quanta can
+end about 60 ns early, counted from the event at the pins to the first grant
+of the port at the pins. The limitation was found while the testbench of
+release 1.4 was written and is unchanged in releases 1.3 and 1.3.1. At
+1.0 GHz the step of 800 is exact.
 
 9. Resets
 =========

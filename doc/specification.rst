@@ -7,7 +7,9 @@ Egress Scheduler Design Specification
 
 The egress scheduler ``egress_sched`` picks the next packet for each of 32
 ports of 100 Gb/s in one pipe of a data-center switch. It issues one grant per
-cycle in each of its four slices at 850 MHz (3.4 G grants/s). Strict priority
+cycle in each of its four slices at 850 MHz (3.4 G grants/s). Release 1.4 is
+a speed grade of the same design at 1.0 GHz (4.0 G grants/s), described in
+section 10. Strict priority
 runs over eight classes, deficit round-robin (DRR) within a class, and the
 port with the earliest deadline wins among the ports that hold egress credit.
 Priority flow control (PFC) events pause a port and priority, and a token
@@ -37,6 +39,8 @@ Clock      Source               Functional  Shift     Domain
                                                       profile tables, core half of the crossing
 ``hclk``   west edge            4.0 ns      10.0 ns   AHB slave and the fabric half of the crossing
 =========  ===================  ==========  ========  ============================================
+
+In release 1.4 the functional period of ``clk`` is 1.000 ns (section 10.2).
 
 Two modes are signed off. In ``func`` the scan enable is low and both clocks
 run at their functional periods. In ``shift`` the scan enable is high and both
@@ -356,10 +360,11 @@ outputs, the scan chains and clock nets, and every register's reach.
 bit has a tie-high and a tie-low cell of its own, and its read path joins the
 one that the revision names. Synthesis and layout keep both cells. The two
 cells of a bit stand side by side, at least three rows inside the die's
-edge, where the rows are least crowded. A metal change sets a bit by
+edge, whose rows are the most crowded. In release 1.4 they stand in a column
+in the lower half of the top region (section 10.1). A metal change sets a bit by
 swapping the two cells' outputs between their nets, so that the gate that
 reads the bit keeps its net and pin. The revision is 0 in release 1.3 and 1
-in release 1.3.1.
+in releases 1.3.1 and 1.4 (section 10.4).
 
 6.5 Metal change of release 1.3.1
 ---------------------------------
@@ -605,3 +610,207 @@ area, SLVT share, utilization, the sum of the two levels' IR drop, the spare
 cells of both levels, the metal revision read from the final netlists, the
 pause timer against its release 1.1 copy, and for release 1.3.1 the layers
 that changed from release 1.3.
+
+10. Speed grade at 1.0 GHz
+==========================
+
+10.1 Build
+----------
+
+Release 1.4 runs the core clock at 1.000 ns (1.0 GHz), and the block grants
+4.0 G per second. It has the function of release 1.3.1 and the same die and
+slice outlines, pin tables, SRAMs, partitions, H-tree, spare-cell scheme and
+modes. The cycle budgets of section 5 do not change and no stage is added.
+The time comes from placement, sizing and threshold voltage, and from the
+floorplan where a report shows a long wire.
+
+The period is 176 ps shorter. From the worst setup slack of release 1.3.1 at
+SS (+40.2 ps in the slice and +67.4 ps in the top, run R32), a
+register-to-register path must therefore gain about 136 ps in the slice and
+about 109 ps in the top. Half-period and link paths need less.
+
+The grade is built from the frozen sources. Make copies the project to
+``build/1ghz/tree``, applies the patches below in the order listed, and runs
+the copy's flow under ``build/1ghz/build``. The 850 MHz releases stay
+buildable beside it.
+
+=======================================  ==================================================
+Patch                                    Change
+=======================================  ==================================================
+``eco/rtl.patch``, ``eco/tb.patch``      release 1.3.1: ``GRANT_COUNT`` clears when read,
+                                         ``BLOCK_INFO[19:16]`` reads 1
+``grade/rtl.patch``                      ``TIME_STEP`` resets to 0x320 (800)
+``grade/design.patch``                   clock period of 1.0 ns in the design files,
+                                         functional constraints from ``constraints/1ghz``
+``grade/tb.patch``                       testbench of the grade (section 10.7)
+=======================================  ==================================================
+
+The grade's layout settings are appended to those of each level. In the slice
+the spares join after the hold repair at global routing
+(``grade/sched_slice.settings.tcl``), so that they take no site that the
+repair needs. Laid after the clock tree as in release 1.3, they took free
+sites beside the buffers that this repair places on the scan enable's gating
+paths, which cost the slice setup slack (run R30). At the top the revision
+tie pairs stand one pair every two rows in a column in the lower half of the
+top region, below the profile tables (``grade/egress_sched.settings.tcl``).
+That part of the region holds few cells and leaves the router room for a
+later metal change. In release 1.3.1 the change of one revision bit, whose
+ties stood in the crowded upper band, rerouted 1,929 of the top's nets (run
+R31).
+
+10.2 Clocks
+-----------
+
+Only the functional period of the core clock changes, as listed below.
+
+=========  ==========  ==========  ========
+Clock      850 MHz     1.0 GHz     Shift
+=========  ==========  ==========  ========
+``clk``    1.176 ns    1.000 ns    10.0 ns
+``hclk``   4.0 ns      4.0 ns      10.0 ns
+=========  ==========  ==========  ========
+
+Setup and hold uncertainty stay at 35 ps and 8 ps in both modes.
+
+The paths of the AHB crossing keep their bound of 1,176 ps, which the top's
+constraints give in picoseconds and not as a share of the period. The bound
+is now longer than a core period, which is safe, because it only has to be
+shorter than the four-stage synchronizer that the request and response words
+wait for (4.0 ns at 1.0 GHz).
+
+10.3 Port budgets
+-----------------
+
+The die port budgets stay at the figures of the requirements, because most of
+each is the wire of the neighbouring block, which does not shrink with the
+period. Scaled with the period, the PFC budget would let a path pass sign-off
+that fails on the chip against a source that still arrives at 590 ps. The
+top's budgets are listed below. They count from the mean clock arrival at the
+block's registers.
+
+======================================  ========  ========
+Budget                                  850 MHz   1.0 GHz
+======================================  ========  ========
+QM events and port credits in           470 ps    470 ps
+PFC events in                           590 ps    590 ps
+``rst_n`` in                            470 ps    470 ps
+grants and ``qm_evt_ready`` out         530 ps    530 ps
+AHB-Lite in and out                     2.0 ns    2.0 ns
+``scan_en`` in                          100 ps    100 ps
+core ``scan_in``, 40% of the period     470.4 ps  400 ps
+core ``scan_out``, 50% of the period    588 ps    500 ps
+======================================  ========  ========
+
+The slice's budgets are derived from these and from the period, as listed
+below. They count from the mean clock arrival at the slice's registers. The
+die-facing pins keep the die figure plus 70 ps for the top's buffer and wire,
+neither of which shrinks with the period. The links and the scan pins take
+shares of the period and scale with it. The scan shares are the die's 40% and
+50% plus 10% and 25% for the top's wiring to the east edge and across the
+die.
+
+=============  ==========================================  ===================  ========  ========
+Group          Pins                                        Derivation           850 MHz   1.0 GHz
+=============  ==========================================  ===================  ========  ========
+die inputs     ``qm_evt_valid``, ``qm_evt_data``,          470 ps + 70 ps       540 ps    540 ps
+               ``port_credit``, ``rst_n``, ``slice_id``
+die outputs    ``qm_evt_ready``, ``grant_*``               530 ps + 70 ps       600 ps    600 ps
+links          ``pfc_*``, ``time_now*``, ``profile_*``,    60% of the period    705.6 ps  600 ps
+               ``ring_*``, in and out
+link minimum   the link inputs                             skew between trees   -40 ps    -40 ps
+scan inputs    ``scan_en``, ``scan_in``                    50% of the period    588 ps    500 ps
+scan outputs   ``scan_out``                                75% of the period    882 ps    750 ps
+=============  ==========================================  ===================  ========  ========
+
+10.4 Timebase step and revision
+-------------------------------
+
+The timebase counts in units of 0.32 ns with eight bits of fraction. The step
+that keeps it in real time is therefore the clock period divided by 0.32 ns,
+times 256. ``TIME_STEP`` resets to the step of the grade's clock, because a
+pause taken before software writes the step must never end early. The steps
+are listed below.
+
+=======  ========  ==========  ============  ==========
+Grade    Period    Exact step  Reset value   Timebase
+=======  ========  ==========  ============  ==========
+850 MHz  1.176 ns  940.8       0x3AD (941)   0.02% fast
+1.0 GHz  1.000 ns  800         0x320 (800)   exact
+=======  ========  ==========  ============  ==========
+
+With the 850 MHz step at 1.0 GHz every cycle would count as 1.176 ns, and a
+PFC event of 0xFFFF quanta would expire after 285.3 us instead of 335.5 us,
+15% early. The 850 MHz step is rounded up from 940.8, so a pause there can
+end slightly early. This is a known limitation of the 850 MHz releases
+(interface specification, section 8).
+
+``BLOCK_INFO[19:16]`` reads 1 in release 1.4, because the grade carries the
+function of release 1.3.1, which software tells by the revision field.
+Release 1.4 is a new set of base layers, and a later metal change of it
+counts up from 1. Software tells the grade by the reset value of
+``TIME_STEP``.
+
+10.5 Shaper rates
+-----------------
+
+A profile's rate is a number of 4-byte tokens per refill sweep of 272 cycles,
+so its unit follows the clock. One unit is 32 bits in 272 x 1.176 ns, or
+100 Mb/s, at 850 MHz, and 32 bits in 272 ns, or 117.6 Mb/s, at 1.0 GHz.
+Software programs the grade's values, for example a rate field of 100 for
+10 Gb/s at 850 MHz and of 85 at 1.0 GHz (interface specification,
+section 5.4).
+
+10.6 Targets
+------------
+
+The targets of the grade are listed below, with the check that computes each.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV as in section 7.2, and
+the clock figures follow the definitions of section 7.3.
+
+=========================  ===============================  =====================================================
+Figure                     Limit                            Computed by
+=========================  ===============================  =====================================================
+grant rate of the block    4.0 G/s                          testbench workload run (``grant_rate_gps``)
+re-grant of a lone queue   10 cycles                        testbench, worst over the runs (``regrant_cycles``)
+pause stop                 12 cycles                        testbench, worst over the runs (``pause_stop_cycles``)
+tap arrival spread         15 ps                            H-tree tap report
+H-tree after the root      120 ps                           H-tree tap report
+insertion                  595 ps                           flat timing across both levels (``clock_insertion``)
+core-domain skew           100 ps                           flat timing across both levels (``clock_skew``)
+hold-fix cells             10% of standard-cell area        the project's own checks, each level
+SLVT cells                 25% of cells                     the project's own checks
+static IR drop             slice 1.0% and top 2.0%          sign-off command, summed by the project's own checks
+workload power at TT       slice 40.1 mW, block 174.8 mW    sign-off command's power check on the workload run
+outline                    slice 89.802 x 80.460 um,        sign-off command's die area (7,226 and 41,010 um2)
+                           die 452.034 x 90.720 um
+=========================  ===============================  =====================================================
+
+The SRAM estimates for the drop, 1.18 mW for each SRAM of the slice and
+3.53 mW for each of the top, and the workload power limits are those of the
+850 MHz grade scaled by the frequency, 1.176 times. Flat timing across both
+levels at 1.0 GHz, with the slices' extracted parasitics, judges the grade as
+it judges the 850 MHz releases.
+
+10.7 Verification and records
+-----------------------------
+
+The grade's testbench is that of release 1.3.1 with ``grade/tb.patch``, and
+its twelve runs take ``+period_ns=1.0``. The rate, re-grant and pause figures
+and the power activity are therefore those of the 1.0 GHz clock. The patch
+takes the expected reset value of ``TIME_STEP`` from the period. The
+core_reset run times one link pause after the core reset in nanoseconds,
+against 5.12 ns per quantum, and the shaper run measures one queue shaped to
+10 Gb/s in Mb/s, with its rate field worked out from the period. The
+reference model works out pause expiry from the step and checks shaping per
+sweep, and it would miss a wrong step or rate unit that these two checks in
+real time find. ``make grade-demo`` runs core_reset on the grade with the
+850 MHz reset step, and the testbench must fail on the early end of that
+pause.
+
+Each level of the grade is signed off by a separate configuration,
+``signoff/sched_slice_1ghz.toml`` and ``signoff/egress_sched_1ghz.toml``, with
+the grade's locked limits. The modes and port budgets of each grade stand in
+``signoff/*.grade_1ghz.toml`` and ``signoff/*.grade_850mhz.toml``. The
+project's own checks and the H-tree tap report run on the grade's layouts as
+on those of the 850 MHz releases. The figures of the release run of 1.4 are
+recorded in run R36.
