@@ -15,6 +15,22 @@ egress_sched,setup_slack_ns,0.066632
 egress_sched,synth_cells,2436
 egress_sched,timed_endpoints,6445
 egress_sched,wire_length_um,121683
+egress_sched_1ghz,bench_grant_rate_gps,4
+egress_sched_1ghz,bench_pause_stop_cycles,5
+egress_sched_1ghz,bench_regrant_cycles,8
+egress_sched_1ghz,cell_area_um2,873.415
+egress_sched_1ghz,core_area_um2,41008.5
+egress_sched_1ghz,die_area_um2,41008.5
+egress_sched_1ghz,excepted_endpoints,550
+egress_sched_1ghz,exceptions,15
+egress_sched_1ghz,hold_slack_ns,0.01413
+egress_sched_1ghz,max_delays_ns,1.176
+egress_sched_1ghz,period_ns,1
+egress_sched_1ghz,power_mw,90.5071
+egress_sched_1ghz,setup_slack_ns,0.040227
+egress_sched_1ghz,synth_cells,2445
+egress_sched_1ghz,timed_endpoints,6445
+egress_sched_1ghz,wire_length_um,124532
 egress_sched_eco,bench_grant_rate_gps,3.4014
 egress_sched_eco,bench_pause_stop_cycles,5
 egress_sched_eco,bench_regrant_cycles,8
@@ -46,6 +62,21 @@ sched_slice,setup_slack_ns,0.043908
 sched_slice,synth_cells,20187
 sched_slice,timed_endpoints,21672
 sched_slice,wire_length_um,150381
+sched_slice_1ghz,bench_grant_rate_gps,4
+sched_slice_1ghz,bench_pause_stop_cycles,5
+sched_slice_1ghz,bench_regrant_cycles,8
+sched_slice_1ghz,cell_area_um2,3357.48
+sched_slice_1ghz,core_area_um2,6508.6
+sched_slice_1ghz,die_area_um2,7225.47
+sched_slice_1ghz,excepted_endpoints,0
+sched_slice_1ghz,exceptions,1
+sched_slice_1ghz,hold_slack_ns,0.012397
+sched_slice_1ghz,period_ns,1
+sched_slice_1ghz,power_mw,20.4231
+sched_slice_1ghz,setup_slack_ns,0.044697
+sched_slice_1ghz,synth_cells,20408
+sched_slice_1ghz,timed_endpoints,21672
+sched_slice_1ghz,wire_length_um,149713
 sched_slice_eco,bench_grant_rate_gps,3.4014
 sched_slice_eco,bench_pause_stop_cycles,5
 sched_slice_eco,bench_regrant_cycles,8
