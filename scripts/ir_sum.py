@@ -26,7 +26,10 @@ def drops(path, layout=None):
         digest = hashlib.sha256(open(layout, "rb").read()).hexdigest() if layout else None
     except (OSError, ValueError) as error:
         raise ReportError("%s: %s" % (path, error))
-    if layout and report.get("inputs", {}).get(layout) != digest:
+    # A run from the project's root names a copy's layout by its longer path.
+    inputs = report.get("inputs", {})
+    named = [name for name in inputs if name == layout or (layout and name.endswith("/" + layout))]
+    if layout and not any(inputs[name] == digest for name in named):
         raise ReportError("%s was not run on %s as it stands" % (path, layout))
     check = report.get("checks", {}).get("ir")
     if not check:
