@@ -464,8 +464,10 @@ ir-sum-demo:
 
 # The power check's per-instance table of each level, split by unit, cell
 # class and clock gate. The macro estimates are the specification's, and the
-# sum must equal the level's power_mw.
+# sum must equal the level's power_mw. A speed grade scales them.
 POWER_OUT    := $(CHECKS)/power
+SLICE_SRAM_MW ?= 1.0
+TOP_SRAM_MW   ?= 3.0
 power_figure  = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
                   $(SIGNOFF_OUT)/$(1)/report.json)
 power_inputs  = --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv --activity $(SIGNOFF_OUT)/$(1)/activity/activity.tcl \
@@ -475,9 +477,9 @@ power_inputs  = --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv --activity $
 power-breakdown:
 	mkdir -p $(POWER_OUT)
 	python3 scripts/power_breakdown.py $(call power_inputs,$(SLICE_RUN),sched_slice) \
-	    --macro-mw fakeregfile_32x46=1.0 --macro-mw fakeram7_64x28=1.0 --out $(POWER_OUT)/sched_slice.txt
+	    --macro-mw fakeregfile_32x46=$(SLICE_SRAM_MW) --macro-mw fakeram7_64x28=$(SLICE_SRAM_MW) --out $(POWER_OUT)/sched_slice.txt
 	python3 scripts/power_breakdown.py $(call power_inputs,$(TOP_RUN),egress_sched) --clock clk --clock hclk \
-	    --macro-mw fakeram_256x64=3.0 --macro-mw sched_slice=$(call power_figure,$(SLICE_RUN)) \
+	    --macro-mw fakeram_256x64=$(TOP_SRAM_MW) --macro-mw sched_slice=$(call power_figure,$(SLICE_RUN)) \
 	    --out $(POWER_OUT)/egress_sched.txt
 	sed -n '/^1 Totals/,/^3 Units/p' $(POWER_OUT)/sched_slice.txt $(POWER_OUT)/egress_sched.txt
 
