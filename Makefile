@@ -20,9 +20,9 @@ all: slice
 # of each level, the pins of both levels against their committed tables, the
 # floorplan's stop on each bad table, the comparison's failing case, and the
 # lock, design and bench checks of releases 1.3.1 and 1.4 on their patched
-# copies.
+# copies, and the 1.4 bench's stop on the 850 MHz reset step.
 ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
-    eco-function grade-function
+    eco-function grade-function grade-demo
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv

@@ -66,6 +66,7 @@ grade-function: $(GRADE_TREE)/patched
 
 grade-checks: $(GRADE_TREE)/patched
 	$(GRADE_MAKE) egress_sched-taps own-checks power-breakdown
+	$(MAKE) --no-print-directory grade-demo
 
 grade-handoff: grade
 	$(GRADE_MAKE) handoff BLOCK=build/egress_sched SLICE_DONE=build/sched_slice
