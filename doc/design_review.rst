@@ -205,3 +205,61 @@ I3    No functional change had been made          medium    ``BLOCK_INFO[19:16]`
       a configuration of its own, and software              read in metal and via layers on spares, with    tables, and the layer comparison
       could not tell a changed part                         sign-off configurations of its own              (runs R31 and R32)
 ====  ==========================================  ========  ==============================================  ================================
+
+7. Findings on releases 1.3 and 1.3.1
+=====================================
+
+Releases 1.3 and 1.3.1 were reviewed as delivered. The findings are listed
+below, with the run that covers each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+J1    The spares cost the slice 30 ps of setup    medium    Release 1.4 adds its spares after the repair    slice setup at 1.0 GHz: +44.7 ps
+      at SS (+73.3 ps in R28, +43.9 ps in                   at global routing, so that they take only       with spares after the repair,
+      R30), because they were legalized after               sites that the repair left free                 +45.0 ps with spares after the
+      the tree into sites beside the buffers                                                                tree, +43.7 ps without spares
+      of the scan enable's gating paths                                                                     (runs R33 and R34)
+J2    A one-bit revision change rerouted 1,929    medium    Release 1.4 places its revision ties in the     trial on the 1.4 top: 12 nets
+      nets of the top and changed M1 to M7,                 open lower half of the top region, and its      on M1 to M5 and V1 to V4 with
+      because its ties stood in the crowded                 metal change holds every net that it does not   other nets held, 1,415 nets on
+      upper band and the router redid the pin               touch as fixed wiring. The upper band's         M1 to M7 without (run R35). The
+      access of nets all over the die                       congestion was not lowered (section 4 of run    band's congestion stays open
+                                                            R35)                                            (README, section 5)
+J3    The worst flat setup path of 1.3.1          low       Traced: the metal change moved the path itself  follow-up to run R31
+      (to ``scan_out[0]``) differed from 1.3's              by less than 0.15 ps. The output budget counts
+      by 11 ps without a traced cause                       from the register nearest the mean clock
+                                                            arrival, which changed, and with it the shared
+                                                            clock path's pessimism credit (13.0 to
+                                                            24.6 ps). The slack rose, +43.0 to +54.1 ps
+====  ==========================================  ========  ==============================================  ================================
+
+8. Review of the 1.0 GHz grade
+==============================
+
+The speed grade of section 10 of the specification was reviewed against the
+budgets before it was built. The findings are listed below, with the test or
+run that covers each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+K1    ``TIME_STEP`` reset to 941 after every      high      Release 1.4 resets the step to 800. Its         the grade's core_reset run (one
+      core reset. At 1.0 ns a pause of 0xFFFF               testbench takes the expected reset value from   pause of 200 quanta ends after
+      quanta taken before software writes the               the period and times one pause in               1,046 ns against at least
+      step would end after 285.3 us instead of              nanoseconds                                     1,024 ns), and ``make
+      335.5 us, and the model, which works from                                                             grade-demo``, where the 850 MHz
+      the step, would not see it                                                                            step ends it after 886 ns
+K2    Shaper rates are tokens per sweep, so a     medium    The interface states the unit per grade         the grade's shaper run: 9,960.8
+      rate unit is 117.6 Mb/s at 1.0 GHz and                (100 and 117.6 Mb/s), and the testbench         Mb/s measured for 10,000 Mb/s
+      every shaped queue would run 17.6% fast               checks one shaped rate in real time with the    programmed as field 85, within
+      with 850 MHz values                                   field computed for the period                   137 Mb/s (run R34)
+K3    Die port budgets scaled with the period     medium    The grade keeps 470, 590 and 530 ps, and the    the sign-off command's sdc check
+      would pass a PFC path at 502 ps that                  slice keeps 540 and 600 ps at its die pins      on both levels of 1.4 (runs R34
+      fails on the chip against a source still              (specification, section 10.3)                   and R36)
+      arriving at 590 ps
+K4    The slice's required gain was stated as     low       136 ps for the slice and 109 ps for the top,    the 850 MHz layouts timed at
+      180 ps                                                from the 176 ps shorter period and release      1.0 GHz: -92.6 ps in the slice
+                                                            1.3.1's slack                                   and -109.4 ps in the top at SS
+                                                                                                            (run R33)
+====  ==========================================  ========  ==============================================  ================================

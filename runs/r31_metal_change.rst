@@ -146,3 +146,48 @@ grant is shown by the count's exact totals over reads made under full-rate
 traffic, not by a look at the sampled cycle. The extra bench of the
 revision does not count at a release; the own check ``revision-netlist``
 reads the revision from the final netlists instead.
+
+5. Follow-up: the flat setup path to scan_out[0]
+================================================
+
+The 11 ps between the two releases' worst flat setup paths was traced after
+release 1.4 (design review, finding J3). Both releases were timed flat at SS
+in func mode, once from the flow's extraction and once from the sign-off
+command's extraction of the same final DEFs, by
+``scripts/trace_flat_path.tcl``, and the reports compared stage by stage by
+``scripts/compare_paths.py``. The sign-off extraction gives R30's and R31's
+figures again.
+
+The path to the port is counted from the register pin nearest the mean
+clock arrival, which the constraints take as the reference of the port
+budgets. Its slack is listed below, also with the two releases' reference
+pins swapped.
+
+=========================  ========  ========  ========  ===================  ===================
+Extraction                 1.3       1.3.1     change    1.3.1, 1.3's pin     1.3, 1.3.1's pin
+=========================  ========  ========  ========  ===================  ===================
+sign-off (R30, R31)        +43.00    +54.08    +11.08    +42.94               +54.13
+flow                       +43.14    +37.26    -5.88     +43.12               +37.34
+=========================  ========  ========  ========  ===================  ===================
+
+The metal change did not cause the difference. The path keeps its cells and
+wires. Two top nets on it lost a 9 nm M1 stub at a pin, and the clock root
+lost 0.025 fF of coupling where three of the rerouted nets beside it moved,
+so data arrival changed by -0.07 ps and the launch clock by less than
+0.15 ps. With either release's reference pin held, the slack changes by
+0.05 to 0.06 ps.
+
+The reference pin changed. 162 of the 17,059 clock sinks lie within 0.1 ps
+of the mean arrival, and the change's small coupling shifts moved the
+nearest from a register in slice 1 to one in slice 0, which shares the
+launch flop's clock path down to ``u_slice0/clkbuf_1_0_0_clk``. The clock
+reconvergence pessimism credit rose from 12.96 to 24.61 ps, and the slack
+with it. The flow's extraction picks other pins and shows a loss of 5.9 ps
+from the same cause. R30 to R31 is therefore a gain of slack that says
+nothing about the path.
+
+This exposes a weakness of the flat port slack. It can move by up to the
+shared tree's credit (6.5 to 24.6 ps here) whenever the reference pin
+changes, and the credit is optimistic for a die port, whose receiver shares
+none of the block's clock tree. It is listed in the README's open items.
+Only func-mode setup at SS was traced.
