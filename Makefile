@@ -233,24 +233,26 @@ signoff: release-layouts
 	signoff run signoff/egress_sched.toml --release
 	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
 	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
-	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory -j1 grade-checks
 
 release-layouts:
 	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade
-	$(MAKE) --no-print-directory eco eco-synth
+	$(MAKE) --no-print-directory -j1 eco eco-synth
 
-release-1.3-layouts: slice egress_sched-gds
+release-1.3-layouts:
+	$(MAKE) --no-print-directory -j1 slice
+	$(MAKE) --no-print-directory -j1 egress_sched-gds
 
 release-1.3-checks:
-	$(MAKE) --no-print-directory egress_sched-taps own-checks power-breakdown
+	$(MAKE) --no-print-directory -j1 egress_sched-taps own-checks power-breakdown
 
 release-1.3.1-signoff:
 	signoff run signoff/sched_slice_eco.toml --release
 	signoff run signoff/egress_sched_eco.toml --release
 
 release-1.3.1-checks:
-	$(MAKE) --no-print-directory eco-taps
-	$(MAKE) --no-print-directory own-checks power-breakdown CHECK_VARIANT=_eco
+	$(MAKE) --no-print-directory -j1 eco-taps
+	$(MAKE) --no-print-directory -j1 own-checks power-breakdown CHECK_VARIANT=_eco
 
 release-1.4-signoff:
 	signoff run signoff/sched_slice_1ghz.toml --release --out $(GRADE_SIGNOFF)/sched_slice

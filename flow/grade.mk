@@ -21,7 +21,7 @@ GRADE_SETTINGS := $(wildcard grade/sched_slice.settings.tcl grade/egress_sched.s
 # beside release 1.3.
 GRADE_CPUS     ?= 6-11
 GRADE_TOP_CPUS ?= 12-14
-GRADE_MAKE      = $(MAKE) --no-print-directory -C $(GRADE_TREE) CPUS=$(GRADE_CPUS) TOP_CPUS=$(GRADE_TOP_CPUS) \
+GRADE_MAKE      = $(MAKE) --no-print-directory -j1 -C $(GRADE_TREE) CPUS=$(GRADE_CPUS) TOP_CPUS=$(GRADE_TOP_CPUS) \
                     REVISION=1 SLICE_SRAM_MW=1.18 TOP_SRAM_MW=3.53 HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF_SDC="constraints/*.sdc constraints/1ghz" \
                     VIEW_FUNC_SDC=constraints/1ghz/egress_sched.func.sdc HANDOFF=$(abspath $(BUILD))/handoff_1ghz
 
