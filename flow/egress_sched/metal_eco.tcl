@@ -72,7 +72,7 @@ hold_nets $htree
 set others {}
 if {$eco_hold_others} {
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || $net in $::eco_touched} continue
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || $net in $::eco_touched} continue
     lappend others $net
   }
   puts "eco: [llength $others] other nets held"
