@@ -10,6 +10,7 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+1.4      26b0047   R36    SIGNOFF PASS at both levels with the release bars
 1.3.1    6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
 1.3      6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
 1.2      68ec4d9   R28    SIGNOFF PASS at both levels with the release bars
@@ -20,6 +21,56 @@ Release  Commit    Run    Sign-off
 The release bars (``signoff run --release``) allow no open item. Release 1.0
 was signed off before the project's ``make signoff`` used them; it had no
 open item either.
+
+Release 1.4
+===========
+
+Release 1.4 is the speed grade of release 1.3.1 at 1.0 GHz: the same
+function, die and slice outlines, pins, SRAMs, H-tree, spare-cell scheme,
+revision field and modes, with the core clock at 1.000 ns, so the block
+grants 4.0 G per second (design specification, section 10). It is a full
+mask set of its own. Releases 1.3 and 1.3.1 stay as they are.
+
+1. Sign-off
+-----------
+
+The release was signed off by run R36, ``make signoff`` run once as one
+command from a fresh clone of commit 26b0047 with an empty build folder,
+which built and signed off releases 1.3 and 1.3.1 in the same run. The
+verdicts of the grade's configurations are listed below.
+
+========================  =========================================================================
+Configuration             Verdict
+========================  =========================================================================
+``sched_slice_1ghz``      SIGNOFF PASS, release 1.4
+``egress_sched_1ghz``     SIGNOFF PASS, release 1.4
+========================  =========================================================================
+
+The project's own checks passed in the grade's copy, and the H-tree tap
+report passed at SS and FF. The figures are in the README's table and in
+``runs/r36_release_signoff.rst``.
+
+2. What differs from release 1.3.1
+----------------------------------
+
+- The core clock is 1.000 ns. The die port budgets are those of the
+  requirements, as at 850 MHz, and the slice's link and scan budgets follow
+  the period (design specification, section 10.3).
+- ``TIME_STEP`` resets to 0x320 (800), the step of a 1.000 ns clock, and
+  software tells the grade by that reset value. ``BLOCK_INFO[19:16]`` reads
+  1, since the grade has release 1.3.1's function.
+- A shaper rate unit is 117.6 Mb/s, against 100 Mb/s at 850 MHz, and
+  software programs the grade's values (interface specification, section
+  5.4).
+- Workload power is 20.42 mW per slice and 90.51 mW for the block at TT,
+  against limits of 40.1 and 174.8 mW scaled from 850 MHz.
+- The slice's spares join after the repair at global routing, and the top's
+  revision ties stand in open rows. A metal change of this release holds
+  every net that it does not touch, and a trial change of one revision bit
+  routed one net on M1 to M4 and V1 to V3 (run R35).
+- The hand-off views are under ``build/handoff_1ghz/``, with the grade's
+  constraint files, and its Liberty models must not be mixed with those of
+  the 850 MHz releases.
 
 Release 1.3 and 1.3.1
 =====================

@@ -71,12 +71,26 @@ R31    c0bdea5       sched_slice   metal change    +40.2   0      +13.9   \-    
 R31    c0bdea5       egress_sched  metal change    +67.4   0      +16.2   \-        0      878.9
 R32    6fc3c7c       sched_slice   release PASS    +40.2   0      +13.9   1         0      3,343.1
 R32    6fc3c7c       egress_sched  release PASS    +67.4   0      +16.2   131       0      878.9
+R33    aadf5c2 +     sched_slice   1.0 GHz timing  +45.0   0      +12.4   \-        0      3,355.4
+R33    aadf5c2 +     egress_sched  1.0 GHz routed  +12.5   0      +17.7   \-        0      \-
+R34    d127e70       sched_slice   1.0 GHz PASS    +44.7   0      +12.4   8         0      3,357.5
+R34    d127e70       egress_sched  1.0 GHz PASS    +40.2   0      +14.1   192       0      873.4
+R35    fb3f2c0       egress_sched  metal trial     +26.2   0      +13.8   \-        0      873.4
+R36    26b0047       sched_slice   release PASS    +44.7   0      +12.4   8         0      3,357.5
+R36    26b0047       egress_sched  release PASS    +40.2   0      +14.1   192       0      873.4
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
 at the top. R31's rows are release 1.3.1, made in metal on R30's layouts,
 whose global routes it keeps. R32 signed off both releases; its rows give
 release 1.3.1, and its release 1.3 repeats R30.
+
+R33 to R36 are release 1.4, the speed grade at 1.0 GHz, with the grade's
+constraints and limits. R33 was laid out from the working tree that became
+commit c44a3b4, before the grade's settings existed, and its top figures
+are the flow's, since only its slice was signed off. R35's figures are the
+flow's on the trial's layout. R36 signed off releases 1.3, 1.3.1 and 1.4;
+its rows give release 1.4, and its releases 1.3 and 1.3.1 repeat R32.
 
 R20's slack is the flow's own final figure, since it was not signed off.
 R21 passed sign-off at both levels, but flat timing across the levels missed
@@ -135,6 +149,12 @@ setup by 5.4 ps at SS, so it was not a release candidate.
   ``egress_sched-signoff-11.txt``, ``sched_slice_eco-signoff-1.txt``,
   ``egress_sched_eco-signoff-1.txt``, ``own-checks-8.txt``,
   ``own-checks-eco-1.txt`` and ``egress_sched-taps-8.txt``
+- R33: ``r33_grade_first_layout.rst``
+- R34: ``r34_grade_signoff.rst``
+- R35: ``r35_revision_trial.rst``
+- R36: ``r36_release_signoff.rst``, with ``sched_slice_1ghz-signoff-1.txt``,
+  ``egress_sched_1ghz-signoff-1.txt``, ``own-checks-1ghz-1.txt``,
+  ``egress_sched_1ghz-taps-1.txt`` and ``egress_sched_1ghz_final.png``
 
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
 drawn from the final databases of R28 by ``make egress_sched-picture`` and
