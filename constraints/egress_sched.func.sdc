@@ -3,6 +3,7 @@
 # ============================================================================
 
 set mode        func
-set clk_period  1176
+set core_period 1176
+set clk_period  $core_period
 set hclk_period 4000
 source [file join [file dirname [info script]] egress_sched.sdc]

@@ -2,8 +2,8 @@
 # egress_sched.sdc : top clocks, crossing bounds and die port budgets
 # ============================================================================
 
-# Times in ps and loads in fF. The mode file sets mode, clk_period and
-# hclk_period.
+# Times in ps and loads in fF. The mode file sets mode, clk_period,
+# hclk_period and core_period, the grade's functional core period.
 
 # ---------------------------------------------------------------- clocks
 create_clock -name clk  -period $clk_period  [get_ports clk]
@@ -14,10 +14,16 @@ set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
 # ---------------------------------------------------------------- clock crossing
 # clk and hclk are asynchronous. The crossing holds its request and response
 # words stable and qualifies them by toggle synchronizers, so each crossing
-# path is bounded to one core period and its hold check is dropped. The bounds
-# run from the crossing's launch registers to their own capture registers, so
-# any other path between the clocks stays timed and fails.
-set crossing_bound 1176
+# path is bounded and its hold check is dropped. The bounds run from the
+# crossing's launch registers to their own capture registers, so any other
+# path between the clocks stays timed and fails.
+#
+# One rule serves every grade and mode: a crossing path is bounded to one
+# functional period of the core clock, the faster clock of the pair, so that
+# a word or toggle settles within the first of the synchronizer's stages.
+# That is 1,176 ps at 850 MHz and 1,000 ps at 1.0 GHz (design
+# specification, section 8.1).
+set crossing_bound $core_period
 
 # Registers are named as cells and data pins, because sign-off times the
 # layout flat and a module has no pins there.
@@ -102,9 +108,34 @@ set_load 10 [all_outputs]
 # rst_n comes from a core-clock register of the chip's reset controller and is
 # budgeted as the queue manager's events. hresetn is released synchronously to
 # hclk by the fabric and is budgeted as the AHB-Lite signals.
+#
+# The neighbour behind a die port shares no clock path with the block's
+# tree, so once the tree is built the ports are timed against a virtual
+# clock whose latency is the mean arrival at the clock's registers
+# (clk_port, hclk_port), with no common path to credit. That needs one
+# corner a session, as sign-off and the flat check time them. A session
+# with several corners loaded, where one latency cannot serve all, and a
+# session before the tree keep the reference register nearest the mean, or
+# the ideal clock (design specification, section 8.1).
 source /opt/signoff/sdc.tcl
-set core   [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+proc port_clock {clock name} {
+    if {[catch {mean_clock_arrival $clock} latency]} {
+        if {![string match "mean_clock_arrival: name one of the corners*" $latency]} {
+            error $latency
+        }
+        return [at_mean_arrival $clock]
+    }
+    if {$latency == 0.0} {
+        return [at_mean_arrival $clock]
+    }
+    create_clock -name $name -period [get_property [get_clocks $clock] period]
+    set_clock_latency $latency [get_clocks $name]
+    set_clock_uncertainty -setup 35 [get_clocks $name]
+    set_clock_uncertainty -hold  8  [get_clocks $name]
+    return [list -clock $name]
+}
+set core   [port_clock clk  clk_port]
+set fabric [port_clock hclk hclk_port]
 
 set event_input         470
 set credit_input        470

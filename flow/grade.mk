@@ -38,6 +38,9 @@ $(GRADE_TREE)/patched: $(GRADE)/keys/tree
 	for level in sched_slice egress_sched; do \
 	  printf 'source [file join [file dirname [info script]] 1ghz %s.func.sdc]\n' $$level \
 	    > $(GRADE_TREE)/constraints/$$level.func.sdc; \
+	  if [ -f constraints/1ghz/$$level.shift.sdc ]; then \
+	    printf 'source [file join [file dirname [info script]] 1ghz %s.shift.sdc]\n' $$level \
+	      > $(GRADE_TREE)/constraints/$$level.shift.sdc; fi; \
 	  if [ -f grade/$$level.settings.tcl ]; then \
 	    cat grade/$$level.settings.tcl >> $(GRADE_TREE)/flow/$$level/settings.tcl; fi; \
 	done

@@ -260,11 +260,15 @@ $(FLAT_TIMING): flat-timing-%: $(LAYOUT_VIEWS)
 	status=$$?; grep -h "^PASS\|^FAIL" $(CHECKS)/flat/$*.log > $(RESULTS)/$@.txt || tail -n 20 $(CHECKS)/flat/$*.log; \
 	cat $(RESULTS)/$@.txt; exit $$status
 
-# 300 ps of hold uncertainty on clk, as if the slices' trees stood that far apart
+# 300 ps of hold uncertainty on clk, as if the slices' trees stood that far
+# apart. Then grant outputs timed against clk, whose common clock path with
+# the launching slice the neighbour behind the pin never shares.
 flat-timing-demo: $(LAYOUT_VIEWS)
 	mkdir -p $(CHECKS)/demo
 	! $(call flat_session,func,FF,$(CHECKS)/demo/flat_hold_skew,tests/cases/flat_hold_skew.sdc,$(TREE_BUILT),$(SLICE_CHECKED),$(SLICE_SPEF_FF),$(TOP_CHECKED),$(TOP_SPEF_FF))
 	grep "^FAIL hold_slice_to_slice" $(CHECKS)/demo/flat_hold_skew.txt
+	! $(call flat_session,func,SS,$(CHECKS)/demo/flat_port_reference,tests/cases/flat_port_reference.sdc,$(TREE_BUILT),$(SLICE_CHECKED),$(SLICE_SPEF_SS),$(TOP_CHECKED),$(TOP_SPEF_SS))
+	grep "^FAIL ports_setup .* [1-9][0-9]* not on a virtual clock (.*grant_valid" $(CHECKS)/demo/flat_port_reference.txt
 
 # The placed databases timed with propagated clocks. Each slice clock net
 # still drives every flop without a tree, so insertion and skew must fail.

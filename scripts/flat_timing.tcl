@@ -147,6 +147,40 @@ foreach {name delay} {setup max hold min} {
     verdict flat_$name [expr {[lindex $worst 0] >= 0}] [describe $worst]
 }
 
+# ---------------------------------------------------------------- die ports
+# Once the tree is built, every die-port path must launch or capture on a
+# virtual clock at the mean arrival. A path referred to clk or hclk would
+# take a common clock path off, which the neighbour behind the pin never
+# shares with the block's tree.
+if {$::clock_tree_built} {
+    set virtual [lmap clock [all_clocks] { expr {[get_property $clock is_virtual] ? [get_name $clock] : [continue]} }]
+    foreach {name delay} {setup max hold min} {
+        set referred {}
+        set count 0
+        foreach {side port filter} [list startpoint_clock startpoint [list -from [all_inputs -no_clocks]] \
+                                         endpoint_clock endpoint [list -to [all_outputs]]] {
+            foreach path [find_timing_paths -path_delay $delay {*}$filter -group_path_count 100000 -endpoint_path_count 1] {
+                incr count
+                set clock [get_property $path $side]
+                if {$clock eq "" || [get_name $clock] ni $virtual} {
+                    lappend referred [get_full_name [get_property $path $port]]
+                }
+            }
+        }
+        set worst [worst_path $delay -from [all_inputs -no_clocks]]
+        set out   [worst_path $delay -to [all_outputs]]
+        if {![llength $worst] || ([llength $out] && [lindex $out 0] < [lindex $worst 0])} {
+            set worst $out
+        }
+        if {!$count || ![llength $worst]} {
+            verdict ports_$name 0 "no die-port path found"
+            continue
+        }
+        verdict ports_$name [expr {[lindex $worst 0] >= 0 && ![llength $referred]}] \
+            "[describe $worst], $count port paths, [llength $referred] not on a virtual clock[expr {[llength $referred] ? " ([join [lrange $referred 0 2] {, }])" : ""}]"
+    }
+}
+
 # ---------------------------------------------------------------- boundary hold
 # Paths that leave a slice copy, to another copy or to the top's registers.
 foreach {name targets} {slice_to_slice slices slice_to_top top} {

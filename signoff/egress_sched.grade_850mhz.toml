@@ -22,3 +22,31 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.530]
+
+# ---------------------------------------------------------------- design rules
+# The constraints hold every net to 32 loads and bound each crossing path to
+# one core period, and sign-off holds them to both.
+[timing]
+max_fanout   = 32
+max_delay_ns = 1.176
+
+# ---------------------------------------------------------------- port clocks
+# Die ports are timed against virtual clocks at the mean arrival of each
+# clock's registers, which share no clock path with the block's tree.
+[[timing.clock]]
+name           = "clk_port"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "hclk_port"
+modes          = ["func"]
+period_ns      = 4.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = ["clk_port", "hclk_port"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]

@@ -2,7 +2,7 @@
 # egress_sched.toml : sign-off configuration of the block top
 # ============================================================================
 
-include = ["signoff/egress_sched.limits.toml", "signoff/egress_sched.common.toml", "signoff/egress_sched.grade_850mhz.toml"]
+include = ["signoff/egress_sched.limits.toml", "signoff/egress_sched.common.toml", "signoff/egress_sched.bumps.toml", "signoff/egress_sched.grade_850mhz.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------- files

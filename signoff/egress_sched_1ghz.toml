@@ -4,7 +4,7 @@
 
 # Release 1.4 is release 1.3.1's function at a 1.000 ns core clock. Its
 # sources, constraints and layout come from the patched copy of the project.
-include = ["signoff/egress_sched_1ghz.limits.toml", "signoff/egress_sched.common.toml", "signoff/egress_sched.grade_1ghz.toml"]
+include = ["signoff/egress_sched_1ghz.limits.toml", "signoff/egress_sched.common.toml", "signoff/egress_sched.bumps.toml", "signoff/egress_sched.grade_1ghz.toml"]
 design  = "build/1ghz/design.json"
 
 # ---------------------------------------------------------------- files

@@ -6,7 +6,7 @@
 # release 1.3, and places the changed slice. The patched RTL and testbench
 # stand in a copy, and the patched RTL's synthesis is the reference of the
 # equivalence proof.
-include = ["signoff/egress_sched.limits.toml", "signoff/egress_sched.common.toml", "signoff/egress_sched.grade_850mhz.toml"]
+include = ["signoff/egress_sched.limits.toml", "signoff/egress_sched.common.toml", "signoff/egress_sched.bumps.toml", "signoff/egress_sched.grade_850mhz.toml"]
 design  = "build/eco/src/design.json"
 
 # ---------------------------------------------------------------- files
