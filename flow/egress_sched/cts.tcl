@@ -2,6 +2,7 @@
 # cts.tcl : egress_sched H-tree, top clock trees and repair
 # ==============================================================================
 
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 read_db $::env(BUILD_DIR)/place.odb
@@ -225,7 +226,7 @@ set cells_before [llength [$block getInsts]]
 # Hold is repaired to 20 ps here, because flat timing counts the port budgets
 # from the whole block's mean arrival, which the slices' flops set, and there
 # an input to the top's flops read about 10 ps worse than at the top alone.
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 20 {*}$cts_hold_options
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement -verbose

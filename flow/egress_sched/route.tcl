@@ -2,6 +2,7 @@
 # route.tcl : egress_sched global and detailed routing, fill
 # ==============================================================================
 
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -64,7 +65,7 @@ repair_timing -setup -setup_margin 25
 # Hold repair may take the delay cells, which setup repair must not use as
 # buffers. With plain buffers alone the hold cells filled 8.3% of the area.
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$route_hold_options
 set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

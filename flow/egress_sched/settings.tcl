@@ -13,3 +13,11 @@ set revision_place         reader
 # the router works, so that it cannot move them. The router otherwise
 # redoes the pin access of nets all over the die, mostly their M1 patches.
 set eco_hold_others        0
+
+# ------------------------------------------------------------------ hold repair
+# Further options of the hold repair after the tree and at global routing.
+# A setup margin keeps hold cells off paths that would then miss setup, and
+# padding only the ends that miss hold keeps them off the grant outputs,
+# whose window is narrow at 1.0 GHz.
+set cts_hold_options       {}
+set route_hold_options     {}

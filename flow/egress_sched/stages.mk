@@ -42,9 +42,10 @@ $(TOP_BUILD)/keys/place: $(TOP_BUILD)/keys/pdn $(SLICE_LIB) $(TOP_SDCS) $(TOP_FL
 $(TOP_BUILD)/keys/timing: $(TOP_BUILD)/keys/place $(TOP_FLOW)/timing.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/cts: $(TOP_BUILD)/keys/place $(SLICE_LIB_FAST) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clocks.tcl \
-    $(TOP_FLOW)/cts.tcl FORCE
+    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/settings.tcl FORCE
 	$(call write_key,$(PNR_ID))
-$(TOP_BUILD)/keys/route: $(TOP_BUILD)/keys/cts $(TOP_FLOW)/route.tcl flow/spares.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
+$(TOP_BUILD)/keys/route: $(TOP_BUILD)/keys/cts $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings.tcl flow/spares.tcl \
+    $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID))
 $(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID))
