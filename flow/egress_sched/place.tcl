@@ -14,6 +14,57 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# ------------------------------------------------------------------ north band
+# The blockages hold for this stage only, because the clock tree puts the
+# H-tree taps in the band and the spares take free sites there.
+set band_blockages {}
+if {$north_band_blockage} {
+  set block   [ord::get_db_block]
+  set die_top [[$block getDieArea] yMax]
+  set window  [ord::microns_to_dbu 3.0]
+
+  set pin_x {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMax] == $die_top} {
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set pin_x [lsort -integer $pin_x]
+
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne "sched_slice"} {
+      continue
+    }
+    set box  [$slice getBBox]
+    set west [$box xMin]
+    set spans {}
+    foreach x $pin_x {
+      if {$x + $window <= [$box xMin] || $x - $window >= [$box xMax]} {
+        continue
+      }
+      if {$x - $window > $west} {
+        lappend spans $west [expr {$x - $window}]
+      }
+      set west [expr {max($west, $x + $window)}]
+    }
+    if {$west < [$box xMax]} {
+      lappend spans $west [$box xMax]
+    }
+    foreach {x0 x1} $spans {
+      lappend band_blockages [create_blockage -region [lmap value [list $x0 [$box yMax] $x1 $die_top] {
+        ord::dbu_to_microns $value
+      }]]
+    }
+  }
+  puts "north band: [llength $band_blockages] blockages"
+}
+
 # ------------------------------------------------------------------ scan
 # Flops are swapped here and stitched by location after a first placement,
 # ahead of the port buffers, so that the scan ports get theirs too.
@@ -80,6 +131,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# The band's taps are fixed under the blockages, which the check counts as
+# a fault.
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 
 write_db $::env(BUILD_DIR)/place.odb

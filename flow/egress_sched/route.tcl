@@ -30,7 +30,7 @@ set spare_kinds {
   ao22  AO22x1_ASAP7_75t_R
   dff   DFFHQNx1_ASAP7_75t_R
 }
-set spares [place_spare_clusters $block $spare_kinds TIELOx1_ASAP7_75t_R 50.0 30.0 0.0 28.0 18.0]
+set spares [place_spare_clusters $block $spare_kinds TIELOx1_ASAP7_75t_R {*}$spare_grid]
 hold_spares $spares
 legalize_spares $block $spares
 global_connect

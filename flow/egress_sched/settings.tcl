@@ -8,6 +8,13 @@
 # which holds few cells and leaves the router room for a metal change.
 set revision_place         reader
 
+# ------------------------------------------------------------------ north band
+# The north band over the slices can be kept free of the top's cells while
+# they are placed, but for a window at each die pin. The band carries the
+# links from the top region to the outer slices, and cells strung along it
+# overflow its tracks at global routing.
+set north_band_blockage    0
+
 # ------------------------------------------------------------------ metal change
 # Every net that the change does not touch can be held as fixed wiring while
 # the router works, so that it cannot move them. The router otherwise
@@ -21,3 +28,8 @@ set eco_hold_others        0
 # whose window is narrow at 1.0 GHz.
 set cts_hold_options       {}
 set route_hold_options     {}
+
+# ------------------------------------------------------------------ spares
+# Pitch and offset of the spare grid in x and y from the die's corner, and
+# how far a grid point may move to the nearest free row, in um.
+set spare_grid             {50.0 30.0 0.0 28.0 18.0}
