@@ -280,6 +280,9 @@ include flow/eco.mk
 # ---------------------------------------------------------------- release 1.4
 include flow/grade.mk
 
+# ---------------------------------------------------------------- release 1.5
+include flow/q8.mk
+
 # ---------------------------------------------------------------- own checks
 include scripts/checks.mk
 include scripts/compare.mk
