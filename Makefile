@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff release-layouts release-1.3-layouts release-1.3-checks release-1.3.1-signoff
-.PHONY: release-1.3.1-checks release-1.4-signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
+.PHONY: release-1.3.1-layouts release-1.3.1-checks release-1.4-signoff release-1.5-signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
 
@@ -19,10 +19,12 @@ all: slice
 # check's own failing case, equivalence with the RTL, the early sign-off run
 # of each level, the pins of both levels against their committed tables, the
 # floorplan's stop on each bad table, the comparison's failing case, and the
-# lock, design and bench checks of releases 1.3.1 and 1.4 on their patched
-# copies, and the 1.4 bench's stop on the 850 MHz reset step.
+# lock, design and bench checks of releases 1.3.1, 1.4 and 1.5 on their
+# patched copies, the 1.4 bench's stop on the 850 MHz reset step, the 1.5
+# bench's stop on the 272-cycle rate unit, and the 1.5 pins against the
+# part's tables with the floorplans' stops on bad tables.
 ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
-    eco-function grade-function grade-demo
+    eco-function grade-function grade-demo q8-function q8-demo q8-pins
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -220,28 +222,34 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 	done
 
 # ---------------------------------------------------------------- sign-off
-# Releases 1.3, 1.3.1 and 1.4 from a clean checkout to GDS, each level with
-# the release bars, under which nothing may be open, then the tap report and
-# the project's own checks of each release. Release 1.3.1 is the metal
-# change on the 1.3 databases, with the comparison of its layers against
-# 1.3. Release 1.4, the speed grade, is laid out beside release 1.3, and the
-# own checks of one release run beside the sign-off runs of the next. The
-# slice comes first at each release, because the top's levels check reads
-# the slice's run.
+# Every release from a clean checkout to GDS, each level with the release
+# bars, under which nothing may be open, then the tap report and the
+# project's own checks of each release. The 850 MHz part is release 1.3's
+# layout and its metal change, signed off as release 1.3.2 with the die
+# ports against virtual clocks; the change is checked against its base
+# layers. Release 1.4.1, the speed grade, is laid out beside release 1.3,
+# and release 1.5, the eight-queue part, beside the metal change. The own
+# checks of one release run beside the sign-off runs of the next. The slice
+# comes first at each release, because the top's levels check reads the
+# slice's run.
 signoff: release-layouts
 	signoff run signoff/sched_slice.toml --release
 	signoff run signoff/egress_sched.toml --release
 	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
 	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
-	$(MAKE) --no-print-directory -j1 grade-checks
+	$(MAKE) --no-print-directory -j2 grade-checks release-1.5-signoff
+	$(MAKE) --no-print-directory -j1 q8-checks
 
 release-layouts:
 	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade
-	$(MAKE) --no-print-directory -j1 eco eco-synth
+	$(MAKE) --no-print-directory -j2 release-1.3.1-layouts q8 Q8_CPUS=12-14 Q8_TOP_CPUS=12-14
 
 release-1.3-layouts:
 	$(MAKE) --no-print-directory -j1 slice
 	$(MAKE) --no-print-directory -j1 egress_sched-gds
+
+release-1.3.1-layouts:
+	$(MAKE) --no-print-directory -j1 eco eco-synth
 
 release-1.3-checks:
 	$(MAKE) --no-print-directory -j1 egress_sched-taps own-checks power-breakdown
@@ -257,6 +265,10 @@ release-1.3.1-checks:
 release-1.4-signoff:
 	signoff run signoff/sched_slice_1ghz.toml --release --out $(GRADE_SIGNOFF)/sched_slice
 	signoff run signoff/egress_sched_1ghz.toml --release --out $(GRADE_SIGNOFF)/egress_sched
+
+release-1.5-signoff:
+	signoff run signoff/sched_slice_q8.toml --release --out $(Q8_SIGNOFF)/sched_slice
+	signoff run signoff/egress_sched_q8.toml --release --out $(Q8_SIGNOFF)/egress_sched
 
 include flow/handoff.mk
 

@@ -19,7 +19,7 @@ Q8_TOP_CPUS   ?= 8-11
 Q8_MAKE        = $(MAKE) --no-print-directory -j1 -C $(Q8_TREE) CPUS=$(Q8_CPUS) TOP_CPUS=$(Q8_TOP_CPUS) \
                    REVISION=1 HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF=$(abspath $(BUILD))/handoff_q8
 
-.PHONY: q8-pins q8-pin-tables q8-sources q8-synth q8-slice q8-top q8 q8-function q8-checks q8-handoff q8-demo
+.PHONY: bench-at-12 q8-pins q8-pin-tables q8-sources q8-synth q8-slice q8-top q8 q8-function q8-checks q8-handoff q8-demo
 
 # ---------------------------------------------------------------- pin tables
 # Generated from the 16-queue part's tables for the part's outline: the
@@ -106,3 +106,28 @@ q8-demo: $(Q8_TREE)/patched
 	$(call simulation,egress_sched_tb,$(Q8_DEMO)/files.f,$(Q8_DEMO)/shaper.log,,+test=shaper +period_ns=1.176) || true
 	test "$$(tail -n 1 $(Q8_DEMO)/shaper.log)" = "BENCH FAIL"
 	grep -m1 "shaped to 10000.0 Mb/s sent" $(Q8_DEMO)/shaper.log
+
+# ---------------------------------------------------------------- twelve queues
+# The part's bench once at twelve queues per port, the middle of the
+# accepted range, on a copy of release 1.3.1's sources: every run, with
+# its figures.
+Q12 := $(BUILD)/q12
+
+bench-at-12: THREADS = 3
+bench-at-12: CPUS    = 12-14
+bench-at-12:
+	rm -rf $(Q12) && mkdir -p $(Q12)
+	cp -p --parents $(ECO_COPIED) $(Q12)
+	for patch in eco/rtl.patch eco/tb.patch q8/tb.patch; do patch -s -p1 -d $(Q12) < $$patch || exit 1; done
+	sed -i 's/QUEUES_PER_PORT = 16;/QUEUES_PER_PORT = 12;/' $(Q12)/rtl/sched_pkg.sv
+	grep -q "QUEUES_PER_PORT = 12;" $(Q12)/rtl/sched_pkg.sv
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	    $(Q12)/design.json | sed 's|^|$(Q12)/|' > $(Q12)/files.f
+	printf '%s\n' rtl/models/*.sv $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	    >> $(Q12)/files.f
+	status=0; for test in $$(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+	    $(call simulation,egress_sched_tb,$(Q12)/files.f,$(Q12)/$$test.log,,+test=$$test +period_ns=1.176) || true; \
+	    last=$$(tail -n 1 $(Q12)/$$test.log); echo "$$test: $$last"; \
+	    grep -h "^FIGURE\|refill sweep\|rate unit\|Mb/s for" $(Q12)/$$test.log | sed 's/^/  /' | head -n 6; \
+	    test "$$last" = "BENCH PASS" || status=1; \
+	done; exit $$status

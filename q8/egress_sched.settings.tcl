@@ -12,6 +12,9 @@ set revision_place         region
 set north_band_blockage    1
 
 # ------------------------------------------------------------------ spares
-# The die is 82.9 um high, so the rows of the grid start at 20 um to keep
-# one in the upper band.
-set spare_grid             {50.0 30.0 0.0 20.0 18.0}
+# The die is 82.9 um high and the top region lies 21 um further west than in
+# the 16-queue die. The rows start at 20 um, to keep one in the upper band,
+# and the columns stand 45 um apart, to put two in the region and one in
+# each channel and end strip, so that every register lies within 40 um of a
+# cluster (run R38).
+set spare_grid             {45.0 30.0 0.0 20.0 18.0}

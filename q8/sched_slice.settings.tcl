@@ -11,11 +11,12 @@ set core_width             74.304
 set core_height            68.310
 
 # ---------------------------------------------------------------- spares
-# Six by four points keep every register within 11 um of a cluster, at
-# about 2% of the placed cells. The spares join after the repair at global
-# routing, as in the speed grade.
+# Five by five points keep every register within 15 um of a cluster at
+# about 2% of the placed cells. The rows are set so that the point that
+# falls on the pause memory moves clear of the row above it (run R38). The
+# spares join after the repair at global routing, as in the speed grade.
 set spare_stage            repair
-set spare_pitch_x          12.38
-set spare_pitch_y          17.08
-set spare_offset_x         6.19
-set spare_offset_y         8.54
+set spare_pitch_x          14.86
+set spare_pitch_y          13.66
+set spare_offset_x         7.43
+set spare_offset_y         7.5
