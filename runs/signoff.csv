@@ -7,11 +7,11 @@ egress_sched,core_area_um2,41008.5
 egress_sched,die_area_um2,41008.5
 egress_sched,excepted_endpoints,550
 egress_sched,exceptions,15
-egress_sched,hold_slack_ns,0.016304
+egress_sched,hold_slack_ns,0.018601
 egress_sched,max_delays_ns,1.176
 egress_sched,period_ns,1.176
 egress_sched,power_mw,78.3235
-egress_sched,setup_slack_ns,0.066632
+egress_sched,setup_slack_ns,0.055059
 egress_sched,synth_cells,2436
 egress_sched,timed_endpoints,6445
 egress_sched,wire_length_um,121683
@@ -23,11 +23,11 @@ egress_sched_1ghz,core_area_um2,41008.5
 egress_sched_1ghz,die_area_um2,41008.5
 egress_sched_1ghz,excepted_endpoints,550
 egress_sched_1ghz,exceptions,15
-egress_sched_1ghz,hold_slack_ns,0.01413
-egress_sched_1ghz,max_delays_ns,1.176
+egress_sched_1ghz,hold_slack_ns,0.009129
+egress_sched_1ghz,max_delays_ns,1
 egress_sched_1ghz,period_ns,1
 egress_sched_1ghz,power_mw,90.5071
-egress_sched_1ghz,setup_slack_ns,0.040227
+egress_sched_1ghz,setup_slack_ns,0.022087
 egress_sched_1ghz,synth_cells,2445
 egress_sched_1ghz,timed_endpoints,6445
 egress_sched_1ghz,wire_length_um,124532
@@ -39,14 +39,30 @@ egress_sched_eco,core_area_um2,41008.5
 egress_sched_eco,die_area_um2,41008.5
 egress_sched_eco,excepted_endpoints,550
 egress_sched_eco,exceptions,15
-egress_sched_eco,hold_slack_ns,0.016167
+egress_sched_eco,hold_slack_ns,0.018597
 egress_sched_eco,max_delays_ns,1.176
 egress_sched_eco,period_ns,1.176
 egress_sched_eco,power_mw,78.3273
-egress_sched_eco,setup_slack_ns,0.06745
+egress_sched_eco,setup_slack_ns,0.055278
 egress_sched_eco,synth_cells,2433
 egress_sched_eco,timed_endpoints,6445
 egress_sched_eco,wire_length_um,121718
+egress_sched_q8,bench_grant_rate_gps,3.4014
+egress_sched_q8,bench_pause_stop_cycles,5
+egress_sched_q8,bench_regrant_cycles,8
+egress_sched_q8,cell_area_um2,919.021
+egress_sched_q8,core_area_um2,34277.7
+egress_sched_q8,die_area_um2,34277.7
+egress_sched_q8,excepted_endpoints,550
+egress_sched_q8,exceptions,15
+egress_sched_q8,hold_slack_ns,0.015097
+egress_sched_q8,max_delays_ns,1.176
+egress_sched_q8,period_ns,1.176
+egress_sched_q8,power_mw,72.6835
+egress_sched_q8,setup_slack_ns,0.078505
+egress_sched_q8,synth_cells,2428
+egress_sched_q8,timed_endpoints,6445
+egress_sched_q8,wire_length_um,127324
 sched_slice,bench_grant_rate_gps,3.4014
 sched_slice,bench_pause_stop_cycles,5
 sched_slice,bench_regrant_cycles,8
@@ -92,3 +108,18 @@ sched_slice_eco,setup_slack_ns,0.040195
 sched_slice_eco,synth_cells,20260
 sched_slice_eco,timed_endpoints,21672
 sched_slice_eco,wire_length_um,150970
+sched_slice_q8,bench_grant_rate_gps,3.4014
+sched_slice_q8,bench_pause_stop_cycles,5
+sched_slice_q8,bench_regrant_cycles,8
+sched_slice_q8,cell_area_um2,2461.41
+sched_slice_q8,core_area_um2,5075.71
+sched_slice_q8,die_area_um2,5710.46
+sched_slice_q8,excepted_endpoints,0
+sched_slice_q8,exceptions,1
+sched_slice_q8,hold_slack_ns,0.0131
+sched_slice_q8,period_ns,1.176
+sched_slice_q8,power_mw,16.2808
+sched_slice_q8,setup_slack_ns,0.054331
+sched_slice_q8,synth_cells,14467
+sched_slice_q8,timed_endpoints,16536
+sched_slice_q8,wire_length_um,108615
