@@ -263,3 +263,68 @@ K4    The slice's required gain was stated as     low       136 ps for the slice
                                                             1.3.1's slack                                   and -109.4 ps in the top at SS
                                                                                                             (run R33)
 ====  ==========================================  ========  ==============================================  ================================
+
+9. Findings on release 1.4
+==========================
+
+Release 1.4 was reviewed after its release run (run R36). The findings are
+listed below, with the test or run that covers each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+L1    Flat timing referred each die port budget   medium    Die ports are timed against virtual clocks      the flat check's ports_setup
+      to the register nearest the mean clock                ``clk_port`` and ``hclk_port`` at the mean      and ports_hold at every release,
+      arrival and credited the clock path that              arrival, in sign-off and in flat timing, one    with the failing case of grant
+      it shares with the launching or capturing             corner a session (specification, section        outputs timed against ``clk``
+      register (6.5 to 24.6 ps), which the                  8.1). The flow's sessions with two corners      (``make flat-timing-demo``), and
+      neighbour behind a die pin never shares               keep the reference register                     every release re-measured (runs
+                                                                                                            R39 and R43)
+L2    The top bounded each crossing path to       low       One rule for both grades, where the bound is    the crossing-exception check of
+      1,176 ps and called it one core period,               set: one functional core period, 1,176 ps at    both grades, and sign-off's
+      17.6% over that rule at 1.0 GHz                       850 MHz and 1,000 ps at 1.0 GHz, in both        ``max_delay_ns`` bar per grade
+                                                            modes. Release 1.4.1 takes 1,000 ps             (runs R39 and R43)
+L3    The re-grant limit of 10 cycles had no      medium    See section 9.1                                 see section 9.1
+      margin and no proof
+L4    The interface and README worked the         low       The step is stated from 850 MHz: 941.18 exact,  the interface specification,
+      850 MHz step from the constraints'                    941 rounded down, the timebase 0.019% slow and  section 8, the specification,
+      1.176 ns (940.8, rounded up, pauses 0.02%             pauses late, on the safe side; 1.176 ns is a    section 10.4, and the README
+      early)                                                timing margin only
+L5    Only 16 queues per port had ever run,       medium    The eight-queue part's bench runs at 8 with     the part's bench (12 runs, run
+      and events or accesses beyond the                     both cases added, and the bench runs once at    R43) and ``make bench-at-12``
+      parameter could not arise                             12                                              (run R41)
+L6    The top overflowed on 192 gcell edges at    low       The top's cells strung along the 5.3 um band    the part's first layout (run
+      global routing (131 in release 1.3) near              over the slices took the band's M2 and M4       R38): 28 edges before, 1 after;
+      the mouth of the channel west of slice 1,             tracks, the only corridor from the top region   1.4's top 192 to 0 and 1.3's
+      cause unknown                                         to the outer slices. The band is blocked while  131 to 0 at global routing
+                                                            the top is placed, with a window at each die
+                                                            pin (``north_band_blockage``), in the part
+====  ==========================================  ========  ==============================================  ================================
+
+10. Review of the eight-queue part
+==================================
+
+The eight-queue part of section 11 of the specification was reviewed before
+it was built. The findings are listed below, with the test or run that
+covers each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+M1    The shaper run's meeting cases used         high      ``q8/tb.patch`` moves them to queues 2, 3, 4    the part's shaper run, and ``make
+      queues 9, 10, 12 and 13, which do not                 and 6 of the same ports and banks, and scales   q8-demo``, where a model with the
+      exist at 8, and asked 950 units per sweep             the rate fields by sweep/272 and the sweeps     272-cycle rate unit fails the
+      of port 0                                             by 272/sweep (45 sweeps at 144 cycles)          real-time rate (18,879.7 Mb/s)
+M2    The first plan read metal revision 0 on a   high      The part reads revision 1, and software tells   the part's registers run and
+      part whose ``GRANT_COUNT`` clears when                it by ``BLOCK_INFO[7:0]`` = 8                   ``tests/revision_tb.sv`` with
+      read                                                                                                  ``+revision=1``, and the revision
+                                                                                                            read from its final netlists
+M3    A 57 um top region cannot hold the          medium    The slice outline and the region's width are    the part's first floorplan (run
+      profile tables and the top's cells on a               solved together: slices of 78.624 x 72.630 um,  R37)
+      shorter slice                                         a region of 63.024 um, a die of 413.532 x
+                                                            82.890 um
+M4    No stated outcome for an event or a         medium    The interface states both: the event is taken   the part's registers run, which
+      configuration access naming a queue at or             at once with no effect, the access reads zero,  sends both to queue 14 of every
+      above the parameter, and the model still              ignores a write, answers OKAY and withholds no  port in traffic, and the check of
+      marked the head valid                                 port. The model follows                         ``qm_evt_ready`` in every run
+====  ==========================================  ========  ==============================================  ================================

@@ -13,15 +13,18 @@ specification. Each figure below names the run that measured it.
 
 ``make handoff`` builds the views below from a clean checkout and collects
 them under ``build/handoff/``, which is not committed. They are the views of
-release 1.3.1, the metal change of release 1.3, whose cells and places are
-those of release 1.3. A chip that already holds release 1.3 takes the new
+release 1.3.2, whose layouts are those of release 1.3.1, the metal change of
+release 1.3, and whose constraints time the die ports against virtual
+clocks at the mean arrival (design specification, section 8.1). Its cells
+and places are those of release 1.3. A chip that already holds release 1.3 takes the new
 masks of M1 to M7 and V1 to V6 only. V0, V7, V8, M8, M9 and every base
 layer are unchanged, and so are the pins and the LEF abstracts of both
 levels (run R31). Software tells the two releases apart by
 ``BLOCK_INFO[19:16]``, which reads 0 in release 1.3 and 1 in release 1.3.1,
-whose ``GRANT_COUNT`` clears when read. The views of release 1.4, the speed
+whose ``GRANT_COUNT`` clears when read. The views of release 1.4.1, the speed
 grade at 1.0 GHz, are collected beside them under ``build/handoff_1ghz/``
-(section 9).
+(section 9), and those of release 1.5, the eight-queue part, under
+``build/handoff_q8/`` (section 10).
 
 =========  ========================================  ===============================================
 View       File                                      Contents
@@ -354,6 +357,7 @@ layouts                         release 1.3's base layers    new base layers
 ``TIME_STEP`` after reset       0x3AD (941)                  0x320 (800)
 shaper rate unit                100 Mb/s                     117.6 Mb/s
 ``BLOCK_INFO[19:16]``           0 (1.3), 1 (1.3.1)           1
+AHB crossing bound              1,176 ps                     1,000 ps in release 1.4.1
 slice link budgets              705.6 ps                     600 ps
 workload power limit, block     148.6 mW                     174.8 mW
 ==============================  ===========================  ===========================
@@ -408,11 +412,62 @@ short or long by the ratio of the two periods.
 9.5 Figures
 -----------
 
-The figures of sections 3, 6 and 8 and of section 10 were measured on the
+The figures of sections 3, 6 and 8 and of section 11 were measured on the
 850 MHz layouts. The grade's clock latencies, slacks, power and drop are
 recorded in run R36.
 
-10. Estimates and unchecked items
+10. Eight-queue part
+====================
+
+10.1 Differences
+----------------
+
+Release 1.5 serves eight queues per port with the function of release 1.3.1
+at 850 MHz. Its clocks, modes, port budgets, reset and traffic rules are
+those of the 850 MHz releases, and so are its supply scheme and scan
+chains. The items that differ are listed below (design specification,
+section 11).
+
+==============================  ============================  ============================
+Item                            Release 1.3.2 (16 queues)     Release 1.5 (8 queues)
+==============================  ============================  ============================
+queues per port                 16                            8
+slice outline                   89.802 x 80.460 um            78.624 x 72.630 um
+die outline                     452.034 x 90.720 um           413.532 x 82.890 um
+top region                      56.976 um wide                63.024 um wide
+slice origins (x, at y 4.992)   6.000, 107.760, 254.496,      6.000, 96.624, 238.272,
+                                356.256 um                    328.896 um
+pin tables                      ``sched_slice_pins.txt``,     ``sched_slice_q8_pins.txt``,
+                                ``egress_sched_pins.txt``     ``egress_sched_q8_pins.txt``
+hand-off folder                 ``build/handoff/``            ``build/handoff_q8/``
+refill sweep                    272 cycles (320.0 ns)         144 cycles (169.4 ns)
+shaper rate unit                100.0 Mb/s                    188.9 Mb/s
+``BLOCK_INFO[7:0]``             16                            8
+``BLOCK_INFO[19:16]``           1                             1
+==============================  ============================  ============================
+
+The part's pin tables hold the same pins on the same edges in the same order
+as the 16-queue tables, at positions respread for the shorter edges, and the
+queue-manager, grant and credit pins of the die stay in line with the slice
+pins that they feed. The teams of the queue manager and the port logic build
+to the part's own tables. Queue numbers keep their seven bits, and a queue
+of ``queue_in_port`` 8 to 15 names no queue: an event for it is taken at
+once and has no effect, and its ``QUEUE_CONFIG`` word reads zero and ignores
+writes (interface specification, sections 2.1 and 6.3).
+
+10.2 Views and software
+-----------------------
+
+``make handoff`` collects the views of release 1.5 under
+``build/handoff_q8/``, with the same files as section 1, the part's pin
+tables among the reports, and the 850 MHz constraints. The part is a full
+mask set, and its models must not be mixed with those of the 16-queue parts
+in one chip's timing. Software reads the queue count from
+``BLOCK_INFO[7:0]``, sweeps queues 0 to 7 of each port, and programs rate
+fields for a unit of 188.9 Mb/s, 53 for 10 Gb/s. ``TIME_STEP`` resets to
+0x3AD, as in the other 850 MHz releases.
+
+11. Estimates and unchecked items
 =================================
 
 The items below rest on estimates or were not checked.

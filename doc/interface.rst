@@ -3,9 +3,10 @@ Egress Scheduler Interface Specification
 ==========================================
 
 The egress scheduler ``egress_sched`` issues one grant per cycle for each of
-its four slices, at 850 MHz in releases 1.0 to 1.3.1 and at 1.0 GHz in
-release 1.4, the speed grade. Each slice (``sched_slice``) serves eight 100G
-ports of 16 queues each. This document gives everything that is seen at the
+its four slices, at 850 MHz in releases 1.0 to 1.3.2 and at 1.0 GHz in
+releases 1.4 and 1.4.1, the speed grade. Each slice (``sched_slice``) serves
+eight 100G ports of 16 queues each, or of 8 queues each in release 1.5, the
+eight-queue part. This document gives everything that is seen at the
 block's pins and registers: fields, protocols, cycle latencies, reset
 behaviour, the register map and the outcome wherever two requests meet on one
 queue, entry, memory or port. The sizing parameter ``QUEUES_PER_PORT`` is
@@ -100,9 +101,16 @@ Every slice input and output except ``clk``, ``rst_n``, ``slice_id``,
 2.1 Queue number
 ----------------
 
-A queue is named by seven bits, ``{port[2:0], queue_in_port[3:0]}``.
-``queue_in_port`` must be below ``QPP``. The class, quantum and profile of a
-queue are set in its configuration register (section 6.3).
+A queue is named by seven bits, ``{port[2:0], queue_in_port[3:0]}``, at
+every value of ``QPP``. The class, quantum and profile of a queue are set in
+its configuration register (section 6.3). Software reads ``QPP`` from
+``BLOCK_INFO[7:0]``.
+
+Where ``QPP`` is below 16, a ``queue_in_port`` at or above ``QPP`` names no
+queue. A head event that names one is accepted in the cycle that it is
+offered, whatever the state of its bank, and has no effect. A
+``QUEUE_CONFIG`` access to one reads zero, ignores a write, answers OKAY and
+withholds no port (section 6.3).
 
 2.2 Head event
 --------------
@@ -338,17 +346,18 @@ backlogged queue is granted between ``N * rate - burst - 4095`` and
 port and the slice.
 
 The rate is counted per sweep and not per second, so its unit follows the
-core clock. The units at ``QPP = 16`` are listed below. Software works out the
-rate field as the rate in Mb/s times 272 times the clock period in ns,
-divided by 32,000 and rounded. The burst is a token count and does not depend
+core clock. The units of each part are listed below. Software works out the
+rate field as the rate in Mb/s times the sweep in cycles times the clock
+period in ns, divided by 32,000 and rounded. The burst is a token count and does not depend
 on the clock.
 
-============  ========  ==========  =============  ==================
-Release       Clock     Sweep       One rate unit  Field for 10 Gb/s
-============  ========  ==========  =============  ==================
-1.0 to 1.3.1  850 MHz   319.9 ns    100.0 Mb/s     100
-1.4           1.0 GHz   272.0 ns    117.6 Mb/s     85
-============  ========  ==========  =============  ==================
+================  ========  ====  ==========  ========  =============  ==================
+Release           Clock     QPP   Sweep       Sweep     One rate unit  Field for 10 Gb/s
+================  ========  ====  ==========  ========  =============  ==================
+1.0 to 1.3.2      850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
+1.4, 1.4.1        1.0 GHz   16    272 cycles  272.0 ns  117.6 Mb/s     85
+1.5               850 MHz   8     144 cycles  169.4 ns  188.9 Mb/s     53
+================  ========  ====  ==========  ========  =============  ==================
 
 5.5 Refill slots
 ----------------
@@ -462,12 +471,12 @@ same sweep can take the old or the new entry (the order is free).
 ``TIME_STEP`` resets to the core clock period of the release in units of
 0.32 ns, with eight bits of fraction, as listed below.
 
-============  ========  ===============  ===================
-Release       Clock     TIME_STEP reset  Counted per cycle
-============  ========  ===============  ===================
-1.0 to 1.3.1  1.176 ns  0x3AD (941)      1.17625 ns
-1.4           1.000 ns  0x320 (800)      1.00000 ns
-============  ========  ===============  ===================
+==================  ========  ===============  ===================
+Release             Clock     TIME_STEP reset  Counted per cycle
+==================  ========  ===============  ===================
+1.0 to 1.3.2, 1.5   850 MHz   0x3AD (941)      1.17625 ns
+1.4, 1.4.1          1.0 GHz   0x320 (800)      1.00000 ns
+==================  ========  ===============  ===================
 
 Software tells the 1.0 GHz grade by this reset value. It must read
 ``TIME_STEP`` after a core reset and before it writes the register, because a
@@ -477,17 +486,19 @@ write replaces the value until the next core reset.
 parts that differ only in metal and via layers apart. Its value in each
 release is listed below.
 
-=======  ==============  ============================================
-Release  Metal revision  Function
-=======  ==============  ============================================
-1.3      0               ``GRANT_COUNT`` counts since the core reset
-1.3.1    1               ``GRANT_COUNT`` clears when read
-1.4      1               as release 1.3.1, at 1.0 GHz
-=======  ==============  ============================================
+============  ==============  ===========================================================
+Release       Metal revision  Function
+============  ==============  ===========================================================
+1.3           0               ``GRANT_COUNT`` counts since the core reset
+1.3.1, 1.3.2  1               ``GRANT_COUNT`` clears when read
+1.4, 1.4.1    1               as release 1.3.1, at 1.0 GHz
+1.5           1               as release 1.3.1, with 8 queues per port (``BLOCK_INFO[7:0]`` = 8)
+============  ==============  ===========================================================
 
-Release 1.4 reads 1 because it carries the function of release 1.3.1, which
-software tells by this field. Release 1.4 is a new set of base layers, and a
-later metal change of it counts up from 1.
+Releases 1.4 and 1.5 read 1 because they carry the function of release
+1.3.1, which software tells by this field. Each is a new set of base layers,
+and a later metal change of it counts up from 1. Software tells release 1.5
+by ``BLOCK_INFO[7:0]``, which reads 8 there and 16 in every other release.
 
 6.3 Slice registers
 -------------------
@@ -504,7 +515,9 @@ Offset        Name                Type  Contents
 0x480         GRANT_COUNT         RO    grants issued since the core reset (1.3) or since the last read (1.3.1 and 1.4), 32 bits, wrapping
 ============  ==================  ====  ===========================================
 
-``QUEUE_CONFIG`` bits 31:28 read as zero. The queue configuration has no
+``QUEUE_CONFIG`` bits 31:28 read as zero. Where ``QPP`` is below 16, the
+words of ``queue_in_port`` at or above ``QPP`` hold no queue: a read returns
+zero, a write is ignored, both answer OKAY, and neither withholds a port. The queue configuration has no
 reset value and is kept through a core reset, so every queue's configuration
 must be written once after power-up, before the queue manager announces the
 queue. A queue's class may change only while the queue is empty at the slice
@@ -621,13 +634,13 @@ at. With the 850 MHz step at 1.0 GHz every cycle counts as 1.176 ns, and a
 pause of 0xFFFF quanta would expire after 285.3 us instead of 335.5 us, 15%
 early.
 
-The 850 MHz releases have a known limitation here. Their exact step is 940.8,
-and the reset value 941 is rounded up, so their timebase runs 0.02% fast and
-a pause expires early by that share of its length. A pause of 0xFFFF quanta can
-end about 60 ns early, counted from the event at the pins to the first grant
-of the port at the pins. The limitation was found while the testbench of
-release 1.4 was written and is unchanged in releases 1.3 and 1.3.1. At
-1.0 GHz the step of 800 is exact.
+At 850 MHz the exact step is 941.18 (a period of 1.17647 ns), and the reset
+value 941 is rounded down, so the timebase runs 0.019% slow and a pause
+expires late by that share of its length, about 63 ns for 0xFFFF quanta,
+which is the safe side. At 1.0 GHz the step of 800 is exact. The timing
+constraints close the 850 MHz parts at 1.176 ns, a period 0.02% shorter than
+850 MHz, and a clock run at that period would see the same timebase 0.02%
+fast.
 
 9. Resets
 =========

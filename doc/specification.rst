@@ -486,6 +486,25 @@ slice links to the top         60% of the period outside the slice (706 ps), reg
 The -40 ps minimum input delay on the inner links makes the receiving slice
 keep hold margin for the skew between the slices' own trees.
 
+The register behind a die pin belongs to a neighbouring block and shares no
+clock path with the block's tree. The top's die ports are therefore timed
+against virtual clocks, ``clk_port`` and ``hclk_port``, whose latency is the
+mean arrival at the registers of ``clk`` and ``hclk``, and no common clock
+path is credited on a die-port path. A virtual clock has one latency, so this
+needs one corner a session, which is how sign-off and flat timing run. The
+layout flow repairs both corners in one session. There the budgets refer to
+the register nearest the mean, whose clock path is shared with the launching
+or capturing register and earns credit of 5 to 25 ps. Sign-off and flat
+timing hold the layout to the virtual clocks. The slice's own pins face the
+top's logic, which is clocked from the same H-tree, and keep the slice's
+mean arrival as their reference.
+
+Every path across the AHB crossing is bounded to one functional period of
+the core clock, the faster clock of the pair, in both modes and grades, so
+that a word or a toggle settles before the first stage of its synchronizer
+can take it. The bound is 1,176 ps at 850 MHz and 1,000 ps at 1.0 GHz, and
+sign-off holds the longest ``set_max_delay`` of each grade to it.
+
 8.2 Power, area and cells
 -------------------------
 
@@ -672,11 +691,10 @@ Clock      850 MHz     1.0 GHz     Shift
 
 Setup and hold uncertainty stay at 35 ps and 8 ps in both modes.
 
-The paths of the AHB crossing keep their bound of 1,176 ps, which the top's
-constraints give in picoseconds and not as a share of the period. The bound
-is now longer than a core period, which is safe, because it only has to be
-shorter than the four-stage synchronizer that the request and response words
-wait for (4.0 ns at 1.0 GHz).
+The paths of the AHB crossing are bounded by the rule of section 8.1, one
+functional core period, which is 1,000 ps at 1.0 GHz in both modes. Release
+1.4 had kept the 850 MHz bound of 1,176 ps. Release 1.4.1 takes the bound
+from the rule.
 
 10.3 Port budgets
 -----------------
@@ -686,7 +704,7 @@ each is the wire of the neighbouring block, which does not shrink with the
 period. Scaled with the period, the PFC budget would let a path pass sign-off
 that fails on the chip against a source that still arrives at 590 ps. The
 top's budgets are listed below. They count from the mean clock arrival at the
-block's registers.
+block's registers, through the virtual clocks of section 8.1.
 
 ======================================  ========  ========
 Budget                                  850 MHz   1.0 GHz
@@ -729,20 +747,22 @@ The timebase counts in units of 0.32 ns with eight bits of fraction. The step
 that keeps it in real time is therefore the clock period divided by 0.32 ns,
 times 256. ``TIME_STEP`` resets to the step of the grade's clock, because a
 pause taken before software writes the step must never end early. The steps
-are listed below.
+follow from the clock frequency and are listed below.
 
-=======  ========  ==========  ============  ==========
-Grade    Period    Exact step  Reset value   Timebase
-=======  ========  ==========  ============  ==========
-850 MHz  1.176 ns  940.8       0x3AD (941)   0.02% fast
-1.0 GHz  1.000 ns  800         0x320 (800)   exact
-=======  ========  ==========  ============  ==========
+=======  ===========  ==========  ============  ===========
+Grade    Period       Exact step  Reset value   Timebase
+=======  ===========  ==========  ============  ===========
+850 MHz  1.17647 ns   941.18      0x3AD (941)   0.019% slow
+1.0 GHz  1.00000 ns   800         0x320 (800)   exact
+=======  ===========  ==========  ============  ===========
 
 With the 850 MHz step at 1.0 GHz every cycle would count as 1.176 ns, and a
 PFC event of 0xFFFF quanta would expire after 285.3 us instead of 335.5 us,
-15% early. The 850 MHz step is rounded up from 940.8, so a pause there can
-end slightly early. This is a known limitation of the 850 MHz releases
-(interface specification, section 8).
+15% early. At 850 MHz the step of 941 is rounded down from 941.18, so the
+timebase runs 0.019% slow and a pause ends late by that share of its length,
+which is the safe side. The constraints' period of 1.176 ns is a timing
+margin only and sets no step. A testbench that runs the clock at 1.176 ns
+sees the timebase 0.02% fast there (interface specification, section 8).
 
 ``BLOCK_INFO[19:16]`` reads 1 in release 1.4, because the grade carries the
 function of release 1.3.1, which software tells by the revision field.
@@ -814,3 +834,120 @@ the grade's locked limits. The modes and port budgets of each grade stand in
 project's own checks and the H-tree tap report run on the grade's layouts as
 on those of the 850 MHz releases. The figures of the release run of 1.4 are
 recorded in run R36.
+
+11. Eight-queue part
+====================
+
+11.1 Build
+----------
+
+Release 1.5 is a smaller part of the block with eight queues per port
+(``QUEUES_PER_PORT = 8``, the low end of the accepted range), at 850 MHz. It
+has the function of release 1.3.1, and its clocks, modes, port budgets,
+uncertainty, clock targets, cycle budgets, IR split, hold-fix and SLVT limits,
+routing layers and edge plan are those of the 850 MHz part. What changes is
+the slice's per-queue logic, the outlines that follow from it and the pin
+positions. Make copies the project to ``build/q8/tree``, applies the patches
+below in the order listed, puts the part's pin tables in place of the
+16-queue ones, appends the part's outline and layout settings to those of
+each level, and runs the copy's flow under ``build/q8/build``. The slice is
+instantiated with no parameter override.
+
+=======================================  ==================================================
+Patch                                    Change
+=======================================  ==================================================
+``eco/rtl.patch``, ``eco/tb.patch``      release 1.3.1: ``GRANT_COUNT`` clears when read,
+                                         ``BLOCK_INFO[19:16]`` reads 1
+``q8/rtl.patch``                         ``QUEUES_PER_PORT = 8`` in the package
+``q8/tb.patch``                          testbench of the part (section 11.6)
+=======================================  ==================================================
+
+Every memory keeps its full size, because the kit has no 16-word two-port
+register file and no 32-word 28-bit memory. Each state bank uses 16 of its
+32 words and each configuration bank 32 of its 64. The pause memory (64
+timers, 8 ports by 8 priorities) and the two profile tables do not change,
+so the block still has 30 SRAMs. The saving is in the selection tree's
+per-queue logic, the port selection's stage 1 requests (8 x 8 x 8 in place
+of 8 x 8 x 16) and the queue flags.
+
+11.2 Outline
+------------
+
+The part's slice synthesized to 14,474 cells (run R37), against 20,194 at
+16 queues per port. At the floorplan its cells take 1,966.7 um2 and its
+seven macros 671.9 um2, so at 52% the core needs 5,074 um2. The slice
+outline is solved from that area together with the top region's width,
+because a shorter slice needs a wider region. The region must hold both
+profile tables with their 2 um halos (1,906.3 um2) and the top's own cells
+(380.8 um2) at 50% within the slice height *H*, so it is at least
+2,287.1 / (0.5 *H*) wide. With 6 um bands at the die's ends, 12 um channels,
+bands of 5 um along the long edges and a die of 5:1, the solution is listed
+below.
+
+======================  =======================  =======================
+Outline                 16 queues per port       8 queues per port
+======================  =======================  =======================
+slice core              85.482 x 76.140 um       74.304 x 68.310 um
+slice                   89.802 x 80.460 um       78.624 x 72.630 um
+starting utilization    52.25%                   52.0%
+top region              56.976 um wide           63.024 um wide
+die                     452.034 x 90.720 um      413.532 x 82.890 um
+aspect                  4.98:1                   4.99:1
+======================  =======================  =======================
+
+The core is 1,376 sites wide and 253 rows high, and the region needs
+62.98 um at that height. The die is 8.6 um less high than the 16-queue die
+and 38.5 um shorter. The slice places its seven SRAMs as the 16-queue slice
+does, state banks along the west and east edges of the lower half and the
+configuration banks and pause memory above them, each facing the logic that
+uses it.
+
+11.3 Pins
+---------
+
+Both levels have their own pin tables, ``doc/sched_slice_q8_pins.txt`` and
+``doc/egress_sched_q8_pins.txt``, with the same pins on the same edges in
+the same order as the 16-queue tables. They are generated from those by
+``scripts/respread_pins.py`` (``make q8-pin-tables``). A run of pins on
+neighbouring tracks moves as one piece. The middle of each run follows a
+piecewise linear map of its edge, in which each slice, channel, band and the
+top region stretches on its own, and the piece is then shifted onto its
+layer's tracks. A die pin that faces a slice pin in the 16-queue tables
+faces the same slice pin in the part's, so the queue-manager, grant and
+credit pins stay in line. The clock pin of the slice stays at the middle of
+its north edge (39.324 um) and that of the top at the middle of the top
+region. The floorplans hold the layouts to these tables with the same checks
+and failing cases as the 16-queue part's.
+
+11.4 Queue range and rates
+--------------------------
+
+A head event that names a queue at or above eight of its port is accepted
+at once and has no effect, and a ``QUEUE_CONFIG`` access to such a queue
+reads zero, ignores a write, answers OKAY and withholds no port (interface
+specification, sections 2.1 and 6.3). At 16 queues per port the case cannot
+arise, so this part is the first to exercise that logic.
+
+The refill sweep is ``2 * (8 * 8 + 8)`` = 144 cycles, or 169.4 ns at
+850 MHz. One shaper rate unit is therefore 32,000 / 169.4 = 188.9 Mb/s, and
+10 Gb/s is programmed as 53 (interface specification, section 5.4). The
+refill still visits one queue every two cycles and withholds four ports in a
+visit cycle, so the grant rate, the re-grant loop and the pause path keep
+their cycle counts. ``BLOCK_INFO[7:0]`` reads 8 and the metal revision reads
+1, because revision 0 tells software that ``GRANT_COUNT`` is a running total.
+
+11.5 Clock tree and spare cells
+-------------------------------
+
+The H-tree is rebuilt by its script for the part's taps, with the structure,
+layers and targets of section 7. Spare cells follow section 6.3 at about 2%
+of the placed cells and join after the hold repair at global routing. The
+slice's grid has five by five points 14.86 um by 13.66 um apart, of which
+24 hold a cluster (2.1% of the placed cells), and every register lies
+within 15 um of one. The top's grid has columns 45 um apart from the die's
+west edge, two of them in the top region, and rows 30 um apart from 20 um,
+so that one row stays in the upper band of the shorter die. Its 26 clusters
+are 3.0% of the top's placed cells, more than in the 16-queue top (2.5%),
+because the region lies further west and every register must lie within
+40 um of a cluster (run R38). The revision tie pairs stand in a column in the lower half
+of the top region, as in release 1.4.
