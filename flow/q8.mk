@@ -19,7 +19,7 @@ Q8_TOP_CPUS   ?= 8-11
 Q8_MAKE        = $(MAKE) --no-print-directory -j1 -C $(Q8_TREE) CPUS=$(Q8_CPUS) TOP_CPUS=$(Q8_TOP_CPUS) \
                    REVISION=1 HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF=$(abspath $(BUILD))/handoff_q8
 
-.PHONY: bench-at-12 q8-pins q8-pin-tables q8-sources q8-synth q8-slice q8-top q8 q8-function q8-checks q8-handoff q8-demo
+.PHONY: regrant-worst bench-at-12 q8-pins q8-pin-tables q8-sources q8-synth q8-slice q8-top q8 q8-function q8-checks q8-handoff q8-demo
 
 # ---------------------------------------------------------------- pin tables
 # Generated from the 16-queue part's tables for the part's outline: the
@@ -130,4 +130,30 @@ bench-at-12:
 	    last=$$(tail -n 1 $(Q12)/$$test.log); echo "$$test: $$last"; \
 	    grep -h "^FIGURE\|refill sweep\|rate unit\|Mb/s for" $(Q12)/$$test.log | sed 's/^/  /' | head -n 6; \
 	    test "$$last" = "BENCH PASS" || status=1; \
+	done; exit $$status
+
+# ---------------------------------------------------------------- re-grant worst case
+# The directed run of the re-grant loop's worst case, on release 1.3.1's
+# sources at 850 MHz, the 1.0 GHz grade and the eight-queue part. Three
+# ports of the lone queue's bank win with classes that a PFC event pauses
+# before their grant, over and over. It fails while a lone queue waits
+# more than 10 cycles (run R40).
+REGRANT := $(BUILD)/regrant
+REGRANT_PARTS := 850:$(ECO_SRC):1.176 1ghz:$(GRADE_TREE):1.0 q8:$(Q8_TREE):1.176
+
+regrant-worst: THREADS = 3
+regrant-worst: CPUS    = 12-14
+regrant-worst: $(ECO_SRC)/patched $(GRADE_TREE)/patched $(Q8_TREE)/patched
+	rm -rf $(REGRANT) && mkdir -p $(REGRANT)
+	status=0; for part in $(REGRANT_PARTS); do \
+	    name=$${part%%:*}; rest=$${part#*:}; tree=$${rest%%:*}; period=$${rest##*:}; \
+	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$tree/design.json \
+	        | sed "s|^$$tree/||; s|^|$$tree/|" > $(REGRANT)/$$name.f; \
+	    printf '%s\n' rtl/models/*.sv $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	        $$tree/tb/sched_model.sv $$tree/tb/ahb_master.sv $$tree/tb/queue_manager.sv $$tree/tb/port_logic.sv \
+	        tests/regrant_worst_tb.sv >> $(REGRANT)/$$name.f; \
+	    $(call simulation,regrant_worst_tb,$(REGRANT)/$$name.f,$(REGRANT)/$$name.log,,+period_ns=$$period) || true; \
+	    echo "$$name at $$period ns: $$(tail -n 1 $(REGRANT)/$$name.log)"; \
+	    grep -h "drops of each rival\|^FIGURE\|^ERROR" $(REGRANT)/$$name.log | sed 's/^/  /'; \
+	    test "$$(tail -n 1 $(REGRANT)/$$name.log)" = "BENCH PASS" || status=1; \
 	done; exit $$status
