@@ -284,8 +284,14 @@ L2    The top bounded each crossing path to       low       One rule for both gr
       1,176 ps and called it one core period,               set: one functional core period, 1,176 ps at    both grades, and sign-off's
       17.6% over that rule at 1.0 GHz                       850 MHz and 1,000 ps at 1.0 GHz, in both        ``max_delay_ns`` bar per grade
                                                             modes. Release 1.4.1 takes 1,000 ps             (runs R39 and R43)
-L3    The re-grant limit of 10 cycles had no      medium    See section 9.1                                 see section 9.1
-      margin and no proof
+L3    The re-grant limit of 10 cycles had no      medium    The worst case was sought from the deadline     ``make regrant-worst``, the
+      margin and no proof                                   rule: winners dropped for a pause keep their    directed run at 850 MHz, 1.0 GHz
+                                                            deadline and age, and three such ports delay    and in the eight-queue part,
+                                                            a lone queue by four cycles a drop, to 34.      which fails at 34, 34 and 30
+                                                            Moving both on every win holds it at 8 but      cycles (run R40). Missed: no
+                                                            changes the order that the locked model         proof was completed
+                                                            checks, so it is not made (specification,
+                                                            section 5.1)
 L4    The interface and README worked the         low       The step is stated from 850 MHz: 941.18 exact,  the interface specification,
       850 MHz step from the constraints'                    941 rounded down, the timebase 0.019% slow and  section 8, the specification,
       1.176 ns (940.8, rounded up, pauses 0.02%             pauses late, on the safe side; 1.176 ns is a    section 10.4, and the README

@@ -10,6 +10,9 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+1.5      066010a   R43    SIGNOFF PASS at both levels with the release bars
+1.4.1    066010a   R43    SIGNOFF PASS at both levels with the release bars
+1.3.2    066010a   R43    SIGNOFF PASS at both levels with the release bars
 1.4      26b0047   R36    SIGNOFF PASS at both levels with the release bars
 1.3.1    6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
 1.3      6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
@@ -21,6 +24,68 @@ Release  Commit    Run    Sign-off
 The release bars (``signoff run --release``) allow no open item. Release 1.0
 was signed off before the project's ``make signoff`` used them; it had no
 open item either.
+
+Release 1.5
+===========
+
+Release 1.5 is a smaller part of the block with eight queues per port, at
+850 MHz, with the function of release 1.3.1 (design specification, section
+11). It is a full mask set with its own outlines and pin tables. Releases
+1.3.2 and 1.4.1 stay as they are.
+
+1. Sign-off
+-----------
+
+The release was signed off by run R43, ``make signoff`` run once as one
+command from a fresh clone of commit 066010a with an empty build folder,
+which built and signed off releases 1.3.2 and 1.4.1 in the same run. Both
+of the part's configurations, ``sched_slice_q8`` and ``egress_sched_q8``,
+gave SIGNOFF PASS with the release bars, the project's own checks passed
+58 of 58 in the part's copy, and the H-tree tap report passed at SS and FF.
+The figures are in the README's table and in ``runs/r43_release_signoff.rst``.
+
+2. What differs from release 1.3.1
+----------------------------------
+
+- ``QUEUES_PER_PORT`` is 8 (``q8/rtl.patch``), and ``BLOCK_INFO[7:0]`` reads
+  8. The metal revision reads 1.
+- Every memory keeps its full size. The block still has 30 SRAMs.
+- The slice is 78.624 x 72.630 um, the top region 63.024 um wide and the die
+  413.532 x 82.890 um (4.99:1). The pin tables are the part's own.
+- The refill sweep is 144 cycles, and a shaper rate unit is 188.9 Mb/s, so
+  10 Gb/s is programmed as 53.
+- An event naming a queue 8 to 15 of a port is taken at once and has no
+  effect, and a ``QUEUE_CONFIG`` access to such a queue reads zero, ignores
+  a write, answers OKAY and withholds no port.
+
+3. Known limitations
+--------------------
+
+- The re-grant limit of 10 cycles is missed when PFC events pause the
+  winners of three other ports of the lone queue's bank just before their
+  grants: 30 cycles in the part's directed run (run R40).
+- Four mutants of the top survive (15, 28, 33 and 36), against one in the
+  16-queue top.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 is release 1.4 with the top's constraints of findings L1 and
+L2: die ports are timed against virtual clocks at the mean clock arrival,
+and every crossing path is bounded to one core period, 1,000 ps. The top was
+synthesized and laid out again with them, and its hold repair keeps a setup
+margin (run R39). The slice's layout is release 1.4's, byte for byte. It was
+signed off by run R43 with the release bars.
+
+Release 1.3.2
+=============
+
+Release 1.3.2 keeps every mask of release 1.3.1. Its top's constraints time
+the die ports against virtual clocks at the mean clock arrival (finding L1),
+and the crossing bound, 1,176 ps, now follows from one rule for both grades
+(finding L2). Release 1.3, the base of its metal change, was signed off
+again with the same constraints. The final layouts are byte for byte those
+of run R36, and run R43 signed both off with the release bars.
 
 Release 1.4
 ===========

@@ -236,6 +236,19 @@ behind the lone queue unless it came back by the cycle of the queue's last
 grant. With seven ports returning together from long or short credit stalls,
 in every refill phase, the interval reached 9 cycles (run R17).
 
+The bound fails where winners are dropped. The grant stage drops a stage-3
+winner whose class is paused by the time of its grant, and the drop moves
+neither the port's deadline nor its age, so the port still ranks ahead of
+the lone queue when its three cycles of hold-out end. Three ports of the
+lone queue's configuration bank fill the three selection cycles in four
+that the refill leaves to the bank. With one drop of each the interval is
+10 cycles, and each further drop of each adds four, so with *d* drops it is
+10 + 4 (*d* - 1) cycles, and 34 with seven, the most that eight classes
+allow, at 16 queues per port (run R40). Moving the deadline and age on
+every win instead of every grant holds the interval at 8 cycles in that run,
+but it changes the selection order that the reference model checks, so it
+is not part of any release, and the limit is missed in this case.
+
 5.2 Pause stop
 --------------
 

@@ -78,12 +78,30 @@ R34    d127e70       egress_sched  1.0 GHz PASS    +40.2   0      +14.1   192   
 R35    fb3f2c0       egress_sched  metal trial     +26.2   0      +13.8   \-        0      873.4
 R36    26b0047       sched_slice   release PASS    +44.7   0      +12.4   8         0      3,357.5
 R36    26b0047       egress_sched  release PASS    +40.2   0      +14.1   192       0      873.4
+R37    27e8262       sched_slice   synthesis, q8   +2      0      \-      \-        \-     1,850.2
+R38    27e8262 +     sched_slice   q8 sign-off     +53.8   0      +13.2   4         0      2,461.4
+R38    27e8262 +     egress_sched  q8 sign-off     +70.4   0      +16.4   28        0      \-
+R39    c47d23f       egress_sched  1.4.1 routed    +21.8   0      +8.8    300       0      862.1
+R40    0734e19       both          directed run    \-      \-     \-      \-        \-     \-
+R41    9db272d       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
+R43    066010a       sched_slice   release PASS    +54.3   0      +13.1   4         0      2,461.4
+R43    066010a       egress_sched  release PASS    +78.5   0      +15.1   2         0      919.0
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
 at the top. R31's rows are release 1.3.1, made in metal on R30's layouts,
 whose global routes it keeps. R32 signed off both releases; its rows give
 release 1.3.1, and its release 1.3 repeats R30.
+
+R37, R38 and R43 are release 1.5, the eight-queue part. R38's rows are its
+first layout, before the north band was kept free and the spare grids were
+set, laid out from the working tree of commit 27e8262; R38's sign-off
+figures of the top are the sign-off command's and its overflow the flow's.
+R39's row is release 1.4.1's top in the flow. R43 signed off releases 1.3,
+1.3.2, 1.4.1 and 1.5; its rows give release 1.5, its 1.3.2 and 1.4.1 figures
+are in its record, and its 1.3 and 1.3.1 layouts repeat R36's byte for
+byte. R37's area is the synthesized area without the SRAMs. R42 was not
+used.
 
 R33 to R36 are release 1.4, the speed grade at 1.0 GHz, with the grade's
 constraints and limits. R33 was laid out from the working tree that became
@@ -156,7 +174,22 @@ setup by 5.4 ps at SS, so it was not a release candidate.
   ``egress_sched_1ghz-signoff-1.txt``, ``own-checks-1ghz-1.txt``,
   ``egress_sched_1ghz-taps-1.txt`` and ``egress_sched_1ghz_final.png``
 
+- R37: ``r37_q8_synthesis_outline.rst``
+- R38: ``r38_q8_first_layout.rst``
+- R39: ``r39_port_clocks_crossing_rule.rst``
+- R40: ``r40_regrant_worst_case.rst``
+- R41: ``r41_twelve_queues.rst``
+- R43: ``r43_release_signoff.rst``, with ``sched_slice_q8-signoff-1.txt``,
+  ``egress_sched_q8-signoff-1.txt``, ``egress_sched_1ghz-signoff-2.txt``,
+  ``egress_sched_eco-signoff-2.txt``, ``own-checks-q8-1.txt``,
+  ``own-checks-1ghz-2.txt``, ``own-checks-eco-2.txt``,
+  ``egress_sched_q8-taps-1.txt`` and ``egress_sched_q8_final.png``
+
 The pictures ``egress_sched_final.png`` and ``sched_slice_final.png`` are
 drawn from the final databases of R28 by ``make egress_sched-picture`` and
 ``make picture``. The spare pictures are drawn from R30's and R31's final
 layouts by ``make spare-pictures`` (``scripts/spare_picture.py``).
+
+``egress_sched_q8_final.png`` is drawn from release 1.5's final top, whose
+DEF is byte for byte R43's, by ``make egress_sched-picture`` in the part's
+copy.
