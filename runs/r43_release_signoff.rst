@@ -91,3 +91,14 @@ against one in the 16-queue top; see the README, section 5.
 The 1.0 GHz grade's top has the thinnest margins of any level: flat setup
 +11.0 ps at SS on ``scan_out[2]``, a die port timed against the virtual
 clock, and flat hold +9.1 ps at FF inside the top.
+
+4. After the run
+================
+
+Continuous integration then failed on the top's early sign-off run, before
+the tree, where the virtual clocks do not exist yet and their entries in
+the grades' sign-off settings bound nothing. The entries were marked
+optional in the commit that follows this record; with that change the early run
+passes and the top's sdc check still passes on the routed layout (23 of 23,
+setup +55.1 ps and hold +18.6 ps on release 1.3's top). No layout or
+constraint changed.

@@ -32,21 +32,25 @@ max_delay_ns = 1.176
 
 # ---------------------------------------------------------------- port clocks
 # Die ports are timed against virtual clocks at the mean arrival of each
-# clock's registers, which share no clock path with the block's tree.
+# clock's registers, which share no clock path with the block's tree. They
+# exist only once the tree is built, so an early run before it has none.
 [[timing.clock]]
 name           = "clk_port"
 modes          = ["func"]
 period_ns      = 1.176
 uncertainty_ns = [0.008, 0.035]
+optional       = true
 
 [[timing.clock]]
 name           = "hclk_port"
 modes          = ["func"]
 period_ns      = 4.0
 uncertainty_ns = [0.008, 0.035]
+optional       = true
 
 [[timing.clock]]
 name           = ["clk_port", "hclk_port"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+optional       = true
