@@ -524,7 +524,10 @@ queue. A queue's class may change only while the queue is empty at the slice
 and no answer to a grant of it is owed, that is after an empty answer and
 before the next announcement. A new quantum, profile or shaper
 enable applies to the first grant or refill that reads the word after the
-write's response has left the core.
+write's response has left the core. A shaper enable is also read
+by condition 2 of section 5.1 in every cycle, so a queue that its token
+count holds back becomes eligible as soon as a write that clears its enable
+has been answered, without waiting for its next refill.
 
 In release 1.3 ``GRANT_COUNT`` counts every grant since the core reset. In
 releases 1.3.1 and 1.4 (metal revision 1) a read clears it. A read then

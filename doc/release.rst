@@ -10,7 +10,7 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
-1.5      066010a   R43    SIGNOFF PASS at both levels with the release bars
+1.5      95498ef   R44    SIGNOFF PASS at both levels with the release bars (R43 at 066010a)
 1.4.1    066010a   R43    SIGNOFF PASS at both levels with the release bars
 1.3.2    066010a   R43    SIGNOFF PASS at both levels with the release bars
 1.4      26b0047   R36    SIGNOFF PASS at both levels with the release bars
@@ -64,8 +64,10 @@ The figures are in the README's table and in ``runs/r43_release_signoff.rst``.
 - The re-grant limit of 10 cycles is missed when PFC events pause the
   winners of three other ports of the lone queue's bank just before their
   grants: 30 cycles in the part's directed run (run R40).
-- Four mutants of the top survive (15, 28, 33 and 36), against one in the
-  16-queue top.
+- In run R43 four mutants of the top survived (15, 28, 33 and 36). The
+  part's testbench was extended to reach 28, 33 and 36, and run R44 signed
+  both levels off again with the release bars at commit 95498ef, with
+  survivor 15 left, as in the 16-queue top.
 
 Release 1.4.1
 =============

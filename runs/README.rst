@@ -86,6 +86,8 @@ R40    0734e19       both          directed run    \-      \-     \-      \-    
 R41    9db272d       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
 R43    066010a       sched_slice   release PASS    +54.3   0      +13.1   4         0      2,461.4
 R43    066010a       egress_sched  release PASS    +78.5   0      +15.1   2         0      919.0
+R44    95498ef       sched_slice   release PASS    +54.3   0      +13.1   4         0      2,461.4
+R44    95498ef       egress_sched  release PASS    +78.5   0      +15.1   2         0      919.0
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -100,7 +102,8 @@ figures of the top are the sign-off command's and its overflow the flow's.
 R39's row is release 1.4.1's top in the flow. R43 signed off releases 1.3,
 1.3.2, 1.4.1 and 1.5; its rows give release 1.5, its 1.3.2 and 1.4.1 figures
 are in its record, and its 1.3 and 1.3.1 layouts repeat R36's byte for
-byte. R37's area is the synthesized area without the SRAMs. R42 was not
+byte. R44 signed release 1.5 off again on R43's layouts after its testbench
+changed. R37's area is the synthesized area without the SRAMs. R42 was not
 used.
 
 R33 to R36 are release 1.4, the speed grade at 1.0 GHz, with the grade's
@@ -179,6 +182,8 @@ setup by 5.4 ps at SS, so it was not a release candidate.
 - R39: ``r39_port_clocks_crossing_rule.rst``
 - R40: ``r40_regrant_worst_case.rst``
 - R41: ``r41_twelve_queues.rst``
+- R44: ``r44_q8_bench_mutants.rst``, with ``sched_slice_q8-signoff-2.txt`` and
+  ``egress_sched_q8-signoff-2.txt``
 - R43: ``r43_release_signoff.rst``, with ``sched_slice_q8-signoff-1.txt``,
   ``egress_sched_q8-signoff-1.txt``, ``egress_sched_1ghz-signoff-2.txt``,
   ``egress_sched_eco-signoff-2.txt``, ``own-checks-q8-1.txt``,
