@@ -92,6 +92,12 @@ The 1.0 GHz grade's top has the thinnest margins of any level: flat setup
 +11.0 ps at SS on ``scan_out[2]``, a die port timed against the virtual
 clock, and flat hold +9.1 ps at FF inside the top.
 
+``make handoff`` in the same clone then delivered release 1.3.2's views to
+``build/handoff``, release 1.4.1's to ``build/handoff_1ghz`` and release
+1.5's to ``build/handoff_q8``, each with its pin tables, tap report and
+constraints, and exited 0. Every final layout held its pins to its tables
+(387 die pins and 288 slice pins, none moved, in all three).
+
 4. After the run
 ================
 
