@@ -291,7 +291,9 @@ L3    The re-grant limit of 10 cycles had no      medium    The worst case was s
                                                             Moving both on every win holds it at 8 but      cycles (run R40). Missed: no
                                                             changes the order that the locked model         proof was completed
                                                             checks, so it is not made (specification,
-                                                            section 5.1)
+                                                            section 5.1). Without drops the worst case
+                                                            is 11 cycles, 13 with a register access, in
+                                                            both rules (run R40)
 L4    The interface and README worked the         low       The step is stated from 850 MHz: 941.18 exact,  the interface specification,
       850 MHz step from the constraints'                    941 rounded down, the timebase 0.019% slow and  section 8, the specification,
       1.176 ns (940.8, rounded up, pauses 0.02%             pauses late, on the safe side; 1.176 ns is a    section 10.4, and the README

@@ -80,11 +80,22 @@ release cannot make without a new reference model. The miss stays open in
 every part (README, section 5), and the directed run stays in as a failing
 run.
 
-4. Not done
-===========
+4. Without drops, and the proposed rule
+=======================================
 
-No bounded proof of the port selection's share of the interval was
-completed, and no bound was derived for the loop without drops, where
-credit returns, other lone queues and register accesses beside a refill
-slot add cycles. The event intake's wait behind a held write of a state
+A bounded property check of the selection tree with the proposed rule
+(every win moves deadline and age), outside the release runs and not
+committed, proved by induction the invariants of the age order and
+deadlines and then that a lone queue is picked within 13 cycles of its last
+grant at the pins with register accesses and 11 without; the checks at 12
+and 10 failed with counterexamples. The worst pattern needs no drop: other
+lone queues granted just before the queue, ports back from credit stalls
+in its grant cycle, and the refill's first reading visit after the sweep's
+idle gap. Repeated on the whole block with the proposed rule, it gave 11
+cycles, and 13 with one register access to the queue's configuration bank,
+at 850 MHz, at 1.0 GHz and with eight queues per port, and the same 11 and
+13 on the released rule. The proposed rule therefore cures the drops but
+not the limit: no rule was found that meets 10 cycles in every case, and
+the requirement stays missed in every part. The check took 60 minutes on
+three cores. The event intake's wait behind a held write of a state
 bank (interface specification, section 5.6) was not examined.
