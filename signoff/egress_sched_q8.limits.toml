@@ -71,8 +71,8 @@ figure = "bench_max_pause_stop_cycles"   # PFC event at the pin to the last paus
 max = 12
 
 [[goal]]
-figure = "die_area_um2"              # no larger than the 16-queue part; the part's own outline joins once laid out
-max = 41010
+figure = "die_area_um2"              # the part's outline: 413.532 x 82.890 um, 4.99:1
+max = 34278
 
 [[goal]]
 figure = "power_mw"                  # workload power at TT, as for the 16-queue part

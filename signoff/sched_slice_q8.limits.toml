@@ -27,8 +27,8 @@ period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
 
 [[goal]]
-figure = "die_area_um2"        # no larger than the 16-queue slice; the part's own outline joins once laid out
-max = 7226
+figure = "die_area_um2"        # the part's outline: 78.624 x 72.630 um at 52% starting utilization
+max = 5711
 
 [[goal]]
 figure = "power_mw"            # workload power at TT, as for the 16-queue slice
