@@ -225,7 +225,7 @@ J2    A one-bit revision change rerouted 1,929    medium    Release 1.4 places i
       because its ties stood in the crowded                 metal change holds every net that it does not   other nets held, 1,415 nets on
       upper band and the router redid the pin               touch as fixed wiring. The upper band's         M1 to M7 without (run R35). The
       access of nets all over the die                       congestion was not lowered (section 4 of run    band's congestion stays open
-                                                            R35)                                            (README, section 5)
+                                                            R35)                                            (release notes, open items)
 J3    The worst flat setup path of 1.3.1          low       Traced: the metal change moved the path itself  follow-up to run R31
       (to ``scan_out[0]``) differed from 1.3's              by less than 0.15 ps. The output budget counts
       by 11 ps without a traced cause                       from the register nearest the mean clock
@@ -296,7 +296,7 @@ L3    The re-grant limit of 10 cycles had no      medium    The worst case was s
                                                             both rules (run R40)
 L4    The interface and README worked the         low       The step is stated from 850 MHz: 941.18 exact,  the interface specification,
       850 MHz step from the constraints'                    941 rounded down, the timebase 0.019% slow and  section 8, the specification,
-      1.176 ns (940.8, rounded up, pauses 0.02%             pauses late, on the safe side; 1.176 ns is a    section 10.4, and the README
+      1.176 ns (940.8, rounded up, pauses 0.02%             pauses late, on the safe side; 1.176 ns is a    section 10.4, release notes
       early)                                                timing margin only
 L5    Only 16 queues per port had ever run,       medium    The eight-queue part's bench runs at 8 with     the part's bench (12 runs, run
       and events or accesses beyond the                     both cases added, and the bench runs once at    R43) and ``make bench-at-12``

@@ -77,7 +77,7 @@ runs failed that check:
 
 The change is therefore a change of the specified function, which a
 release cannot make without a new reference model. The miss stays open in
-every part (README, section 5), and the directed run stays in as a failing
+every part (release notes, open items), and the directed run stays in as a failing
 run.
 
 4. Without drops, and the proposed rule

@@ -86,7 +86,7 @@ mutants, slice / top                28/30, 19/20 / 29/30   28/30, 19/20 / 29/30 
 The die-port row is the worst of the flat check's ports_setup at SS and
 ports_hold at FF. The re-grant figure is the sign-off command's, from the
 workload run. The part's top left four mutants alive (15, 28, 33 and 36)
-against one in the 16-queue top; see the README, section 5.
+against one in the 16-queue top; see the open items of the release notes.
 
 The 1.0 GHz grade's top has the thinnest margins of any level: flat setup
 +11.0 ps at SS on ``scan_out[2]``, a die port timed against the virtual
