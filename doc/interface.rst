@@ -6,7 +6,10 @@ The egress scheduler ``egress_sched`` issues one grant per cycle for each of
 its four slices, at 850 MHz in releases 1.0 to 1.3.2 and at 1.0 GHz in
 releases 1.4 and 1.4.1, the speed grade. Each slice (``sched_slice``) serves
 eight 100G ports of 16 queues each, or of 8 queues each in release 1.5, the
-eight-queue part. This document gives everything that is seen at the
+eight-queue part. Release 2.0 is the 850 MHz part at 16 queues per port with
+the selection rules that bound the re-grant interval in every case
+(sections 3.3, 5.2, 5.5 and 5.6); where a section does not name it, it
+behaves as release 1.3.1. This document gives everything that is seen at the
 block's pins and registers: fields, protocols, cycle latencies, reset
 behaviour, the register map and the outcome wherever two requests meet on one
 queue, entry, memory or port. The sizing parameter ``QUEUES_PER_PORT`` is
@@ -177,7 +180,9 @@ Bits       Field     Meaning
 
 Head events use a valid and ready handshake. An event is transferred at a
 rising edge at which both ``qm_evt_valid`` and ``qm_evt_ready`` are high.
-``qm_evt_ready`` is driven from a register and can be low in any cycle. The
+``qm_evt_ready`` is driven from a register and can be low in any cycle. In
+release 2.0 it is high in every cycle from cycle 1 after a core reset
+(section 9.1), because no event waits (section 5.6). The
 queue manager must keep ``qm_evt_data`` stable while ``qm_evt_valid`` is high
 and the event has not been transferred.
 
@@ -234,6 +239,42 @@ A port that comes back from a credit stall after cycle *g*, more than 5 cycles
 after its own last grant, starts a fresh deadline later than *g + 10*. In run
 R17 the interval stayed within the limit with seven ports coming back
 together after long or short credit stalls.
+
+Up to release 1.5 the count can exceed the limit. A winner that the grant
+stage drops keeps its deadline and age, so it can rank ahead of the queue
+again, and each refill slot and register access can withhold a cycle more
+than once in one interval: run R40 measured 34 cycles with drops, 11 without
+and 13 with a register access. Release 2.0 changes the rules of sections 5.2,
+5.5 and 5.6 so that the bound holds in every case, as derived below in
+selection cycles. The queue Q wins the selection in cycle *w*, is granted at
+the pins in *w + 2*, is answered in *w + 3* and offers again in *w + 7*, so
+it must win by *w + 10*.
+
+1. Every win, issued or dropped, moves the winner's deadline past Q's, so
+   each other port wins at most once between two wins of Q.
+2. A port that ranks ahead of Q when it offers either won last in *w - 1* or
+   earlier and offers again within 7 cycles of that win, so by *w + 6*, or
+   offers fresh by *w + 2*. A port that first offers in *w + 2* or later is
+   fresh (its last win at *w - 6* or earlier) or won in one of the cycles
+   *w - 5* to *w - 1*, and one that first offers in *w + 3* or later won in
+   one of *w - 4* to *w - 1*.
+3. With at most seven such ports and no cycle withheld, the cycles *w + 2*
+   to *w + 6* leave at most two of them waiting when Q offers (for example
+   two fresh offers in *w + 2* beside five continuing ones in *w + 2* to
+   *w + 6*, with none offered in *w + 1*), so Q wins by *w + 9*.
+4. The refill withholds no port and events never wait, so Q's answer is
+   taken in *w + 3*. A register access withholds its bank in one cycle at
+   most, only after waiting 8 cycles, and never while an offered port of
+   that bank is due within 4 cycles, as Q is from *w + 7* on (section 6.3).
+   Such cycles lie at least 9 cycles apart, more than the 6 cycles *w + 1*
+   to *w + 6* in which a withheld cycle can leave one more port waiting, so
+   Q wins by *w + 10*: an interval of 10 cycles at most.
+
+The margin is that one cycle. A loop shorter by one cycle would not add a
+second, because ports answered a cycle late keep their deadlines and still
+leave the same number waiting. The bound is proved for release 2.0's RTL by
+a bounded property check with induction (``make proof``), which fails on
+release 1.3.1's rules.
 
 4. Port credits
 ===============
@@ -305,14 +346,22 @@ A port with a candidate is not offered in the cycles below:
 1. in the three cycles after it wins the selection, whether or not the grant
    stage then issues its grant;
 2. in a refill visit cycle that withholds its configuration bank
-   (section 5.5);
+   (section 5.5), up to release 1.5;
 3. in one cycle of a register access to a queue configuration word of its
    configuration bank (section 6.3). Which cycle of the access this is, is
    free.
 
-The deadline and age of a port change only when a grant is issued or its offer
-appears. The grant stage drops the winner, with no effect on any state, when
-the port is paused for that class or has no credit by then.
+Up to release 1.5 the deadline and age of a port change only when a grant is
+issued or its offer appears. The grant stage drops the winner, with no effect
+on any state, when the port is paused for that class or has no credit by
+then.
+
+In release 2.0 a win of the selection in cycle *t* sets the port's deadline
+to *t + 12* and makes it the youngest port, exactly as an issued grant in
+*t + 2* does, whether or not the grant stage then drops it, and the offer
+rule above counts from that win. A dropped win changes nothing else: no
+pointer, deficit, token count, credit, flag or count. The refill withholds
+no port (section 5.5).
 
 5.3 Deficit round-robin
 -----------------------
@@ -357,7 +406,15 @@ Release           Clock     QPP   Sweep       Sweep     One rate unit  Field for
 1.0 to 1.3.2      850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
 1.4, 1.4.1        1.0 GHz   16    272 cycles  272.0 ns  117.6 Mb/s     85
 1.5               850 MHz   8     144 cycles  169.4 ns  188.9 Mb/s     53
+2.0               850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
 ================  ========  ====  ==========  ========  =============  ==================
+
+A refill that is late by *d* cycles against its nominal cycle widens the
+bound by ``rate`` at most for any *d* below one sweep, since a run then
+gains or loses one refill at most. Up to release 1.5
+the visits keep their nominal cycles by withholding ports (section 5.5). In
+release 2.0 every visit still takes effect in its nominal cycle (*d* = 0,
+proved with the re-grant bound), so the bound above holds unchanged.
 
 5.5 Refill slots
 ----------------
@@ -389,6 +446,22 @@ these cycles, which never coincide for one queue.
 
 The refill passes over a queue whose deficit and token count have not been
 written since the core reset. The first grant of a queue writes both.
+
+Release 2.0 keeps the visits' nominal cycles, results and conforming
+updates above, and withholds no port for them. A state bank holds a copy of
+each queue's profile number and shaper enable beside its deficit and token
+count, written by every ``QUEUE_CONFIG`` write (section 6.3), so the refill
+reads no configuration bank. The visit in cycle *v* reads its queue's state
+in one of the cycles *v - 11* to *v - 9* in which the selection reads
+neither port of that state bank. A state bank is read by the selection in at
+most two of any three cycles, so every visit finds its cycle, and the refill
+may read the two oldest unread visits, which lie in different banks, in one
+cycle. Every grant charge of the queue up to the result is applied to the
+count that was read. A visit in cycle *v* then refills its queue when the
+queue has been granted since the core reset at the pins in its read cycle or
+earlier: surely when by *v - 11*, never when after *v - 9*. A refill result
+and a grant charge of one queue can fall in the same cycle; the refill is
+applied first.
 
 5.6 Selection timing
 --------------------
@@ -424,6 +497,14 @@ head-length write of the same queue as the bank's write goes with that write.
 The waiting event's effects then move by the same number of cycles, and
 ``qm_evt_ready`` falls when two events wait.
 
+In release 2.0 no event waits. Each queue's head length is held in
+flip-flops beside its head valid bit and travels with the selection, so an
+event never writes a state bank, and every non-empty head event transferred
+in cycle *x* sets its head valid from *x + 2*. ``qm_evt_ready`` stays high
+from cycle 1 after a core reset. A state bank's write port then carries
+grant updates, refill results and the copies written by ``QUEUE_CONFIG``
+writes.
+
 6. Register access
 ==================
 
@@ -454,7 +535,7 @@ The top's registers are listed below, at byte offsets in the block's window.
 ============  ================  ====  ==========================================
 Offset        Name              Type  Contents
 ============  ================  ====  ==========================================
-0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8), [19:16] metal revision
+0x0000        BLOCK_INFO        RO    [7:0] QPP, [11:8] slices (4), [15:12] ports per slice (8), [19:16] metal revision, [23:20] selection rules
 0x0004        TIME_STEP         RW    [11:0] timebase step per cycle, 4.8 fixed point, reset 0x3AD (850 MHz) or 0x320 (1.0 GHz)
 0x0008        TIME_NOW          RO    [27:0] timebase, two cycles ahead of the slices' copy
 0x0800+8i     PROFILE_LOW[i]    RW    bits 31:0 of profile *i* (0 to 255)
@@ -482,7 +563,9 @@ Software tells the 1.0 GHz grade by this reset value. It must read
 ``TIME_STEP`` after a core reset and before it writes the register, because a
 write replaces the value until the next core reset.
 
-``BLOCK_INFO`` bits 31:20 read as zero. The metal revision in bits 19:16 tells
+``BLOCK_INFO`` bits 31:24 read as zero. Bits 23:20 give the selection
+rules: 1 in release 2.0 (sections 3.3, 5.2, 5.5 and 5.6) and 0 in every
+earlier release. The metal revision in bits 19:16 tells
 parts that differ only in metal and via layers apart. Its value in each
 release is listed below.
 
@@ -493,6 +576,7 @@ Release       Metal revision  Function
 1.3.1, 1.3.2  1               ``GRANT_COUNT`` clears when read
 1.4, 1.4.1    1               as release 1.3.1, at 1.0 GHz
 1.5           1               as release 1.3.1, with 8 queues per port (``BLOCK_INFO[7:0]`` = 8)
+2.0           1               as release 1.3.1, with the rules of ``BLOCK_INFO[23:20]`` = 1
 ============  ==============  ===========================================================
 
 Releases 1.4 and 1.5 read 1 because they carry the function of release
@@ -528,6 +612,15 @@ write's response has left the core. A shaper enable is also read
 by condition 2 of section 5.1 in every cycle, so a queue that its token
 count holds back becomes eligible as soon as a write that clears its enable
 has been answered, without waiting for its next refill.
+
+In release 2.0 a ``QUEUE_CONFIG`` access uses its configuration bank
+(``port[0]`` of the queue) in the first cycle in which the selection wins no
+port of that bank. After 8 cycles of waiting it withholds the bank's four
+ports for one cycle instead, but not in a cycle in which an offered port of
+the bank is due within 4 cycles. A write is answered once both the word and
+the state bank's copy of its profile and shaper enable (section 5.5) are
+written. The response slot leaves the slice at most 16 cycles after the
+request slot reaches it.
 
 In release 1.3 ``GRANT_COUNT`` counts every grant since the core reset. In
 releases 1.3.1 and 1.4 (metal revision 1) a read clears it. A read then
@@ -659,7 +752,8 @@ the first cycle in which ``rst_n`` is high at the pin.
 Port              Behaviour
 ================  =====================================================================
 qm_evt_ready      low from the cycle after ``rst_n`` is sampled low, and in cycle 0;
-                  high from cycle 1 when the slice has room
+                  high from cycle 1 when the slice has room, and in every cycle from
+                  cycle 1 in release 2.0
 grant_valid       low from the cycle after ``rst_n`` is sampled low; no grant before
                   the first event and credit
 port_credit       pulses while ``rst_n`` is low are ignored; pulses from cycle 0 count
