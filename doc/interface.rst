@@ -460,8 +460,10 @@ cycle. Every grant charge of the queue up to the result is applied to the
 count that was read. A visit in cycle *v* then refills its queue when the
 queue has been granted since the core reset at the pins in its read cycle or
 earlier: surely when by *v - 11*, never when after *v - 9*. A refill result
-and a grant charge of one queue can fall in the same cycle; the refill is
-applied first.
+and a grant charge of one queue can fall in the same cycle; the charge is
+applied first. A ``QUEUE_CONFIG`` write that clears a shaper enable makes
+the queue conforming from the cycle of its answer, whatever grant or refill
+read the old enable.
 
 5.6 Selection timing
 --------------------
@@ -619,8 +621,8 @@ port of that bank. After 8 cycles of waiting it withholds the bank's four
 ports for one cycle instead, but not in a cycle in which an offered port of
 the bank is due within 4 cycles. A write is answered once both the word and
 the state bank's copy of its profile and shaper enable (section 5.5) are
-written. The response slot leaves the slice at most 16 cycles after the
-request slot reaches it.
+written. The response slot leaves the slice at most 12 cycles after the
+request slot reaches it, against 5 up to release 1.5.
 
 In release 1.3 ``GRANT_COUNT`` counts every grant since the core reset. In
 releases 1.3.1 and 1.4 (metal revision 1) a read clears it. A read then
