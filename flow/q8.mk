@@ -134,25 +134,30 @@ bench-at-12:
 
 # ---------------------------------------------------------------- re-grant worst case
 # The directed run of the re-grant loop's worst case, on release 1.3.1's
-# sources at 850 MHz, the 1.0 GHz grade and the eight-queue part. Three
-# ports of the lone queue's bank win with classes that a PFC event pauses
-# before their grant, over and over. It fails while a lone queue waits
-# more than 10 cycles (run R40).
+# sources at 850 MHz, the 1.0 GHz grade, the eight-queue part and release
+# 2.0. Three ports of the lone queue's bank win with classes that a PFC
+# event pauses before their grant, over and over. It fails while a lone
+# queue waits more than 10 cycles, as it does in every part but release 2.0
+# (runs R40 and R48). REGRANT_ONLY names the parts to run, for example
+# REGRANT_ONLY=2.0.
 REGRANT := $(BUILD)/regrant
-REGRANT_PARTS := 850:$(ECO_SRC):1.176 1ghz:$(GRADE_TREE):1.0 q8:$(Q8_TREE):1.176
+REGRANT_ALL   := 850:$(ECO_SRC):1.176:0 1ghz:$(GRADE_TREE):1.0:0 q8:$(Q8_TREE):1.176:0 2.0:$(BUILD)/r2/tree:1.176:1
+REGRANT_ONLY  ?= 850 1ghz q8 2.0
+REGRANT_PARTS := $(foreach part,$(REGRANT_ALL),$(if $(filter $(firstword $(subst :, ,$(part))),$(REGRANT_ONLY)),$(part)))
+REGRANT_TREES := $(foreach part,$(REGRANT_PARTS),$(word 2,$(subst :, ,$(part)))/patched)
 
 regrant-worst: THREADS = 3
 regrant-worst: CPUS    = 12-14
-regrant-worst: $(ECO_SRC)/patched $(GRADE_TREE)/patched $(Q8_TREE)/patched
+regrant-worst: $(REGRANT_TREES)
 	rm -rf $(REGRANT) && mkdir -p $(REGRANT)
 	status=0; for part in $(REGRANT_PARTS); do \
-	    name=$${part%%:*}; rest=$${part#*:}; tree=$${rest%%:*}; period=$${rest##*:}; \
+	    name=$${part%%:*}; rest=$${part#*:}; tree=$${rest%%:*}; rest=$${rest#*:}; period=$${rest%%:*}; rules=$${rest##*:}; \
 	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$tree/design.json \
 	        | sed "s|^$$tree/||; s|^|$$tree/|" > $(REGRANT)/$$name.f; \
 	    printf '%s\n' rtl/models/*.sv $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
 	        $$tree/tb/sched_model.sv $$tree/tb/ahb_master.sv $$tree/tb/queue_manager.sv $$tree/tb/port_logic.sv \
 	        tests/regrant_worst_tb.sv >> $(REGRANT)/$$name.f; \
-	    $(call simulation,regrant_worst_tb,$(REGRANT)/$$name.f,$(REGRANT)/$$name.log,,+period_ns=$$period) || true; \
+	    $(call simulation,regrant_worst_tb,$(REGRANT)/$$name.f,$(REGRANT)/$$name.log,,+period_ns=$$period +rules=$$rules) || true; \
 	    echo "$$name at $$period ns: $$(tail -n 1 $(REGRANT)/$$name.log)"; \
 	    grep -h "drops of each rival\|^FIGURE\|^ERROR" $(REGRANT)/$$name.log | sed 's/^/  /'; \
 	    test "$$(tail -n 1 $(REGRANT)/$$name.log)" = "BENCH PASS" || status=1; \

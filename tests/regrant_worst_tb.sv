@@ -252,12 +252,15 @@ module regrant_worst_tb;
 
   // Refill slots of the interface specification, counted from cycle 0:
   // visit j takes cycle 2 - p + 2j and withholds configuration bank j mod 2,
-  // except the first four idle visits of each sweep.
+  // except the first four idle visits of each sweep. Release 2.0's rules
+  // (+rules=1) withhold no port for the refill.
+  int rules = 0;
+
   function automatic bit withheld(longint t, int bank);
     longint visit;
     longint index;
     longint offset = t - release_cycle - 2 + (SLICE % 2);
-    if (offset < 0 || offset % 2 != 0)
+    if (rules != 0 || offset < 0 || offset % 2 != 0)
       return 0;
     visit = offset / 2;
     index = visit % (8 * QUEUES_PER_PORT + 8);
@@ -364,7 +367,11 @@ module regrant_worst_tb;
     if (lone_interval > worst)
       worst = lone_interval;
 
-    // rivals resumed and idle before the next trial
+    // Rivals resumed and idle before the next trial. Pauses planned for
+    // drops that a shorter interval left unused are cancelled first.
+    foreach (pfc_plan[at])
+      if (at > cycle)
+        pfc_plan.delete(at);
     for (int r = 0; r < RIVALS; r++)
       send_pfc(cycle + 2 + r, 1, 0, 0, RIVAL_PORT[r]);
     wait_cycles(40);
@@ -378,6 +385,7 @@ module regrant_worst_tb;
     int limit;
     limit = LIMIT;
     void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("rules=%d", rules));
     $display("re-grant of a lone queue beside dropped winners, clock period %0.3f ns, %0d queues per port",
              period_ns, QUEUES_PER_PORT);
 
