@@ -19,12 +19,12 @@ all: slice
 # check's own failing case, equivalence with the RTL, the early sign-off run
 # of each level, the pins of both levels against their committed tables, the
 # floorplan's stop on each bad table, the comparison's failing case, and the
-# lock, design and bench checks of releases 1.3.1, 1.4 and 1.5 on their
-# patched copies, the 1.4 bench's stop on the 850 MHz reset step, the 1.5
-# bench's stop on the 272-cycle rate unit, and the 1.5 pins against the
-# part's tables with the floorplans' stops on bad tables.
+# lock, design and bench checks of releases 1.3.1, 1.4, 1.5 and 2.0 on
+# their patched copies, the 1.4 bench's stop on the 850 MHz reset step, the
+# 1.5 bench's stop on the 272-cycle rate unit, and the pins of releases 1.5
+# and 2.0 against their own tables with the floorplans' stops on bad tables.
 ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
-    eco-function grade-function grade-demo q8-function q8-demo q8-pins
+    eco-function grade-function grade-demo q8-function q8-demo q8-pins r2-function r2-pins
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -228,21 +228,26 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 # layout and its metal change, signed off as release 1.3.2 with the die
 # ports against virtual clocks; the change is checked against its base
 # layers. Release 1.4.1, the speed grade, is laid out beside release 1.3,
-# and release 1.5, the eight-queue part, beside the metal change. The own
-# checks of one release run beside the sign-off runs of the next. The slice
-# comes first at each release, because the top's levels check reads the
-# slice's run.
+# and release 1.5, the eight-queue part, and release 2.0 beside the metal
+# change. The own checks of one release run beside the sign-off runs of the
+# next. The slice comes first at each release, because the top's levels
+# check reads the slice's run. The proof of release 2.0's re-grant bound
+# runs beside release 1.3.1's sign-off, on cores of its own. Release 2.0's
+# runs fail while its slice's die-area goal stands in tb/pending, and the
+# run then ends with that verdict, after every other check.
 signoff: release-layouts
 	signoff run signoff/sched_slice.toml --release
 	signoff run signoff/egress_sched.toml --release
-	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
+	$(MAKE) --no-print-directory -j3 release-1.3-checks release-1.3.1-signoff proof
 	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
 	$(MAKE) --no-print-directory -j2 grade-checks release-1.5-signoff
-	$(MAKE) --no-print-directory -j1 q8-checks
+	$(MAKE) --no-print-directory -j2 q8-checks release-2.0-signoff
+	$(MAKE) --no-print-directory -j1 r2-checks
+	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0 is not signed off with the release bars: see tb/pending"; exit 1; }
 
 release-layouts:
 	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade
-	$(MAKE) --no-print-directory -j2 release-1.3.1-layouts q8 Q8_CPUS=12-14 Q8_TOP_CPUS=12-14
+	$(MAKE) --no-print-directory -j3 release-1.3.1-layouts q8 r2 Q8_CPUS=12-14 Q8_TOP_CPUS=12-14 R2_CPUS=6-10
 
 release-1.3-layouts:
 	$(MAKE) --no-print-directory -j1 slice
@@ -294,6 +299,12 @@ include flow/grade.mk
 
 # ---------------------------------------------------------------- release 1.5
 include flow/q8.mk
+
+# ---------------------------------------------------------------- release 2.0
+include flow/r2.mk
+
+# ---------------------------------------------------------------- re-grant proof
+-include proof/proof.mk
 
 # ---------------------------------------------------------------- own checks
 include scripts/checks.mk

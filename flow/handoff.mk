@@ -59,7 +59,7 @@ $(BLOCK_VIEWS)/egress_sched.lef: $(BLOCK_VIEWS)/keys/abstract $(BLOCK_FINAL).odb
 # layouts of both levels must have their pins exactly where the committed
 # tables put them.
 HANDOFF_BUILDS ?= eco eco-taps
-HANDOFF_GRADES ?= grade-handoff q8-handoff
+HANDOFF_GRADES ?= grade-handoff q8-handoff r2-handoff
 HANDOFF_SDC    ?= constraints/*.sdc
 
 handoff: $(HANDOFF_BUILDS) egress_sched-views $(HANDOFF_GRADES)

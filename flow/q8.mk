@@ -40,21 +40,28 @@ q8-pin-tables:
 $(Q8)/keys/tree: $(GRADE_COPIED) FORCE
 	$(call write_key,q8)
 
-$(Q8_TREE)/patched: $(Q8)/keys/tree
-	rm -rf $(Q8_TREE) && mkdir -p $(Q8_TREE) $(Q8_BUILD)
-	cp -p --parents $(GRADE_COPIED) $(Q8_TREE)
-	for patch in $(Q8_PATCHES); do patch -s -p1 -d $(Q8_TREE) < $$patch || exit 1; done
+# $(call part_tree,PART,TREE,PATCHES,FOLDER): the patched copy of a part,
+# with its pin tables, settings and failing cases in place, and its design
+# files naming the copy's sources
+define part_tree
+	rm -rf $(2) && mkdir -p $(2) $(4)/build
+	cp -p --parents $(GRADE_COPIED) $(2)
+	for patch in $(3); do patch -s -p1 -d $(2) < $$patch || exit 1; done
 	for level in sched_slice egress_sched; do \
-	  cp -p doc/$${level}_q8_pins.txt $(Q8_TREE)/doc/$${level}_pins.txt; \
-	  if [ -f q8/$$level.settings.tcl ]; then \
-	    cat q8/$$level.settings.tcl >> $(Q8_TREE)/flow/$$level/settings.tcl; fi; \
+	  cp -p doc/$${level}_$(1)_pins.txt $(2)/doc/$${level}_pins.txt; \
+	  if [ -f $(1)/$$level.settings.tcl ]; then \
+	    cat $(1)/$$level.settings.tcl >> $(2)/flow/$$level/settings.tcl; fi; \
 	done
-	if [ -f q8/die.tcl ]; then cat q8/die.tcl >> $(Q8_TREE)/flow/die.tcl; fi
-	cp -p tests/cases/q8/*.sed $(Q8_TREE)/tests/cases/
-	ln -s ../build $(Q8_TREE)/build
-	sed -E 's#"(rtl|tb|tests)/#"$(Q8_TREE)/\1/#g' $(Q8_TREE)/design.json > $(Q8)/design.json
-	sed -E 's#"(rtl|tb|tests)/#"$(Q8_TREE)/\1/#g' $(Q8_TREE)/designs/sched_slice.json > $(Q8)/sched_slice.json
-	touch $@
+	if [ -f $(1)/die.tcl ]; then cat $(1)/die.tcl >> $(2)/flow/die.tcl; fi
+	cp -p tests/cases/$(1)/*.sed $(2)/tests/cases/
+	ln -s ../build $(2)/build
+	sed -E 's#"(rtl|tb|tests)/#"$(2)/\1/#g' $(2)/design.json > $(4)/design.json
+	sed -E 's#"(rtl|tb|tests)/#"$(2)/\1/#g' $(2)/designs/sched_slice.json > $(4)/sched_slice.json
+	touch $(2)/patched
+endef
+
+$(Q8_TREE)/patched: $(Q8)/keys/tree
+	$(call part_tree,q8,$(Q8_TREE),$(Q8_PATCHES),$(Q8))
 
 q8-sources: $(Q8_TREE)/patched
 

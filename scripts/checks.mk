@@ -331,12 +331,13 @@ slvt-share-demo:
 
 # BLOCK_INFO read over AHB from the routed netlists of both levels, which
 # the sign-off bench does not run at a release
-REVISION       ?= $(if $(CHECK_VARIANT),1,0)
-REVISION_BENCH := tb/sched_model.sv tb/ahb_master.sv tests/revision_tb.sv
+REVISION        ?= $(if $(CHECK_VARIANT),1,0)
+SELECTION_RULES ?= 0
+REVISION_BENCH  := tb/sched_model.sv tb/ahb_master.sv tests/revision_tb.sv
 
 # $(call revision_run,OUT,REVISION)
 define revision_run
-	{ $(call simulation,revision_tb,$(1)/files.f,$(1)/simulation.log,,+revision=$(2),netlist); status=$$?; \
+	{ $(call simulation,revision_tb,$(1)/files.f,$(1)/simulation.log,,+revision=$(2) +rules=$(SELECTION_RULES),netlist); status=$$?; \
 	  grep -h "^BLOCK_INFO\|BENCH" $(1)/simulation.log || tail -n 20 $(1)/simulation.log; \
 	  test $$status -eq 0 && test "$$(tail -n 1 $(1)/simulation.log)" = "BENCH PASS"; }
 endef

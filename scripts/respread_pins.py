@@ -125,10 +125,10 @@ def respread(rows, carry, length, fixed=None):
     return placed
 
 
-def header_of(level, note, old_header):
+def header_of(level, part, note, old_header):
     """The new first lines, then the old table's key to its columns."""
     start = next(index for index, line in enumerate(old_header) if line.startswith("# position:"))
-    return [f"# Pin table of {level} in the eight-queue part."] + note + ["#"] + old_header[start:]
+    return [f"# Pin table of {level} in {part}."] + note + ["#"] + old_header[start:]
 
 
 def write_table(path, header, rows, placed):
@@ -149,6 +149,7 @@ def main():
     parser.add_argument("--region", type=float, required=True, help="the tables' top region width in um")
     parser.add_argument("--new-slice", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), required=True)
     parser.add_argument("--new-region", type=float, required=True)
+    parser.add_argument("--part", default="the eight-queue part", help="the part that the tables serve")
     parser.add_argument("--header", required=True, help="text of the new tables' first lines")
     parser.add_argument("--slice-out", required=True)
     parser.add_argument("--top-out", required=True)
@@ -168,7 +169,7 @@ def main():
         carry = linear_map([0.0, args.slice[index]], [0.0, args.new_slice[index]])
         rows = [row for row in slice_rows if row["edge"] == edge]
         slice_placed.update(respread(rows, carry, args.new_slice[index]))
-    write_table(args.slice_out, header_of("sched_slice", note, slice_header), slice_rows, slice_placed)
+    write_table(args.slice_out, header_of("sched_slice", args.part, note, slice_header), slice_rows, slice_placed)
 
     # die edges: pins facing a slice pin follow it
     top_placed = {}
@@ -186,7 +187,7 @@ def main():
                             fixed[row["pin"]] = round(new["origins"][index] + slice_placed[pin["pin"]], 3)
         length = new["width"] if horizontal else new["height"]
         top_placed.update(respread(rows, carry, length, fixed))
-    write_table(args.top_out, header_of("egress_sched", note, top_header), top_rows, top_placed)
+    write_table(args.top_out, header_of("egress_sched", args.part, note, top_header), top_rows, top_placed)
     print(f"slice {args.new_slice[0]:.3f} x {args.new_slice[1]:.3f} um, die {new['width']:.3f} x "
           f"{new['height']:.3f} um, slices at {', '.join(f'{x:.3f}' for x in new['origins'])} um")
 

@@ -125,7 +125,7 @@ module revision_tb;
     $finish;
   endtask
 
-  task automatic check_block_info(int revision);
+  task automatic check_block_info(int revision, int rules);
     int        status;
     bit [31:0] info;
 
@@ -144,12 +144,14 @@ module revision_tb;
       return;
     end
 
-    $display("BLOCK_INFO 0x%08h: revision %0d, %0d ports per slice, %0d slices, %0d queues per port",
-             info, info[19:16], info[15:12], info[11:8], info[7:0]);
+    $display("BLOCK_INFO 0x%08h: selection rules %0d, revision %0d, %0d ports per slice, %0d slices, %0d queues per port",
+             info, info[23:20], info[19:16], info[15:12], info[11:8], info[7:0]);
     if (int'(info[19:16]) != revision)
       fail($sformatf("revision field reads %0d, expected %0d", info[19:16], revision));
-    if (info[31:20] != 12'd0)
-      fail($sformatf("BLOCK_INFO[31:20] reads 0x%03h, expected 0", info[31:20]));
+    if (int'(info[23:20]) != rules)
+      fail($sformatf("selection rules field reads %0d, expected %0d", info[23:20], rules));
+    if (info[31:24] != 8'd0)
+      fail($sformatf("BLOCK_INFO[31:24] reads 0x%02h, expected 0", info[31:24]));
     if (info[15:12] != 4'd8)
       fail($sformatf("ports per slice read %0d, expected 8", info[15:12]));
     if (info[11:8] != 4'd4)
@@ -158,10 +160,14 @@ module revision_tb;
       fail($sformatf("queues per port read %0d, expected %0d", info[7:0], QUEUES_PER_PORT));
   endtask
 
+  // Releases before 2.0 read 0 in the selection rules field.
   initial begin
     int revision;
+    int rules;
+    if (!$value$plusargs("rules=%d", rules))
+      rules = 0;
     if ($value$plusargs("revision=%d", revision))
-      check_block_info(revision);
+      check_block_info(revision, rules);
     else
       fail("no +revision=N given, so the revision field is not checked");
     finish_run();
