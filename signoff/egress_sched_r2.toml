@@ -29,4 +29,4 @@ report = "build/r2/build/signoff/sched_slice/report.json"
 [[extra_bench]]
 top      = "revision_tb"
 files    = ["build/r2/tree/tb/sched_model.sv", "build/r2/tree/tb/ahb_master.sv", "build/r2/tree/tests/revision_tb.sv"]
-plusargs = ["+revision=1", "+rules=1"]
+plusargs = ["+revision=1 +rules=1"]
