@@ -9,7 +9,7 @@ BUILD   := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff release-layouts release-1.3-layouts release-1.3-checks release-1.3.1-signoff
+.PHONY: all ci signoff release-runs proofs release-layouts release-1.3-layouts release-1.3-checks release-1.3.1-signoff
 .PHONY: release-1.3.1-layouts release-1.3.1-checks release-1.4-signoff release-1.5-signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
@@ -232,18 +232,27 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 # change. The own checks of one release run beside the sign-off runs of the
 # next. The slice comes first at each release, because the top's levels
 # check reads the slice's run. The proof of release 2.0's re-grant bound
-# runs beside release 1.3.1's sign-off, on cores of its own. Release 2.0's
-# runs fail while its slice's die-area goal stands in tb/pending, and the
-# run then ends with that verdict, after every other check.
-signoff: release-layouts
+# runs beside all of it, on cores of its own. Release 2.0's runs fail while
+# its slice's die-area goal stands in tb/pending, and the run then ends with
+# that verdict, after every other check.
+signoff:
+	$(MAKE) --no-print-directory -j2 release-runs proofs
+	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0 is not signed off with the release bars: see tb/pending"; exit 1; }
+
+# The proof of release 2.0, then the same properties on release 1.3.1's
+# rules, which must fail
+proofs:
+	$(MAKE) --no-print-directory proof
+	$(MAKE) --no-print-directory proof-old
+
+release-runs: release-layouts
 	signoff run signoff/sched_slice.toml --release
 	signoff run signoff/egress_sched.toml --release
-	$(MAKE) --no-print-directory -j3 release-1.3-checks release-1.3.1-signoff proof
+	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
 	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
 	$(MAKE) --no-print-directory -j2 grade-checks release-1.5-signoff
 	$(MAKE) --no-print-directory -j2 q8-checks release-2.0-signoff
 	$(MAKE) --no-print-directory -j1 r2-checks
-	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0 is not signed off with the release bars: see tb/pending"; exit 1; }
 
 release-layouts:
 	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade
