@@ -336,3 +336,45 @@ M4    No stated outcome for an event or a         medium    The interface states
       above the parameter, and the model still              ignores a write, answers OKAY and withholds no  port in traffic, and the check of
       marked the head valid                                 port. The model follows                         ``qm_evt_ready`` in every run
 ====  ==========================================  ========  ==============================================  ================================
+
+11. Review of the re-grant bound and release 2.0
+================================================
+
+Section 13 of the plan (the rules of release 2.0) was reviewed before it
+was built, and release 1.5 after its release run. The findings are listed
+below, with the test or run that covers each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+N1    A lone queue on one state bank is answered  high      Each queue's head length is held in flip-flops  the proof (``make proof``, run
+      in the cycle after each grant, while two              and travels with the stage-2 candidate, so      R45), the N1 pattern in the
+      ports of another bank are granted once in             events never use a state bank's write port and  release 2.0 bench, and that
+      four cycles and answered: that bank's                 ``qm_evt_ready`` stays high. The proof has the  bench failing on release 1.3.1
+      write port needs 9 writes in 8 cycles, a              event intake in scope and ``qm_evt_ready``      (run R48)
+      burst of announcements fills the intake,              inside its property
+      ``qm_evt_ready`` falls and the lone
+      queue's answer is taken late, giving 11
+      cycles or more with no rival
+N2    With visits in order and each due two       medium    Each visit keeps its nominal cycle. Its state   the proof (run R45), and the
+      cycles after the last read, state reads               is read early, in one of three cycles before    shaper run's rate and real-time
+      that wait two cycles add up and stretch               it that stage 3 leaves free, and the two        checks on release 2.0 (run R48)
+      the 272-cycle sweep to 400 or more                    oldest unread visits may read in one cycle
+N3    A loop shorter by one cycle gives no fifth  low       The claim is dropped: the margin is one cycle   the proof (run R45), which holds
+      selection cycle, because rivals answered a            either way, and only a forced register access   for the loop as built
+      cycle late keep their deadlines                       may take it
+N4    The re-grant limit was missed outside       high      The miss stands in ``tb/pending`` (row          ``tb/pending``, ``make
+      ``tb/pending`` and the README called                  ``regrant-bound``), and the README says that    regrant-worst`` kept as a
+      releases 1.3.2, 1.4.1 and 1.5 signed off              these releases are not signed off on it         failing run, the README
+N5    The bounds of 11 and 13 cycles rested on a  medium    The release 2.0 proof is committed with its     the proof's run record (run R45)
+      check that was never committed                        make targets, run by ``make signoff`` and seen
+                                                            to fail on release 1.3.1's rules
+N6    The bench skipped intervals whose answer    medium    The release 2.0 bench skips only intervals      the release 2.0 bench with the
+      the slice itself took late                            whose answer its own queue-manager model held   N1 pattern (run R48); the older
+                                                            back. The older parts' benches keep their rule  parts' rule is stated beside
+                                                                                                            their listed miss in the README
+N7    The README was about 29,000 characters      low       The README keeps the design, the picture, the   the README
+                                                            release and targets tables, the test command
+                                                            and a short open-items list; the rest moved to
+                                                            the release notes
+====  ==========================================  ========  ==============================================  ================================

@@ -23,8 +23,9 @@ levels (run R31). Software tells the two releases apart by
 ``BLOCK_INFO[19:16]``, which reads 0 in release 1.3 and 1 in release 1.3.1,
 whose ``GRANT_COUNT`` clears when read. The views of release 1.4.1, the speed
 grade at 1.0 GHz, are collected beside them under ``build/handoff_1ghz/``
-(section 9), and those of release 1.5, the eight-queue part, under
-``build/handoff_q8/`` (section 10).
+(section 9), those of release 1.5, the eight-queue part, under
+``build/handoff_q8/`` (section 10), and those of release 2.0 under
+``build/handoff_r2/`` (section 11).
 
 =========  ========================================  ===============================================
 View       File                                      Contents
@@ -412,7 +413,7 @@ short or long by the ratio of the two periods.
 9.5 Figures
 -----------
 
-The figures of sections 3, 6 and 8 and of section 11 were measured on the
+The figures of sections 3, 6 and 8 and of section 12 were measured on the
 850 MHz layouts. The grade's clock latencies, slacks, power and drop are
 recorded in run R36.
 
@@ -467,7 +468,62 @@ in one chip's timing. Software reads the queue count from
 fields for a unit of 188.9 Mb/s, 53 for 10 Gb/s. ``TIME_STEP`` resets to
 0x3AD, as in the other 850 MHz releases.
 
-11. Estimates and unchecked items
+11. Release 2.0
+===============
+
+11.1 Differences
+----------------
+
+Release 2.0 is the 850 MHz part at 16 queues per port with the selection
+rules that bound a lone queue's re-grant interval at 10 cycles in every
+case (interface specification, sections 3.3, 5.2, 5.5 and 5.6; design
+specification, section 12). Its clocks, modes, port budgets, reset, supply
+scheme, scan chains and the queue manager's and port logic's rules are
+those of release 1.3.2. The items that differ are listed below.
+
+==============================  ============================  ============================
+Item                            Release 1.3.2                 Release 2.0
+==============================  ============================  ============================
+re-grant of a lone queue        missed in a worst case (34    10 cycles in every case,
+                                cycles, run R40)              proved (``make proof``)
+``qm_evt_ready``                can fall when events wait     high in every cycle from
+                                                              cycle 1 after a core reset
+``QUEUE_CONFIG`` answer         within 5 cycles at the slice  within 12 cycles at the slice
+slice outline                   89.802 x 80.460 um            108.756 x 80.460 um
+die outline                     452.034 x 90.720 um           527.904 x 90.720 um (5.82:1)
+top region                      56.976 um wide                56.976 um wide, at x 235.476
+slice origins (x, at y 4.992)   6.000, 107.760, 254.496,      6.000, 126.720, 292.416,
+                                356.256 um                    413.136 um
+pin tables                      ``sched_slice_pins.txt``,     ``sched_slice_r2_pins.txt``,
+                                ``egress_sched_pins.txt``     ``egress_sched_r2_pins.txt``
+hand-off folder                 ``build/handoff/``            ``build/handoff_r2/``
+``BLOCK_INFO[23:20]``           0                             1 (selection rules)
+``BLOCK_INFO[19:16]``           1                             1
+==============================  ============================  ============================
+
+The die is longer than 5:1 because the slice keeps its height and needs
+about a fifth more width for the head lengths in flip-flops at the required
+52% starting utilization. The pin tables hold the same pins on the same
+edges in the same order as release 1.3.2's, respread for the wider slices,
+and the queue-manager, grant and credit pins of the die stay in line with
+the slice pins that they feed. The queue manager may rely on
+``qm_evt_ready`` being high, and the port logic sees the same credit rules.
+A register access to a queue's configuration can take up to 12 cycles at
+the slice, so an AHB transfer to it may take one or two more ``hclk``
+cycles than in release 1.3.2.
+
+11.2 Views and software
+-----------------------
+
+``make handoff`` collects the views of release 2.0 under
+``build/handoff_r2/``, with the same files as section 1, the release's pin
+tables among the reports, and the 850 MHz constraints. Release 2.0 is a
+full mask set, and its models must not be mixed with those of the other
+releases in one chip's timing. Software tells release 2.0 by
+``BLOCK_INFO[23:20]`` = 1; rates, ``TIME_STEP`` and every register keep
+release 1.3.2's meaning.
+
+12. Estimates and unchecked items
 =================================
 
 The items below rest on estimates or were not checked.

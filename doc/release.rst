@@ -10,9 +10,12 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
-1.5      95498ef   R44    SIGNOFF PASS at both levels with the release bars (R43 at 066010a)
-1.4.1    066010a   R43    SIGNOFF PASS at both levels with the release bars
-1.3.2    066010a   R43    SIGNOFF PASS at both levels with the release bars
+1.5      95498ef   R44    SIGNOFF PASS at both levels with the release bars (R43
+                          at 066010a); re-grant limit missed (R40)
+1.4.1    066010a   R43    SIGNOFF PASS at both levels with the release bars;
+                          re-grant limit missed (R40)
+1.3.2    066010a   R43    SIGNOFF PASS at both levels with the release bars;
+                          re-grant limit missed (R40)
 1.4      26b0047   R36    SIGNOFF PASS at both levels with the release bars
 1.3.1    6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
 1.3      6fc3c7c   R32    SIGNOFF PASS at both levels with the release bars
@@ -23,7 +26,12 @@ Release  Commit    Run    Sign-off
 
 The release bars (``signoff run --release``) allow no open item. Release 1.0
 was signed off before the project's ``make signoff`` used them; it had no
-open item either.
+open item either. The sign-off command does not judge the re-grant limit in
+every case, only in the testbench's own runs: releases 1.3.2, 1.4.1 and 1.5
+pass it and miss the limit in the project's directed run (``make
+regrant-worst``, run R40), so none of them is signed off on that
+requirement. Their benches skip an interval whose answer the slice itself
+took late.
 
 Release 1.5
 ===========

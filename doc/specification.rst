@@ -964,3 +964,161 @@ are 3.0% of the top's placed cells, more than in the 16-queue top (2.5%),
 because the region lies further west and every register must lie within
 40 um of a cluster (run R38). The revision tie pairs stand in a column in the lower half
 of the top region, as in release 1.4.
+
+12. Release 2.0
+===============
+
+12.1 Build
+----------
+
+Release 2.0 is the 850 MHz part at 16 queues per port with selection rules
+that bound the re-grant interval at 10 cycles in every case (interface
+specification, sections 3.3, 5.2, 5.5 and 5.6). Up to release 1.5 a winner
+that the grant stage drops keeps its deadline and age, and each refill visit
+and register access withholds four ports, so a lone queue can wait 34 cycles
+with drops and 11 or 13 without (run R40). Release 2.0 has the rest of
+release 1.3.1's function, its clocks, modes, constraints, budgets, SRAMs,
+partitions, edge plan and H-tree structure. It is built like release 1.5:
+make copies the project to ``build/r2/tree``, applies the patches below in
+order, puts the release's pin tables and layout settings in place and runs
+the copy's flow under ``build/r2/build``. The configurations are
+``signoff/sched_slice_r2.toml`` and ``signoff/egress_sched_r2.toml``.
+
+=======================================  ==================================================
+Patch                                    Change
+=======================================  ==================================================
+``eco/rtl.patch``, ``eco/tb.patch``      release 1.3.1: ``GRANT_COUNT`` clears when read,
+                                         ``BLOCK_INFO[19:16]`` reads 1
+``r2/rtl.patch``                         the selection rules below, ``BLOCK_INFO[23:20]``
+                                         reads 1
+``r2/tb.patch``                          testbench of the release (section 12.6)
+=======================================  ==================================================
+
+12.2 Selection rules
+--------------------
+
+The four changes are listed below with the units that carry them.
+
+==========================  ===============================  =============================================
+Rule                        Units                            Change
+==========================  ===============================  =============================================
+win moves deadline and age  ``sel_tree``                     every stage-3 win updates the port's deadline,
+                                                             lock-out count and age, dropped or not
+no refill withholding       ``refill_scan``, ``state_rmw``   a visit reads its state bank early, in a
+                                                             cycle that stage 3 leaves free, and never
+                                                             withholds a port
+forced register access      ``ring_stop``, ``state_rmw``,    a ``QUEUE_CONFIG`` access takes a free cycle
+                            ``sel_tree``                     of its configuration bank, or after 8 cycles
+                                                             withholds the bank once, unless an offered
+                                                             port of the bank is due within 4 cycles
+head lengths in flip-flops  ``port_select``, ``evt_intake``  each queue's length beside its head valid
+                                                             bit, carried with the stage-2 candidate, so
+                                                             no event waits for a write port
+==========================  ===============================  =============================================
+
+The refill keeps its visit order and nominal cycles. A visit in cycle *v*
+reads its queue's tokens, the copy of its profile number and shaper enable,
+and whether the queue has been granted since the reset, in one of the cycles
+*v - 11* to *v - 9* in which stage 3 reads neither port of that state bank.
+Two ports share a state bank and each is locked out for three cycles after a
+win, so stage 3 reads a bank in at most two of any three cycles and the
+window always holds a free cycle. The two oldest unread visits lie in
+different banks and may both read in one cycle. The read entries move along
+seven slots, one per visit, and each takes every grant update of its queue
+that retires before its result, so the result in *v + 2* counts every
+charge. The profile request keeps its parity and its place, in *v - 6*.
+The former head-length field of each state word holds the profile number
+and shaper enable, written through the bank's write port by every
+``QUEUE_CONFIG`` write, whose answer waits for that write. The state banks'
+write ports then carry grant updates, refill results and these copies, and
+the event intake is a plain input register, so ``qm_evt_ready`` stays high.
+
+The count of section 3.3 of the interface specification leaves one cycle
+of margin, which only a forced register access may take. Forced cycles lie
+at least 9 cycles apart, because each follows 8 cycles of waiting and only
+one access is on the ring at a time. Eight busy cycles of a configuration
+bank mean that all four of its ports won in the last four cycles, so the one
+out of lock-out is due in 8 cycles and the forced cycle is always the ninth;
+the exception for a port due within 4 cycles guards the rule but is never
+reached. An access therefore answers within 12 cycles, against 5 up to
+release 1.5. A grant charge and a refill result of one queue in the same
+cycle apply in that order.
+
+12.3 Outline
+------------
+
+The slice synthesized to 23,756 cells at first, 3,489 more than release
+1.3.1's sources in the same copy, close to the plan's estimate of about
+3,000 for the head lengths, and the final RTL to between 23,800 and 23,920
+(run R46). At the floorplan its cells take 3,461.9 um2 and its seven
+macros 671.9 um2. The slice keeps release 1.3's core height of 76.140 um,
+so at 52% the core needs (3,461.9 + 671.9) / 0.52 / 76.14 = 104.41 um,
+rounded up to 1,934 sites. The top region keeps its width, because the
+height does not change. The outlines are listed below.
+
+======================  =======================  =======================
+Outline                 Release 1.3              Release 2.0
+======================  =======================  =======================
+slice core              85.482 x 76.140 um       104.436 x 76.140 um
+slice                   89.802 x 80.460 um       108.756 x 80.460 um
+starting utilization    52.25%                   52.0%
+top region              56.976 um wide           56.976 um wide
+die                     452.034 x 90.720 um      527.904 x 90.720 um
+aspect                  4.98:1                   5.82:1
+======================  =======================  =======================
+
+The die moves away from 5:1 because the head lengths need the area and the
+die plan leaves no more height. The slice's die of 8,750.5 um2 lies above
+the ceiling of 8,300 um2 that the locked limits took from the plan's
+estimate of about 104 x 76.1 um, which is the core, not the die; the
+ceiling is listed as an open item until it holds the solved outline. The
+die's 47,891.4 um2 is within its ceiling of 50,000 um2.
+
+12.4 Pins, clock tree and spare cells
+-------------------------------------
+
+Both levels have their own pin tables, ``doc/sched_slice_r2_pins.txt`` and
+``doc/egress_sched_r2_pins.txt``, generated as in section 11.3 by
+``scripts/respread_pins.py`` (``make r2-pin-tables``), with the same pins on
+the same edges in the same order and every die pin that faces a slice pin
+in line with it. The H-tree is rebuilt by its script for the new taps, with
+the structure, layers and targets of section 7, and the channels stay
+12 um. Spare cells follow section 6.3 and join after the hold repair at
+global routing. The wider slice takes eight columns by five rows of
+clusters 13.05 um by 15.2 um apart, so that every register lies within
+15 um of one, and the longer top takes columns 46 um apart and rows 30 um
+apart from 20 um, so that every register lies within 40 um of one. The
+top's clusters are about 3.3% of its placed cells, for the reason given in
+section 11.5 (run R47). The slice is placed at a density of 0.57 and routed
+with a 10% reserve, because the head-length multiplexers in the middle of
+the slice left single M2 and M4 edges over capacity at the stock settings.
+
+12.5 Verification
+-----------------
+
+The release's testbench is release 1.3.1's with ``r2/tb.patch``: its model
+follows the rules of section 12.2, it counts every lone-queue interval whose
+answer its own queue-manager model presented in the cycle after the grant,
+and it folds the directed patterns of run R40 and finding N1 into its
+existing runs (design review, section 11). It fails on release 1.3.1's RTL,
+with 34 cycles in its PFC storm run. ``make regrant-worst`` runs the directed
+worst case on every part and passes on release 2.0 at 7 cycles.
+
+The bound is proved by ``make proof`` (``proof/``), a property check with
+k-induction of the slice RTL from the queue-manager pins, in parts that each
+prove their own assertions and assume only what another part proves. The
+parts are stage 3 with its deadlines, ages and forced cycles, the count of
+ports still ahead of the lone queue, the lone port's loop through the event
+intake and its stages 1 and 2, the refill's bank reads, and the register
+access. The other ports' stage-2 candidates, the pause bits and every SRAM's
+read data are free inputs, which contain every behaviour of those units,
+because stage 3, the grant stage and the banks see them only through these
+signals and no order or slot decision depends on memory data. Clock gates
+become register enables, which is exact with ``scan_en`` low. The check
+proves, for a lone queue on each of the eight ports, a re-grant within 10
+cycles (9 without register accesses), ``qm_evt_ready`` high from cycle 1,
+every refill visit read in its window from its own entry with its result in
+its nominal cycle over a whole sweep, and a ``QUEUE_CONFIG`` answer within
+12 cycles. The same properties fail on release 1.3.1's rules (``make
+proof-old``), with the patterns of run R40 among the counterexamples. Run R45
+records both, with the pin rules that the proof takes as given.
