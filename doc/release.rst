@@ -10,6 +10,9 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+2.0      cd5f658   R49    SIGNOFF FAIL at both levels with the release bars, on
+                          the slice's listed die-area goal alone; flat skew
+                          missed; re-grant bound proved (R45)
 1.5      95498ef   R44    SIGNOFF PASS at both levels with the release bars (R43
                           at 066010a); re-grant limit missed (R40)
 1.4.1    066010a   R43    SIGNOFF PASS at both levels with the release bars;
@@ -32,6 +35,66 @@ pass it and miss the limit in the project's directed run (``make
 regrant-worst``, run R40), so none of them is signed off on that
 requirement. Their benches skip an interval whose answer the slice itself
 took late.
+
+Release 2.0
+===========
+
+Release 2.0 is the 850 MHz part at 16 queues per port with selection rules
+that grant a queue alone in its port again within 10 cycles in every case
+(design specification, section 12). It is a full mask set with its own
+outlines and pin tables. Releases 1.3.2, 1.4.1 and 1.5 stay as they are and
+keep their miss of that limit.
+
+1. Sign-off
+-----------
+
+Run R49, ``make signoff`` run once from a fresh clone of commit cd5f658 with
+an empty build folder, built and signed off release 2.0 beside releases
+1.3.2, 1.4.1 and 1.5. Both of its configurations, ``sched_slice_r2`` and
+``egress_sched_r2``, gave SIGNOFF FAIL with the release bars. The only
+failing items are the slice's die-area goal, listed in ``tb/pending``
+because its locked ceiling of 8,300 um2 takes the plan's core estimate for
+the die (the slice needs 8,750.5 um2 at the required 52% starting
+utilization), and the top's levels check, which fails while the slice's run
+does not pass. Without the release bars the slice gave SIGNOFF OPEN with
+that item alone open (run R47). The project's own checks passed 57 of 58
+in the release's copy: flat timing measured a core-domain skew of 108.5 ps
+at SS against 100 ps, which is listed in ``tb/pending`` (row ``skew-r2``).
+The H-tree tap report passed at SS and FF, and the proof of
+the re-grant bound passed, with the same properties failing on release
+1.3.1's rules (run R45). The figures are in the README's table and in
+``runs/r49_release_signoff.rst``.
+
+2. What differs from release 1.3.1
+----------------------------------
+
+- A stage-3 win moves the winner's deadline and age whether or not the
+  grant stage drops it.
+- The refill reads each visit's state early, in a cycle that stage 3 leaves
+  free, from a copy of the profile number and shaper enable in the state
+  word, and withholds no port. Every visit keeps its nominal cycle.
+- A ``QUEUE_CONFIG`` access takes a free cycle of its configuration bank,
+  or withholds the bank once after 8 cycles, and answers within 12 cycles.
+- Head lengths are held in flip-flops, so no event waits and
+  ``qm_evt_ready`` stays high from cycle 1 after a core reset.
+- ``BLOCK_INFO[23:20]`` reads 1; the metal revision reads 1.
+- The slice is 108.756 x 80.460 um and the die 527.904 x 90.720 um (5.82:1),
+  with the release's own pin tables.
+
+3. Known limitations
+--------------------
+
+- The slice's die area is above its locked ceiling, which keeps the release
+  from SIGNOFF PASS until the limit holds the solved outline.
+- The proof takes two pin rules as given that no testbench asserts: the
+  spacing of register requests at a slice and the queue manager's event
+  rules for the lone queue.
+- The core-domain skew in flat timing is 108.5 ps at SS against 100 ps:
+  the slice's clock tree of the release run came out about 50 ps later than
+  in run R47's layout, and the top's tree was not balanced again.
+- Flat hold at FF is +8.8 ps, inside the top's PFC intake.
+- The top's spares are 3.29% of its placed cells, because the reach of 40 um
+  along a die of 528 um needs 30 clusters.
 
 Release 1.5
 ===========
@@ -556,10 +619,31 @@ Folder            Contents
 Open Items
 ==========
 
-The items below are open or weak. The first, the re-grant miss of releases
-1.3.2, 1.4.1 and 1.5, stands in ``tb/pending`` under the row
-``regrant-bound``; the sign-off command does not read a row with a key of
-the project's own, so it passes those releases all the same.
+The items below are open or weak. Three stand in ``tb/pending``: the die-area
+goal of release 2.0's slice (a row that the sign-off command reads, so
+release 2.0 is not signed off), the re-grant miss of releases 1.3.2, 1.4.1
+and 1.5 (row ``regrant-bound``) and the two rules that release 2.0's proof
+takes as given (row ``proof-assumptions``). The sign-off command does not
+read a row with a key of the project's own, so it passes releases 1.3.2,
+1.4.1 and 1.5 all the same.
+
+- Release 2.0's slice needs 8,750.5 um2 at the required 52% starting
+  utilization and release 1.3's core height, against the locked ceiling of
+  8,300 um2, which takes the plan's core estimate of about 104 x 76.1 um for
+  the die (runs R46 and R49).
+- Release 2.0's proof takes as given that a register request slot reaches a
+  slice at least 12 cycles after its last response left it, and the queue
+  manager's event rules for the lone queue. The block testbench sees only
+  the block's pins and cannot assert the first; the queue-manager model
+  follows the second by construction. The bench asserts the handshake and
+  nonempty rules that the proof also takes (run R45).
+- The 13-cycle pattern of run R40 (a register access, no drops) was
+  reproduced neither by the proof nor by the bench on release 1.3.1's
+  rules; both fail that release within 10 cycles (runs R45 and R48).
+- Release 2.0's top has flat hold of +8.8 ps at FF, inside the PFC intake,
+  and its spares are 3.29% of its placed cells (run R49).
+- Release 2.0's slice keeps four surviving mutants (6, 9, 11 and 102), which
+  change nothing that the block's pins show, and its top one (16) (run R48).
 
 - The re-grant requirement is missed in a worst case. A lone queue is
   granted again within 10 cycles in every run of the testbench, but when

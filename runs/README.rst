@@ -88,6 +88,13 @@ R43    066010a       sched_slice   release PASS    +54.3   0      +13.1   4     
 R43    066010a       egress_sched  release PASS    +78.5   0      +15.1   2         0      919.0
 R44    95498ef       sched_slice   release PASS    +54.3   0      +13.1   4         0      2,461.4
 R44    95498ef       egress_sched  release PASS    +78.5   0      +15.1   2         0      919.0
+R45    d1c93d3       sched_slice   proof           \-      \-     \-      \-        \-     \-
+R46    1e519f8       sched_slice   synthesis       \-      \-     \-      \-        \-     \-
+R47    25c0c4c       sched_slice   signoff OPEN    +75.4   0      +13.8   0         0      4,331.4
+R47    25c0c4c       egress_sched  signoff OPEN    +52.1   0      +8.8    0         0      961.0
+R48    77b920e       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
+R49    cd5f658       sched_slice   release FAIL    +75.4   0      +13.8   0         0      4,331.4
+R49    cd5f658       egress_sched  release FAIL    +52.1   0      +8.8    0         0      961.0
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -198,3 +205,15 @@ layouts by ``make spare-pictures`` (``scripts/spare_picture.py``).
 ``egress_sched_q8_final.png`` is drawn from release 1.5's final top, whose
 DEF is byte for byte R43's, by ``make egress_sched-picture`` in the part's
 copy.
+
+R45 to R49 are release 2.0. R47's top failed its levels check in the open
+sense (the slice's run was OPEN), and R49's two rows fail only on the
+slice's listed die-area goal and that levels check.
+
+- R45: ``r45_regrant_proof.rst``
+- R46: ``r46_release2_synthesis_outline.rst``
+- R47: ``r47_release2_layout_closure.rst``
+- R48: ``r48_release2_bench.rst``
+- R49: ``r49_release_signoff.rst``, with ``egress_sched_r2_final.png`` (the
+  release 2.0 top of the working build, laid out from the same RTL)
+
