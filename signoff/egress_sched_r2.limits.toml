@@ -71,8 +71,8 @@ figure = "bench_max_pause_stop_cycles"   # PFC event at the pin to the last paus
 max = 12
 
 [[goal]]
-figure = "die_area_um2"  # ceiling from the plan: about 525 x 90.7 um with the wider slices
-max = 50000
+figure = "die_area_um2"              # the laid-out outline: 527.904 x 90.720 um, 5.82:1
+max = 47892
 
 [[goal]]
 figure = "power_mw"                  # workload power at TT: four slices at 34.1 mW and the top's own 12.16 mW of release 1.1
