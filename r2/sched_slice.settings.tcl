@@ -3,6 +3,12 @@
 # Release 2.0
 # ============================================================================
 
+# ---------------------------------------------------------------- threads
+# The release's layouts run on five cores beside the other parts. The same
+# placement gave a clock tree 52 ps later at SS at five threads than at
+# eight (runs R47 and R49).
+set thread_count           5
+
 # ---------------------------------------------------------------- floorplan
 # The head lengths in flip-flops widen the slice. The core keeps release
 # 1.3's height, and its width is solved from the first synthesis at 52%
@@ -37,3 +43,4 @@ set route_adjustment       0.10
 set spare_stage            repair
 set spare_pitch_x          13.05
 set spare_offset_x         6.53
+

@@ -2,6 +2,11 @@
 # settings.tcl : egress_sched layout settings by stage
 # ==============================================================================
 
+# ------------------------------------------------------------------ threads
+# Synthesis and every layout stage run at this count. The tree builder and
+# the router give other results at another count.
+set thread_count           4
+
 # ------------------------------------------------------------------ revision ties
 # The metal revision's tie pairs stand beside the gate that reads them
 # (reader) or in a column in the lower half of the top region (region),

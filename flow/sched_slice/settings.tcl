@@ -5,6 +5,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build    $::env(BUILD_DIR)
 
+# ---------------------------------------------------------------- threads
+# Synthesis and every layout stage run at this count. The tree builder and
+# the router give other results at another count.
+set thread_count           6
+
 # ---------------------------------------------------------------- kit
 set site                   asap7sc7p5t
 set vt_flavours            {R L SL}
