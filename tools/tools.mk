@@ -24,7 +24,7 @@ SYNTH_UNMATCHED = ^Warning: \[SDC-002\] .* nothing is named
 define synthesize
 	rm -rf $(3) && mkdir -p $(3)/sources
 	cp --parents $(4) $(3)/sources
-	THREADS=$(THREADS) RESET_INPUTS="$(5)" BLACKBOXES="$(6)" $(TIMED) $(3)/synth.time \
+	THREADS=$(call level_threads,$(1)) RESET_INPUTS="$(5)" BLACKBOXES="$(6)" $(TIMED) $(3)/synth.time \
 	    $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(addprefix $(3)/sources/,$(4)) > $(3)/synth.log 2>&1 \
 	    || { tail -n 20 $(3)/synth.log; exit 1; }
 	! grep -h "$(SYNTH_UNMATCHED)" $(3)/synth.log
@@ -38,13 +38,23 @@ endef
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 PNR_RUN      = env FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR)
 
+# Synthesis and every layout stage of a level run at the thread count that
+# the level's settings give (the last thread_count line, so that a part's
+# own settings, appended to the level's, decide). The tree builder and the
+# router give other results at another count, so make's THREADS never
+# reaches them.
+level_threads = $(or $(lastword $(shell sed -n 's/^set thread_count *\([0-9][0-9]*\).*/\1/p' flow/$(1)/settings.tcl 2>/dev/null)),\
+                  $(error flow/$(1)/settings.tcl gives no thread_count))
+stage_level   = $(notdir $(patsubst %/,%,$(dir $(1))))
+
 # A constraint that names nothing fails the stage.
 PNR_UNMATCHED = ^\[WARNING STA-[0-9]*\] .* not found
 
 # $(call layout_stage,SCRIPT,BUILD,LOG,ENV)
 define layout_stage
 	mkdir -p $(2)/logs
-	$(4) BUILD_DIR=$(2) $(TIMED) $(2)/logs/$(3).time $(PNR_RUN) $(1) > $(2)/logs/$(3).log 2>&1 || { tail -n 20 $(2)/logs/$(3).log; exit 1; }
+	$(4) BUILD_DIR=$(2) $(TIMED) $(2)/logs/$(3).time env FLOW_HOME=$(FLOW_HOME) THREADS=$(call level_threads,$(call stage_level,$(1))) \
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) $(1) > $(2)/logs/$(3).log 2>&1 || { tail -n 20 $(2)/logs/$(3).log; exit 1; }
 	! grep -h "$(PNR_UNMATCHED)" $(2)/logs/$(3).log
 	grep -h "^outline\|^scan:\|^worst slack\|^tns\|^cells" $(2)/logs/$(3).log || true
 endef
