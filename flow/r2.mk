@@ -14,11 +14,12 @@ R2_PATCHES    ?= eco/rtl.patch eco/tb.patch r2/rtl.patch $(wildcard r2/design.pa
 R2_SIGNOFF    := $(R2_BUILD)/signoff
 R2_PIN_TABLES := doc/sched_slice_r2_pins.txt doc/egress_sched_r2_pins.txt
 
+# The thread counts of synthesis and layout are those of the release's
+# settings, and the cores are chosen to match.
 R2_CPUS       ?= 10-14
 R2_TOP_CPUS   ?= $(R2_CPUS)
-R2_THREADS    ?= 5
 R2_MAKE        = $(MAKE) --no-print-directory -j1 -C $(R2_TREE) CPUS=$(R2_CPUS) TOP_CPUS=$(R2_TOP_CPUS) \
-                   THREADS=$(R2_THREADS) TOP_THREADS=$(R2_THREADS) REVISION=1 SELECTION_RULES=1 \
+                   REVISION=1 SELECTION_RULES=1 \
                    HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF=$(abspath $(BUILD))/handoff_r2
 
 .PHONY: r2-pin-tables r2-sources r2-synth r2-slice r2-top r2 r2-function r2-pins r2-checks r2-handoff

@@ -13,8 +13,8 @@ SLICE_LEF    ?= $(SLICE_VIEWS)/sched_slice.lef
 SLICE_LIB    ?= $(SLICE_VIEWS)/sched_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/sched_slice_fast.lib
 
-# Four threads, pinned apart from the slice's runs
-TOP_THREADS  ?= 4
+# The level's own thread count, on cores apart from the slice's runs
+TOP_THREADS  := $(call level_threads,egress_sched)
 TOP_CPUS     ?= 8-11
 $(TOP_BUILD)/% egress_sched-%: THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/% egress_sched-%: CPUS    = $(TOP_CPUS)
