@@ -44,3 +44,11 @@ set spare_stage            repair
 set spare_pitch_x          13.05
 set spare_offset_x         6.53
 
+# ---------------------------------------------------------------- clock tree
+# The wider slice's tree in RVT buffers reached 257 to 265 ps at SS, and the
+# top's registers, balanced to the slice's views, then sat up to 108.5 ps
+# ahead of the slice's latest (run R49). LVT buffers cut the tree's
+# insertion by about a fifth and its spread with it, at a few microwatts of
+# leakage.
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
