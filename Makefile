@@ -21,10 +21,11 @@ all: slice
 # floorplan's stop on each bad table, the comparison's failing case, and the
 # lock, design and bench checks of releases 1.3.1, 1.4, 1.5 and 2.0 on
 # their patched copies, the 1.4 bench's stop on the 850 MHz reset step, the
-# 1.5 bench's stop on the 272-cycle rate unit, and the pins of releases 1.5
-# and 2.0 against their own tables with the floorplans' stops on bad tables.
+# 1.5 bench's stop on the 272-cycle rate unit, the pins of releases 1.5
+# and 2.0 against their own tables with the floorplans' stops on bad tables,
+# and release 2.0's ring spacing check with its stops on bad ring masters.
 ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
-    eco-function grade-function grade-demo q8-function q8-demo q8-pins r2-function r2-pins
+    eco-function grade-function grade-demo q8-function q8-demo q8-pins r2-function r2-pins r2-ring-spacing r2-ring-spacing-demo
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -228,18 +229,17 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 # layout and its metal change, signed off as release 1.3.2 with the die
 # ports against virtual clocks; the change is checked against its base
 # layers. Release 1.4.1, the speed grade, is laid out beside release 1.3,
-# and release 1.5, the eight-queue part, and release 2.0 beside the metal
+# and release 1.5, the eight-queue part, and release 2.0.1 beside the metal
 # change. The own checks of one release run beside the sign-off runs of the
 # next. The slice comes first at each release, because the top's levels
-# check reads the slice's run. The proof of release 2.0's re-grant bound
-# runs beside all of it, on cores of its own. Release 2.0's runs fail while
-# its slice's die-area goal stands in tb/pending, and the run then ends with
-# that verdict, after every other check.
+# check reads the slice's run. The proof of the re-grant bound runs beside
+# all of it, on cores of its own. Release 2.0.1's verdict with the release
+# bars ends the run, after every other check.
 signoff:
 	$(MAKE) --no-print-directory -j2 release-runs proofs
-	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0 is not signed off with the release bars: see tb/pending"; exit 1; }
+	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0.1 is not signed off with the release bars"; exit 1; }
 
-# The proof of release 2.0, then the same properties on release 1.3.1's
+# The proof of the re-grant rules, then the same properties on release 1.3.1's
 # rules, which must fail
 proofs:
 	$(MAKE) --no-print-directory proof
@@ -251,8 +251,8 @@ release-runs: release-layouts
 	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
 	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
 	$(MAKE) --no-print-directory -j2 grade-checks release-1.5-signoff
-	$(MAKE) --no-print-directory -j2 q8-checks release-2.0-signoff
-	$(MAKE) --no-print-directory -j1 r2-checks
+	$(MAKE) --no-print-directory -j2 q8-checks release-2.0.1-signoff
+	$(MAKE) --no-print-directory -j1 r2-checks r2-ring-spacing r2-ring-spacing-demo
 
 release-layouts:
 	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade

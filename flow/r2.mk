@@ -6,7 +6,9 @@
 # rules of r2/. A copy of the project takes the patches of eco/ and then
 # those of r2/, the release's pin tables in place of the 16-queue ones, and
 # its outline and layout settings after each level's own. The copy's flow
-# builds its levels under its own build folder beside the copy.
+# builds its levels under its own build folder beside the copy. Release
+# 2.0.1 is the same RTL laid out with the slice's clock tree in LVT buffers,
+# and the layouts here are 2.0.1's.
 R2            := $(BUILD)/r2
 R2_TREE       := $(R2)/tree
 R2_BUILD      := $(R2)/build
@@ -23,7 +25,8 @@ R2_MAKE        = $(MAKE) --no-print-directory -j1 -C $(R2_TREE) CPUS=$(R2_CPUS) 
                    HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF=$(abspath $(BUILD))/handoff_r2
 
 .PHONY: r2-pin-tables r2-sources r2-synth r2-slice r2-top r2 r2-function r2-pins r2-checks r2-handoff
-.PHONY: release-2.0-signoff
+.PHONY: r2-ring-spacing r2-ring-spacing-demo
+.PHONY: release-2.0.1-signoff
 
 # ---------------------------------------------------------------- pin tables
 # Generated from the 16-queue part's tables for the release's slice, which
@@ -73,6 +76,45 @@ r2-function: $(R2_TREE)/patched
 r2-pins: $(R2_TREE)/patched
 	$(R2_MAKE) sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo
 
+# ---------------------------------------------------------------- ring spacing
+# The re-grant proof takes as given that a ring slot reaches a slice only
+# while none is inside it, and 12 cycles or more after the last one left.
+# The sign-off's bench may not look inside the block, so the release's
+# top-level bench runs again with a checker bound to each slice's ring pins,
+# in all twelve runs. Each ring master of tests/cases/r2 breaks the rule in
+# one way, and the checker must stop its register run.
+R2_RING       := $(R2)/ring
+R2_RING_BAD   := $(basename $(notdir $(wildcard tests/cases/r2/ring_master_*.patch)))
+bench_files    = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+                     print("\n".join(design["files"] + design["bench"]["files"]))' $(1)/design.json | sed "s|^|$(1)/|" > $(2); \
+                 printf '%s\n' rtl/models/*.sv $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                     $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tests/ring_spacing_check.sv >> $(2)
+
+r2-ring-spacing: THREADS = 3
+r2-ring-spacing: $(R2_TREE)/patched
+	rm -rf $(R2_RING)/good && mkdir -p $(R2_RING)/good
+	$(call bench_files,$(R2_TREE),$(R2_RING)/good/files.f)
+	status=0; for test in $$(python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(R2_TREE)/design.json); do \
+	    $(call simulation,egress_sched_tb,$(R2_RING)/good/files.f,$(R2_RING)/good/$$test.log,,+test=$$test +period_ns=1.176) || status=1; \
+	    last=$$(tail -n 1 $(R2_RING)/good/$$test.log); echo "$$test: $$last"; \
+	    grep -h "ring slot" $(R2_RING)/good/$$test.log | head -n 3; \
+	    test "$$last" = "BENCH PASS" || status=1; \
+	done; exit $$status
+
+r2-ring-spacing-demo: THREADS = 3
+r2-ring-spacing-demo: $(R2_TREE)/patched
+	test -n "$(R2_RING_BAD)"
+	for bad in $(R2_RING_BAD); do \
+	    rm -rf $(R2_RING)/$$bad && mkdir -p $(R2_RING)/$$bad || exit 1; \
+	    cp -r $(R2_TREE)/rtl $(R2_TREE)/tb $(R2_TREE)/design.json $(R2_RING)/$$bad/ || exit 1; \
+	    patch -s -p1 -d $(R2_RING)/$$bad < tests/cases/r2/$$bad.patch || exit 1; \
+	    $(call bench_files,$(R2_RING)/$$bad,$(R2_RING)/$$bad/files.f) || exit 1; \
+	    if $(call simulation,egress_sched_tb,$(R2_RING)/$$bad/files.f,$(R2_RING)/$$bad/registers.log,,+test=registers +period_ns=1.176); then \
+	        echo "$$bad: the checker let the run pass"; exit 1; fi; \
+	    echo "$$bad: $$(grep -c 'ring slot arrived' $(R2_RING)/$$bad/registers.log) errors of the checker"; \
+	    grep -m1 "ring slot arrived" $(R2_RING)/$$bad/registers.log || exit 1; \
+	done
+
 r2-checks: $(R2_TREE)/patched
 	$(R2_MAKE) egress_sched-taps own-checks power-breakdown
 
@@ -80,13 +122,11 @@ r2-handoff: r2
 	$(R2_MAKE) handoff BLOCK=build/egress_sched SLICE_DONE=build/sched_slice
 
 # Both levels with the release bars, the slice first, because the top's
-# levels check reads the slice's run. The slice's die-area goal is listed in
-# tb/pending, and the release bars fail an open item, so both runs fail
-# while it stands; the top still runs, and its verdict is kept for the end
-# of make signoff.
-R2_VERDICT := $(R2_SIGNOFF)/release-2.0.status
+# levels check reads the slice's run. The top runs even when the slice
+# fails, and the verdict is kept for the end of make signoff.
+R2_VERDICT := $(R2_SIGNOFF)/release-2.0.1.status
 
-release-2.0-signoff:
+release-2.0.1-signoff:
 	mkdir -p $(R2_SIGNOFF)
 	status=0; \
 	signoff run signoff/sched_slice_r2.toml --release --out $(R2_SIGNOFF)/sched_slice || status=1; \
