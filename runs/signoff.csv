@@ -67,19 +67,19 @@ egress_sched_r2,bench_even_ports_grants_per_cycle,1
 egress_sched_r2,bench_grant_rate_gps,3.4014
 egress_sched_r2,bench_pause_stop_cycles,5
 egress_sched_r2,bench_regrant_cycles,8
-egress_sched_r2,cell_area_um2,961.041
+egress_sched_r2,cell_area_um2,981.511
 egress_sched_r2,core_area_um2,47891.5
 egress_sched_r2,die_area_um2,47891.5
 egress_sched_r2,excepted_endpoints,550
 egress_sched_r2,exceptions,15
-egress_sched_r2,hold_slack_ns,0.008773
+egress_sched_r2,hold_slack_ns,0.011121
 egress_sched_r2,max_delays_ns,1.176
 egress_sched_r2,period_ns,1.176
-egress_sched_r2,power_mw,74.4037
-egress_sched_r2,setup_slack_ns,0.052134
+egress_sched_r2,power_mw,74.3944
+egress_sched_r2,setup_slack_ns,0.042408
 egress_sched_r2,synth_cells,2437
 egress_sched_r2,timed_endpoints,6445
-egress_sched_r2,wire_length_um,152962
+egress_sched_r2,wire_length_um,156968
 sched_slice,bench_grant_rate_gps,3.4014
 sched_slice,bench_pause_stop_cycles,5
 sched_slice,bench_regrant_cycles,8
@@ -144,15 +144,15 @@ sched_slice_r2,bench_even_ports_grants_per_cycle,1
 sched_slice_r2,bench_grant_rate_gps,3.4014
 sched_slice_r2,bench_pause_stop_cycles,5
 sched_slice_r2,bench_regrant_cycles,8
-sched_slice_r2,cell_area_um2,4331.43
+sched_slice_r2,cell_area_um2,4311.7
 sched_slice_r2,core_area_um2,7951.76
 sched_slice_r2,die_area_um2,8750.51
 sched_slice_r2,excepted_endpoints,0
 sched_slice_r2,exceptions,1
-sched_slice_r2,hold_slack_ns,0.013766
+sched_slice_r2,hold_slack_ns,0.013438
 sched_slice_r2,period_ns,1.176
-sched_slice_r2,power_mw,16.7235
-sched_slice_r2,setup_slack_ns,0.075421
+sched_slice_r2,power_mw,16.7168
+sched_slice_r2,setup_slack_ns,0.063205
 sched_slice_r2,synth_cells,23909
 sched_slice_r2,timed_endpoints,30655
-sched_slice_r2,wire_length_um,193338
+sched_slice_r2,wire_length_um,192435
