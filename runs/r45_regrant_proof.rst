@@ -100,3 +100,84 @@ pattern: dropped winners keep their deadlines, and with free pauses the
 interval has no bound. The 13-cycle pattern with a register access was not
 reproduced; a run of the bound of 12 had not finished after 8 minutes and
 is not in the target.
+
+4. Parts and the order of discharge
+===================================
+
+Every part proves its own assertions together in one induction, and no part
+assumes anything that rests on itself. The loop parts rest on the pin rules
+alone. The access and refill parts add the loop part of port 7, the stage 3
+parts the loop part of their port and the access part, and each count part the
+stage 3 part of its port as well. ``LONE_CUT`` turns ``offer_back`` into an
+assumption on the cut selector of the lone port, ``RING_CUT`` turns
+``access_rules`` into one on the cut access of the ring stop, and the count
+parts' script turns the seven stage 3 assertions into assumptions. N is the
+lone port, and the access and refill parts run with port 7.
+
+The table lists what each part proves and assumes, with the part that proves
+each assumption in parentheses.
+
+===========  ============================================  =========================================
+Part         Proves                                        Assumes
+===========  ============================================  =========================================
+loop_N       ``staging``, ``order``, ``lone_order``,       pin rules only
+             ``loop_order``, ``offer_back``, ``granted``,
+             ``answer_taken``, ``ready``
+access       ``staging``, ``order``, ``access_order``,     ``offer_back`` of port 7 (loop_7)
+             ``refill_windows``, ``refill_order``,
+             ``answered``, ``access_rules``,
+             ``ring_order``, the selection's and the ring
+             stop's own checks
+refill       ``staging``, ``order``, ``refill_windows``,   ``offer_back`` of port 7 (loop_7)
+             ``refill_order``
+stage3_N     ``staging``, ``order``, ``lone_order``,       ``offer_back`` (loop_N),
+             ``count_steps``, ``access_order``,            ``access_rules`` (access)
+             ``forced_once``, ``forced_inside``
+count_N      ``waiting_rivals``, ``pending``, ``regrant``  the seven of stage3_N (stage3_N),
+             at 10 cycles                                  ``offer_back`` (loop_N),
+                                                           ``access_rules`` (access)
+stage3q_N    the seven of stage3_N, with no register       ``offer_back`` (loop_N), no access ever
+             access                                        starts (access, by ``ring_order``)
+countq_N     ``waiting_rivals``, ``pending``, ``regrant``  the seven of stage3q_N (stage3q_N),
+             at 9 cycles                                   ``offer_back`` (loop_N), no access ever
+                                                           starts (access, by ``ring_order``)
+===========  ============================================  =========================================
+
+Every part also takes the pin rules below, which no part proves.
+
+============  ==================================================  =================================
+Rule          Form in the proof                                   Held by
+============  ==================================================  =================================
+Handshake     an event not taken stays on the link unchanged      top bench, link rules of each
+                                                                  slice
+Nonempty      ``nonempty`` is set exactly when the length is not  top bench, link rules of each
+              zero                                                slice
+Event rules   each event for the lone queue answers its           premise: release 2.0 bench, for
+              unanswered grant, or announces with ``nonempty``    every queue of every slice
+              set a queue whose head the slice does not hold
+              (interface specification, section 3.1)
+Slot spacing  a slot of any kind reaches the slice only after     premise: own check bound to each
+              the core reset is released, while no slot is        slice in the top bench
+              inside it, and at least 12 cycles after the last    (``ring_in_valid`` against the
+              slot left it                                        slice's ``ring_out_valid``)
+Reset         a core reset of two cycles and a constant           proof harness, ``slice_id`` is
+              ``slice_id``                                        tied in the top
+Scope         the lone queue is alone in its port, answered in    condition of the bound
+              g + 1 with ``nonempty`` set, and has credit, no
+              pause and a conforming shaper while its grants are
+              due
+============  ==================================================  =================================
+
+Both premises are asserted since release 2.0.1 (run R51): the event rules
+by the release 2.0 bench for every queue, and the spacing rule in the form
+above, for slots of every kind, by the project's own check at each slice's
+ring pins (``make r2-ring-spacing``). Three links are argued from the RTL
+rather than checked. The access and refill results are taken for all eight
+ports, which holds because events reach only the selectors that those parts
+cut, and the interval assumptions are empty while no interval is watched. No
+part asserts that no access ever starts without register slots, but it follows
+from ``ring_order``, which allows a pending access only after a slot has
+arrived. countq_N assumes ``lone_order`` and ``forced_once`` up to 9 cycles,
+which stage3q_N proves up to 10. The own checks of the refill scan and the
+state read-modify-write are removed in every part, so they are neither proved
+nor assumed.
