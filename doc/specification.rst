@@ -1068,11 +1068,9 @@ aspect                  4.98:1                   5.82:1
 ======================  =======================  =======================
 
 The die moves away from 5:1 because the head lengths need the area and the
-die plan leaves no more height. The slice's die of 8,750.5 um2 lies above
-the ceiling of 8,300 um2 that the locked limits took from the plan's
-estimate of about 104 x 76.1 um, which is the core, not the die; the
-ceiling is listed as an open item until it holds the solved outline. The
-die's 47,891.4 um2 is within its ceiling of 50,000 um2.
+die plan leaves no more height. The limits hold these outlines as the
+die-area goals of release 2.0.1: 8,751 um2 for the slice and 47,892 um2
+for the die.
 
 12.4 Pins, clock tree and spare cells
 -------------------------------------
@@ -1092,6 +1090,13 @@ top's clusters are about 3.3% of its placed cells, for the reason given in
 section 11.5 (run R47). The slice is placed at a density of 0.57 and routed
 with a 10% reserve, because the head-length multiplexers in the middle of
 the slice left single M2 and M4 edges over capacity at the stock settings.
+
+The slice's clock tree is built in LVT buffers in release 2.0.1. The wider
+slice's RVT tree reached 257 ps of insertion at SS, and the top, balanced
+to the slice's views, then left 108.5 ps of core-domain skew in flat
+timing. The LVT tree reaches 206 ps and leaves 72.8 ps (run R50). Every
+layout of both levels runs at 5 threads, the count that the release's
+settings give.
 
 12.5 Verification
 -----------------
@@ -1121,4 +1126,14 @@ every refill visit read in its window from its own entry with its result in
 its nominal cycle over a whole sweep, and a ``QUEUE_CONFIG`` answer within
 12 cycles. The same properties fail on release 1.3.1's rules (``make
 proof-old``), with the patterns of run R40 among the counterexamples. Run R45
-records both, with the pin rules that the proof takes as given.
+records both, with the pin rules that the proof takes as given and the part
+that discharges each assumption.
+
+The bound holds for a lone queue that has credit, no pause and a
+conforming shaper while its grants are due, and under two rules of the
+slice's neighbours. The queue manager keeps the event rules of the
+interface specification, section 3.1, which the testbench asserts for
+every queue of every slice. A register ring slot reaches a slice only while
+none is inside it, and 12 cycles or more after the last one left; the ring
+master makes it so, and ``make r2-ring-spacing`` asserts it at every
+slice's ring pins in all twelve runs of the top-level testbench (run R51).
