@@ -378,3 +378,37 @@ N7    The README was about 29,000 characters      low       The README keeps the
                                                             and a short open-items list; the rest moved to
                                                             the release notes
 ====  ==========================================  ========  ==============================================  ================================
+
+12. Findings on release 2.0
+===========================
+
+Release 2.0 was reviewed after its release run (run R49). The findings are
+listed below, with the test or run that covers each.
+
+====  ==========================================  ========  ==============================================  ================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ================================
+O1    The slice's die-area ceiling took the       high      The limits hold the laid-out outlines, 8,751    the release run of release
+      plan's core estimate (8,300 um2) for the              um2 for the slice and 47,892 um2 for the top,   2.0.1 (run R53)
+      die, which needs 8,750.5 um2 with release             and the listed row is gone
+      1.3's core margins
+O2    The release run's slice tree was not the    high      Each level's settings give the thread count of  the layout repeated from a fresh
+      one that was closed: laid out at 5                    synthesis and layout, never make's command      clone at the pinned count, and
+      threads against the working build's 8, it             line. The slice's tree is built in LVT          the slice tree and flat skew
+      came out 52 ps later and flat skew rose               buffers: 205.6 ps at SS, flat skew 72.8 ps at   beside runs R47 and R49 (run
+      to 108.5 ps                                           SS and 58.3 ps at FF                            R50); the release run (run R53)
+O3    Two premises of the re-grant proof were     medium    The bench asserts the event rules of interface  both checks and their failing
+      asserted nowhere: register slot spacing               section 3.1 for every queue. The ring spacing   runs on bad queue managers and
+      at the ring input and the queue manager's             is asserted by the project's own check at       bad ring masters (run R51);
+      event rules                                           every slice's ring pins in all twelve runs,     ``make r2-ring-spacing`` and
+                                                            because the sign-off's bench may not reach      its demo in ``make ci``; the
+                                                            inside the block                                proof's discharge order (R45)
+O4    Release 2.0's surviving mutants had no      medium    Each survivor has a record from the RTL of why  the mutants check of both levels
+      better test and no record                             no pin of its level shows it, with a hand-made  (run R52) and the release run
+                                                            copy run through all twelve runs                (run R53)
+O5    The README was about 19,200 characters      low       The README keeps the design, the picture, the   the README
+      and opened with run history                           release and targets tables, the test command
+                                                            and a short open-items list; the history and
+                                                            the older releases' figures moved to the
+                                                            release notes
+====  ==========================================  ========  ==============================================  ================================
