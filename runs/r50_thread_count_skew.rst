@@ -47,17 +47,21 @@ final DEF, LEF abstract and timing views were byte for byte the first's.
 Its GDS differed only in the time stamps of the library and structure
 records (208 records of 5,037,639).
 
-The slice's tree at the flow's last stage is compared below at SS and FF,
-insertion, mean, earliest and skew inside the slice, in ps.
+The slice's tree after the tree stage and at the flow's last stage is
+compared below at SS and FF: insertion, mean, earliest and skew inside the
+slice, in ps. Run R47's working build kept only its insertion at SS after
+the tree stage, as R49's record gives it; its logs were overwritten when the
+build was laid out again.
 
-====================  ====================================  ====================================
-Corner                R49, RVT tree, 5 threads              R50, LVT tree, 5 threads (twice)
-====================  ====================================  ====================================
-SS, tree stage        265.0 / 249.7 / 239.3, skew 25.7      212.6 / 197.7 / 186.5, skew 26.1
-FF, tree stage        146.1 / 134.7 / 126.8, skew 19.3      126.3 / 116.2 / 105.9, skew 20.4
-SS, final             256.7 / 241.2 / 231.2, skew 25.5      205.6 / 191.3 / 179.4, skew 26.2
-FF, final             139.2 / 130.5 / 123.3, skew 15.9      123.7 / 113.1 / 101.1, skew 22.6
-====================  ====================================  ====================================
+==============  ==============  ==============================  ==============================
+Corner          R47, RVT, 8     R49, RVT, 5 threads             R50, LVT, 5 threads (twice)
+                threads
+==============  ==============  ==============================  ==============================
+SS, tree stage  212.6           265.0 / 249.7 / 239.3, 25.7     212.6 / 197.7 / 186.5, 26.1
+FF, tree stage  not kept        146.1 / 134.7 / 126.8, 19.3     126.3 / 116.2 / 105.9, 20.4
+SS, final       not kept        256.7 / 241.2 / 231.2, 25.5     205.6 / 191.3 / 179.4, 26.2
+FF, final       not kept        139.2 / 130.5 / 123.3, 15.9     123.7 / 113.1 / 101.1, 22.6
+==============  ==============  ==============================  ==============================
 
 .. code-block:: text
 
