@@ -95,6 +95,12 @@ R47    25c0c4c       egress_sched  signoff OPEN    +52.1   0      +8.8    0     
 R48    77b920e       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
 R49    cd5f658       sched_slice   release FAIL    +75.4   0      +13.8   0         0      4,331.4
 R49    cd5f658       egress_sched  release FAIL    +52.1   0      +8.8    0         0      961.0
+R50    c781ec9       sched_slice   sign-off PASS   +63.2   0      +13.4   0         0      4,311.7
+R50    c781ec9       egress_sched  sign-off, rec.  +42.4   0      +11.1   0         0      981.5
+R51    e9046e2       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
+R52    dc61a70       both          mutants         \-      \-     \-      \-        \-     \-
+R53    00f7425       sched_slice   release PASS    +63.2   0      +13.4   0         0      4,311.7
+R53    00f7425       egress_sched  release PASS    +42.4   0      +11.1   0         0      981.5
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -214,6 +220,17 @@ slice's listed die-area goal and that levels check.
 - R46: ``r46_release2_synthesis_outline.rst``
 - R47: ``r47_release2_layout_closure.rst``
 - R48: ``r48_release2_bench.rst``
-- R49: ``r49_release_signoff.rst``, with ``egress_sched_r2_final.png`` (the
-  release 2.0 top of the working build, laid out from the same RTL)
+- R49: ``r49_release_signoff.rst``; its picture of release 2.0 was replaced
+  by release 2.0.1's
+
+R50 to R53 are release 2.0.1. R50's top failed only its record check, on the
+cell area and wire length of the new layout, before ``--record``. R53's rows
+are the release run's.
+
+- R50: ``r50_thread_count_skew.rst``
+- R51: ``r51_proof_premises.rst``
+- R52: ``r52_release2_mutants.rst``
+- R53: ``r53_release_signoff.rst``, with ``sched_slice_r2-signoff-1.txt``,
+  ``egress_sched_r2-signoff-1.txt``, ``own-checks-r2-1.txt`` and
+  ``egress_sched_r2_final.png`` (the release 2.0.1 top of the release run)
 
