@@ -523,6 +523,31 @@ releases in one chip's timing. Software tells release 2.0 by
 ``BLOCK_INFO[23:20]`` = 1; rates, ``TIME_STEP`` and every register keep
 release 1.3.2's meaning.
 
+11.3 Release 2.0.1
+------------------
+
+Release 2.0.1 is release 2.0's RTL with a new layout of both levels, a full
+mask set, and the release to integrate. Its pins, outlines, pin tables,
+constraints, registers and neighbours' rules are release 2.0's. The items
+that differ are listed below.
+
+==============================  ============================  ============================
+Item                            Release 2.0                   Release 2.0.1
+==============================  ============================  ============================
+slice clock tree                RVT buffers                   LVT buffers
+slice insertion at SS           256.7 ps                      205.6 ps
+core-domain skew, SS / FF       108.5 / 70.6 ps (missed)      72.8 / 58.3 ps
+insertion to any flop, SS       404.7 ps                      352.2 ps
+top placed cells                7,530                         7,954
+sign-off with release bars      SIGNOFF FAIL                  SIGNOFF PASS
+==============================  ============================  ============================
+
+``make handoff`` collects release 2.0.1's views under ``build/handoff_r2/``
+as section 11.2 lists them, and ``BLOCK_INFO`` reads as in release 2.0, so
+software cannot tell the two apart. The models of release 2.0 must not be
+used with release 2.0.1's layout, since the slice's clock arrivals differ.
+Figures are from runs R50 and R53.
+
 12. Estimates and unchecked items
 =================================
 

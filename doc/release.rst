@@ -10,9 +10,11 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+2.0.1    00f7425   R53    SIGNOFF PASS at both levels with the release bars;
+                          re-grant bound proved (R45), own checks passed
 2.0      cd5f658   R49    SIGNOFF FAIL at both levels with the release bars, on
-                          the slice's listed die-area goal alone; flat skew
-                          missed; re-grant bound proved (R45)
+                          the slice's die-area goal alone, whose locked limit
+                          was then corrected; flat skew missed
 1.5      95498ef   R44    SIGNOFF PASS at both levels with the release bars (R43
                           at 066010a); re-grant limit missed (R40)
 1.4.1    066010a   R43    SIGNOFF PASS at both levels with the release bars;
@@ -35,6 +37,55 @@ pass it and miss the limit in the project's directed run (``make
 regrant-worst``, run R40), so none of them is signed off on that
 requirement. Their benches skip an interval whose answer the slice itself
 took late.
+
+Release 2.0.1
+=============
+
+Release 2.0.1 is release 2.0's RTL, laid out again with the slice's clock
+tree in LVT buffers. It is a full mask set, and the release that meets
+every target of the requirements, the re-grant limit among them.
+
+1. Sign-off
+-----------
+
+Run R53, ``make signoff`` run once from a fresh clone of commit 00f7425 with
+an empty build folder, gave SIGNOFF PASS with the release bars at both
+levels of release 2.0.1 (``sched_slice_r2`` and ``egress_sched_r2``), with
+the project's own checks passing 58 of 58, the ring spacing check passing
+in all twelve runs and stopping both bad ring masters, the proof passing
+and the same properties failing on release 1.3.1's rules. ``make handoff``
+then collected its views under ``build/handoff_r2/``. The figures are in
+the README's table and in ``runs/r53_release_signoff.rst``.
+
+2. What differs from release 2.0
+--------------------------------
+
+- The slice's clock tree is built in LVT buffers (BUFx4 to BUFx16f), not
+  RVT. The slice's insertion at SS falls from 256.7 to 205.6 ps, and the
+  flat core-domain skew from 108.5 to 72.8 ps at SS and from 70.6 to
+  58.3 ps at FF (run R50).
+- The top is laid out again against the new slice views: 7,954 placed
+  cells against 7,530, its setup repair taking most of the difference.
+- Every layout runs at the thread count that the level's settings give
+  (5 at both levels), so the working build and the release run lay out
+  the same database (run R50).
+- The limits hold the laid-out outlines as die-area goals (8,751 um2 for
+  the slice and 47,892 um2 for the top); the outlines are release 2.0's.
+- The release 2.0 bench asserts the queue manager's event rules for every
+  queue, and the project's own check asserts the ring spacing at each
+  slice (run R51). Neither changes the RTL.
+
+3. Known limitations
+--------------------
+
+- The ring spacing check stands outside the sign-off command's bench, which
+  may not reach inside the block, so the sign-off verdict does not include
+  it; ``make ci`` and ``make signoff`` run it.
+- Slice mutants 6, 9, 11 and 102 and top mutant 16 cannot be seen at the
+  level's pins; the arguments for 11 and 16 rest on the SRAM models (run
+  R52).
+- The top's spares are 3.11% of its placed cells.
+- Flat hold at FF is +11.1 ps, from the ring master into profile table B.
 
 Release 2.0
 ===========
@@ -84,14 +135,15 @@ the re-grant bound passed, with the same properties failing on release
 3. Known limitations
 --------------------
 
-- The slice's die area is above its locked ceiling, which keeps the release
-  from SIGNOFF PASS until the limit holds the solved outline.
-- The proof takes two pin rules as given that no testbench asserts: the
-  spacing of register requests at a slice and the queue manager's event
-  rules for the lone queue.
+- The slice's die area was above its locked ceiling, which took the plan's
+  core estimate for the die; the limit now holds the laid-out outline.
+- The proof took two pin rules as given that no testbench asserted: the
+  spacing of register slots at a slice and the queue manager's event rules.
+  Release 2.0.1's checks assert both (run R51).
 - The core-domain skew in flat timing is 108.5 ps at SS against 100 ps:
   the slice's clock tree of the release run came out about 50 ps later than
-  in run R47's layout, and the top's tree was not balanced again.
+  in run R47's layout, which had been laid out at another thread count.
+  Release 2.0.1 mends it.
 - Flat hold at FF is +8.8 ps, inside the top's PFC intake.
 - The top's spares are 3.29% of its placed cells, because the reach of 40 um
   along a die of 528 um needs 30 clusters.
@@ -619,31 +671,29 @@ Folder            Contents
 Open Items
 ==========
 
-The items below are open or weak. Three stand in ``tb/pending``: the die-area
-goal of release 2.0's slice (a row that the sign-off command reads, so
-release 2.0 is not signed off), the re-grant miss of releases 1.3.2, 1.4.1
-and 1.5 (row ``regrant-bound``) and the two rules that release 2.0's proof
-takes as given (row ``proof-assumptions``). The sign-off command does not
-read a row with a key of the project's own, so it passes releases 1.3.2,
-1.4.1 and 1.5 all the same.
+The items below are open or weak. One stands in ``tb/pending``: the
+re-grant miss of releases 1.3.2, 1.4.1 and 1.5 (row ``regrant-bound``). The
+sign-off command does not read a row with a key of the project's own, so it
+passes those releases all the same.
 
-- Release 2.0's slice needs 8,750.5 um2 at the required 52% starting
-  utilization and release 1.3's core height, against the locked ceiling of
-  8,300 um2, which takes the plan's core estimate of about 104 x 76.1 um for
-  the die (runs R46 and R49).
-- Release 2.0's proof takes as given that a register request slot reaches a
-  slice at least 12 cycles after its last response left it, and the queue
-  manager's event rules for the lone queue. The block testbench sees only
-  the block's pins and cannot assert the first; the queue-manager model
-  follows the second by construction. The bench asserts the handshake and
-  nonempty rules that the proof also takes (run R45).
+- The ring spacing that the re-grant proof takes as given (a slot reaches a
+  slice only while none is inside it, and 12 cycles or more after the last
+  one left) is asserted by the project's own check, ``make
+  r2-ring-spacing``, which binds a checker to every slice in the release's
+  top-level bench. The sign-off command's bench may not reach inside the
+  block, so its verdict does not include the check (run R51).
+- The bench's event-rule checks cannot see an answer lost in the last 512
+  cycles of a run, nor tell a non-empty answer after an empty one from a new
+  announcement (run R51).
 - The 13-cycle pattern of run R40 (a register access, no drops) was
   reproduced neither by the proof nor by the bench on release 1.3.1's
   rules; both fail that release within 10 cycles (runs R45 and R48).
-- Release 2.0's top has flat hold of +8.8 ps at FF, inside the PFC intake,
-  and its spares are 3.29% of its placed cells (run R49).
-- Release 2.0's slice keeps four surviving mutants (6, 9, 11 and 102), which
-  change nothing that the block's pins show, and its top one (16) (run R48).
+- Release 2.0.1's slice keeps four surviving mutants (6, 9, 11 and 102) and
+  its top one (16). None can be seen at the level's pins, and the arguments
+  for 11 and 16 rest on the SRAM models (run R52).
+- Release 2.0.1's top has flat hold of +11.1 ps at FF, from the ring master
+  into profile table B, and its spares are 3.11% of its placed cells (run
+  R50).
 
 - The re-grant requirement is missed in a worst case. A lone queue is
   granted again within 10 cycles in every run of the testbench, but when
@@ -782,3 +832,86 @@ read a row with a key of the project's own, so it passes releases 1.3.2,
   none has. The comparison of the slice's LEF abstract with release 1.0's was
   made once (run R21) and is not part of CI, which compares the placed
   slice's DEF with the table.
+
+Figures of Releases 1.3.2 to 2.0
+================================
+
+The table gives each target as the requirements or the specification state
+it, against its measured figure on release 1.3.2 at 850 MHz, on release
+1.4.1 at 1.0 GHz and on release 1.5 with eight queues per port, all from run
+R43 at commit 066010a unless another run is named (``runs/``); release
+1.5's mutants and coverage are from run R44 at commit 95498ef, which signed
+the part off again after its testbench reached three more mutants. Where the
+parts' limits differ, the 850 MHz limit comes first. Slow-corner figures are
+at SS, 0.63 V, 100 C and fast-corner figures at FF, both with 5% OCV.
+Workload power is at TT, on the testbench's workload run at each part's
+clock. Cell counts are given with the spare cells and, after a slash,
+without them. The re-grant limit is missed in every part (in bold): the
+sign-off command passes these releases because its bench measures only the
+intervals of its own runs (9 cycles at worst), while the project's directed
+run fails, so none of these releases is signed off on that requirement.
+
+====================================  ============================  ===========================  ===========================  ===========================  ===========================
+Target                                Limit                         1.3.2 at 850 MHz             1.4.1 at 1.0 GHz             1.5, 8 queues per port       2.0 at 850 MHz
+====================================  ============================  ===========================  ===========================  ===========================  ===========================
+grant rate of the block               3.4 G/s; 4.0 G/s              3.4014 G/s                   4.0 G/s                      3.4014 G/s                   3.4014 G/s
+re-grant of a lone queue              10 cycles                     9 (worst of 12 runs)         9 (worst of 12 runs)         9 (worst of 12 runs)         9 (worst of 12 runs)
+re-grant, directed worst case (R40)   10 cycles                     **34 (missed)**              **34 (missed)**              **30 (missed)**              7 (R48)
+re-grant bound, proved (R45)          10 cycles                     fails at 10 (11, 34 found)   not run                      not run                      10 (9 without a register
+                                                                                                                                                           access)
+pause stop                            12 cycles                     5                            5                            5                            5
+workload power, slice                 34.1 mW; 40.1 mW              17.70 mW                     20.42 mW                     16.28 mW                     16.72 mW
+workload power, block                 148.6 mW; 174.8 mW            78.33 mW                     90.53 mW                     72.68 mW                     74.40 mW
+cells as placed, block                about 99,000                  101,249 / 99,273             102,294 / 100,318            76,805 / 75,157              119,930 / 117,290
+SRAMs as placed, block                30                            30                           30                           30                           30
+slice cells                           about 22,000; 14,000 to       20,187 synthesized, 23,505   20,408 synthesized, 23,839   14,467 synthesized, 17,339   23,909 synthesized, 28,100
+                                      17,000 at 8 queues            / 23,055 placed              / 23,389 placed              / 16,979 placed              / 27,500 placed
+top cells of its own                  about 11,000 (requirements);  2,436 synthesized, 7,229 /   2,449 synthesized, 6,938 /   2,428 synthesized, 7,449 /   2,437 synthesized, 7,530 /
+                                      about 2,400 (specification,   7,053 placed                 6,762 placed                 7,241 placed                 7,290 placed
+                                      section 8.2, corrected plan)
+unique logic                          about 33,000                  22,623 synthesized           22,857 synthesized           16,895 synthesized           26,346 synthesized
+spare cells, slice / top              about 2% of placed cells      450 (1.95%) / 176 (2.50%)    450 (1.92%) / 176 (2.60%)    360 (2.12%) / 208 (2.87%)    600 (2.18%) / 240 (3.29%)
+register to a spare cluster           15 um slice, 40 um top        14.5 / 38.9 um               14.5 / 39.1 um               14.2 / 37.5 um               14.2 / 37.0 um
+cells added, removed, moved, resized  0 in the metal change         0, 0, 0, 0                   new base layers              new base layers              new base layers
+queues per port                       8 to 16                       16                           16                           8 (12 run once, R41)         16
+slice starting utilization            52%                           52.25%                       52.4%                        52.0%                        52.0%
+setup, slice (SS / FF)                0 ps                          +40.2 / +155.0 ps            +44.7 / +127.6 ps            +54.3 / +178.7 ps            +75.4 / +166.1 ps
+hold, slice (SS / FF)                 0 ps                          +36.7 / +13.9 ps             +35.7 / +12.4 ps             +42.0 / +13.1 ps             +35.9 / +13.8 ps
+setup, top (SS / FF)                  0 ps                          +55.3 / +267.2 ps            +22.1 / +202.3 ps            +78.5 / +294.0 ps            +52.1 / +245.1 ps
+hold, top (SS / FF)                   0 ps                          +49.4 / +18.6 ps             +43.3 / +9.1 ps              +51.9 / +15.1 ps             +45.7 / +8.8 ps
+flat setup across levels (SS / FF)    0 ps                          +55.6 / +267.8 ps            +11.0 / +197.0 ps            +54.1 / +304.1 ps            +55.2 / +264.7 ps
+flat hold across levels (SS / FF)     0 ps                          +36.7 / +13.9 ps             +35.7 / +9.1 ps              +43.4 / +13.1 ps             +35.9 / +8.8 ps
+flat hold, slice to slice (SS / FF)   0 ps                          +322.0 / +139.6 ps           +311.9 / +139.9 ps           +309.1 / +132.7 ps           +293.3 / +126.5 ps
+flat hold, slice to top (SS / FF)     0 ps                          +207.7 / +97.1 ps            +115.9 / +47.7 ps            +170.1 / +78.1 ps            +210.0 / +103.7 ps
+tap spread with OCV (SS / FF)         15 ps                         10.2 / 6.5 ps                10.2 / 6.5 ps                9.5 / 6.0 ps                 10.1 / 6.3 ps
+H-tree after the root (SS)            120 ps                        75.7 ps                      75.7 ps                      73.3 ps                      80.1 ps
+insertion to any flop or SRAM (SS)    595 ps                        376.7 ps                     388.5 ps                     327.2 ps                     404.7 ps
+core-domain skew with OCV (SS / FF)   100 ps                        83.9 / 58.1 ps               88.0 / 53.1 ps               79.4 / 54.6 ps               **108.5 (missed)** / 70.6 ps
+hold-fix cell area (slice / top)      10%                           3.97% / 6.13%                3.91% / 3.61%                4.75% / 3.54%                3.24% / 3.20%
+SLVT share (slice / top / block)      25%                           2.2% / 14.1% / 3.1%          6.4% / 16.0% / 7.0%          1.0% / 8.7% / 1.7%           1.4% / 13.4% / 2.2%
+static IR drop, VDD (slice + top)     3% (1% + 2%)                  0.29% + 0.70% = 0.99%        0.34% + 0.81% = 1.15%        0.29% + 0.93% = 1.21%        0.21% + 0.53% = 0.75%
+static IR drop, VSS (slice + top)     3% (1% + 2%)                  0.29% + 0.68% = 0.97%        0.33% + 0.78% = 1.11%        0.28% + 0.78% = 1.06%        0.21% + 0.53% = 0.75%
+die outline                           about 5:1, height at most     452.0 x 90.7 um (4.98:1)     452.0 x 90.7 um (4.98:1)     413.5 x 82.9 um (4.99:1)     527.9 x 90.7 um (5.82:1)
+                                      90.72 um
+slice die area                        7,226; 5,711 (1.5); 8,751     7,225.5 um2                  7,225.5 um2                  5,710.5 um2                  8,750.5 um2
+                                      (2.0) um2
+mutants caught (slice / top)          85% and 70%                   28/30, 19/20 / 29/30, 20/20  28/30, 19/20 / 29/30, 20/20  28/30, 19/20 / 29/30, 20/20  27/30, 19/20 / 29/30, 20/20
+coverage, lines and branches          90%                           98.1% and 97.2% (slice),     97.7% and 96.7% (slice),     98.1% and 97.2% (slice),     98.3% and 97.4% (slice),
+                                                                    98.3% and 97.8% (top)        98.1% and 97.5% (top)        98.3% and 97.8% (top)        98.4% and 97.9% (top)
+====================================  ============================  ===========================  ===========================  ===========================  ===========================
+
+The requirements estimate the top's own logic at about 11,000 cells and the
+unique logic at about 33,000. The top needs about 2,400 cells with every unit
+present, so the specification corrects its plan to that figure (section 8.2);
+no logic is added to reach an estimate. The clock figures are defined once in
+the design specification, section 7.3: the tap spread is taken from the
+H-tree tap report, insertion and skew from flat timing across both levels.
+The slice's starting utilization is its synthesized cells and SRAMs over the
+core that the floorplan holds. Workload power is the sign-off command's
+power check: each instance's Liberty power on the testbench's workload plus
+the specification's fixed SRAM estimates (design specification, section
+8.2). ``make power-breakdown`` splits it by unit, cell class and clock gate
+(runs R24 and R27). Spare cells are laid after the clock tree, so the
+starting utilization is that of the design without them (section 6.3).
+Release 1.3's own figures, beside release 1.2's, are in run R30, and the
+figures before and after the metal change in run R31.
