@@ -110,7 +110,8 @@ utilization), and the top's levels check, which fails while the slice's run
 does not pass. Without the release bars the slice gave SIGNOFF OPEN with
 that item alone open (run R47). The project's own checks passed 57 of 58
 in the release's copy: flat timing measured a core-domain skew of 108.5 ps
-at SS against 100 ps, which is listed in ``tb/pending`` (row ``skew-r2``).
+at SS against 100 ps, which was listed in ``tb/pending`` until release
+2.0.1 met it.
 The H-tree tap report passed at SS and FF, and the proof of
 the re-grant bound passed, with the same properties failing on release
 1.3.1's rules (run R45). The figures are in the README's table and in

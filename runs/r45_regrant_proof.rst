@@ -42,8 +42,8 @@ unchanged, nonempty is set exactly when the length is not zero, the queue
 manager's event rules for the lone queue, one register slot at a slice at a
 time and at least 12 cycles after its last response, and a core reset of two
 cycles with a constant slice number. The release 2.0 bench asserts the first
-two; the event rules and the request spacing are listed in ``tb/pending``
-(row ``proof-assumptions``).
+two; the event rules and the request spacing were listed in ``tb/pending``
+until release 2.0.1 asserted them (section 4, run R51).
 
 2. Release 2.0
 ==============
