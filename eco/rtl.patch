@@ -61,7 +61,7 @@
  
    logic                     retire_valid;
    logic [QUEUE_BITS-1:0]    retire_queue;
-@@ -273,6 +274,7 @@
+@@ -272,6 +273,7 @@
      .credit_ok    (credit_ok),
      .credit_count (credit_count),
      .grant_count  (grant_count),
@@ -69,7 +69,7 @@
      .grant_valid  (grant_valid),
      .grant_data   (grant_data)
    );
-@@ -296,6 +298,7 @@
+@@ -295,6 +297,7 @@
      .credit_count      (credit_count),
      .paused            (paused),
      .grant_count       (grant_count),
@@ -79,7 +79,7 @@
      .config_queue      (config_queue),
 --- a/rtl/top/ring_master.sv
 +++ b/rtl/top/ring_master.sv
-@@ -125,10 +125,10 @@
+@@ -135,10 +135,10 @@
    logic        staging_write;
    logic [31:0] staging_low;
  

@@ -23,11 +23,11 @@ module port_select
   input  logic [QUEUE_BITS-1:0]    retire_queue,
   input  logic [2:0]               retire_class,
   input  logic                     retire_turn_end,
-  input  logic                     retire_conforming,
+  input  logic                     retire_negative,
 
   input  logic                     refill_valid,
   input  logic [QUEUE_BITS-1:0]    refill_queue,
-  input  logic                     refill_conforming,
+  input  logic                     refill_negative,
 
   input  logic                     config_valid,
   input  logic [QUEUE_BITS-1:0]    config_queue,
@@ -63,15 +63,18 @@ module port_select
   end
 
   // ------------------------------------------------------ queue flags
+  // negative is the sign of the token count, taken from every grant update
+  // and every refill result that writes the count. The count is kept while
+  // shaping is off, so the flag is right whatever enable the update read.
   logic [QPP-1:0] head_valid;
-  logic [QPP-1:0] conforming;
+  logic [QPP-1:0] negative;
   logic [QPP-1:0] pending;
   logic [QPP-1:0] awaiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= '0;
-      conforming <= '1;
+      negative   <= '0;
       pending    <= '0;
       awaiting   <= '0;
     end else begin
@@ -92,20 +95,19 @@ module port_select
           awaiting[i] <= !retire_turn_end;
 
         if (retire_hit[i])
-          conforming[i] <= retire_conforming;
+          negative[i] <= retire_negative;
         else if (refill_hit[i])
-          conforming[i] <= refill_conforming;
-        else if (config_hit[i] && !config_shaper)
-          conforming[i] <= 1'b1;
+          negative[i] <= refill_negative;
       end
     end
   end
 
-  // Class copies have no reset because they follow the configuration
-  // memory, which keeps its contents through a core reset.
-  logic       class_write;
-  logic       class_clk;
-  logic [2:0] queue_class [QPP];
+  // Class and shaper enable copies have no reset because they follow the
+  // configuration memory, which keeps its contents through a core reset.
+  logic           class_write;
+  logic           class_clk;
+  logic [2:0]     queue_class [QPP];
+  logic [QPP-1:0] queue_shaper;
 
   assign class_write = config_valid && config_queue[6:4] == PORT;
 
@@ -118,10 +120,17 @@ module port_select
 
   always_ff @(posedge class_clk) begin
     for (int i = 0; i < QPP; i++) begin
-      if (config_hit[i])
-        queue_class[i] <= config_class;
+      if (config_hit[i]) begin
+        queue_class[i]  <= config_class;
+        queue_shaper[i] <= config_shaper;
+      end
     end
   end
+
+  // Shaper condition from the present enable
+  logic [QPP-1:0] conforming;
+
+  assign conforming = ~(queue_shaper & negative);
 
   // ------------------------------------------------------ DRR pointers
   logic       pointer_write;

@@ -37,8 +37,7 @@ module refill_scan
   output logic                     refill_valid,
   output logic [QUEUE_BITS-1:0]    refill_queue,
   output logic                     refill_write,
-  output logic [TOKEN_BITS-1:0]    refill_tokens,
-  output logic                     refill_conforming
+  output logic [TOKEN_BITS-1:0]    refill_tokens
 );
 
   localparam int VISITS    = QUEUES + IDLE_VISITS;
@@ -139,6 +138,12 @@ module refill_scan
   // Entry k holds the visit k + 1 ahead. The edge after each visit's data
   // cycle shifts the entries, and the response lands in entry 1 one cycle
   // later.
+  //
+  // A visit whose configuration word was not read since the core reset,
+  // such as each visit in the entries at the reset, is taken as shaped and
+  // not requested, so that it refills nothing. The first four visits come
+  // less than nine cycles after the release, too early to refill a shaped
+  // queue.
   logic [LOOKAHEAD-1:0] ahead_requested;
   logic [LOOKAHEAD-1:0] ahead_shaper;
   logic [15:0]          ahead_rate  [2];
@@ -147,10 +152,10 @@ module refill_scan
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_requested <= '0;
-      ahead_shaper    <= '0;
+      ahead_shaper    <= '1;
     end else if (!visit_next) begin
       ahead_requested <= {request, ahead_requested[LOOKAHEAD-1:1]};
-      ahead_shaper    <= {prefetched && prefetch_shaper, ahead_shaper[LOOKAHEAD-1:1]};
+      ahead_shaper    <= {!prefetched || prefetch_shaper, ahead_shaper[LOOKAHEAD-1:1]};
     end
   end
 
@@ -217,7 +222,6 @@ module refill_scan
       refill_tokens = {1'b0, current_burst};
     else
       refill_tokens = sum[TOKEN_BITS-1:0];
-    refill_conforming = !current_shaper || !refill_tokens[TOKEN_BITS-1];
   end
 
   // ------------------------------------------------------------ checks

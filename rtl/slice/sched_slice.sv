@@ -82,7 +82,6 @@ module sched_slice
   logic [QUEUE_BITS-1:0]    retire_queue;
   logic [2:0]               retire_class;
   logic                     retire_turn_end;
-  logic                     retire_conforming;
   logic [TOKEN_BITS-1:0]    retire_tokens;
 
   logic                     visit_next;
@@ -101,7 +100,6 @@ module sched_slice
   logic [QUEUE_BITS-1:0]    refill_queue;
   logic                     refill_write;
   logic [TOKEN_BITS-1:0]    refill_tokens;
-  logic                     refill_conforming;
 
   logic                     config_go;
   logic [QUEUE_BITS-1:0]    config_queue;
@@ -129,6 +127,9 @@ module sched_slice
   );
 
   // ----------------------------------------------------------- selection
+  // The queue flags take the sign of the token count from every update
+  // that writes it. A refill that keeps the count, because shaping was off
+  // when it read the queue's enable, leaves them alone.
   sel_tree u_sel_tree (
     .clk               (clk),
     .rst_n             (rst_n_stage1),
@@ -141,10 +142,10 @@ module sched_slice
     .retire_queue      (retire_queue),
     .retire_class      (retire_class),
     .retire_turn_end   (retire_turn_end),
-    .retire_conforming (retire_conforming),
-    .refill_valid      (refill_valid),
+    .retire_negative   (retire_tokens[TOKEN_BITS-1]),
+    .refill_valid      (refill_valid && refill_write),
     .refill_queue      (refill_queue),
-    .refill_conforming (refill_conforming),
+    .refill_negative   (refill_tokens[TOKEN_BITS-1]),
     .config_valid      (config_go && config_write),
     .config_queue      (config_queue),
     .config_class      (config_write_data[26:24]),
@@ -184,7 +185,6 @@ module sched_slice
     .retire_queue      (retire_queue),
     .retire_class      (retire_class),
     .retire_turn_end   (retire_turn_end),
-    .retire_conforming (retire_conforming),
     .retire_tokens     (retire_tokens),
     .visit_next        (visit_next),
     .visit_read        (visit_read),
@@ -239,8 +239,7 @@ module sched_slice
     .refill_valid      (refill_valid),
     .refill_queue      (refill_queue),
     .refill_write      (refill_write),
-    .refill_tokens     (refill_tokens),
-    .refill_conforming (refill_conforming)
+    .refill_tokens     (refill_tokens)
   );
 
   // --------------------------------------------------------------- pause

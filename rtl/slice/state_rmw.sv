@@ -25,7 +25,6 @@ module state_rmw
   output logic [QUEUE_BITS-1:0]    retire_queue,
   output logic [2:0]               retire_class,
   output logic                     retire_turn_end,
-  output logic                     retire_conforming,
   output logic [TOKEN_BITS-1:0]    retire_tokens,
 
   input  logic                     visit_next,
@@ -356,12 +355,11 @@ module state_rmw
       new_tokens = charged[TOKEN_BITS-1:0];
   end
 
-  assign retire_valid      = operand_valid;
-  assign retire_queue      = operand_queue;
-  assign retire_class      = operand_class;
-  assign retire_turn_end   = operand_turn_end;
-  assign retire_conforming = !operand_shaper || !new_tokens[TOKEN_BITS-1];
-  assign retire_tokens     = new_tokens;
+  assign retire_valid    = operand_valid;
+  assign retire_queue    = operand_queue;
+  assign retire_class    = operand_class;
+  assign retire_turn_end = operand_turn_end;
+  assign retire_tokens   = new_tokens;
 
   // ------------------------------------------------------- refill read
   logic [1:0]              visit_bank;

@@ -24,15 +24,18 @@ module profile_table
 );
 
   // ---------------------------------------------------------- reset staging
-  // Release one cycle after the pin, assertion together with it
+  // Release one cycle after the pin, assertion together with it.
+  // late_reset is high from the second cycle of a core reset on.
   logic rst_delay_n;
   logic reset_n;
+  logic late_reset;
 
   always_ff @(posedge clk) begin
     rst_delay_n <= rst_n;
   end
 
-  assign reset_n = rst_n && rst_delay_n;
+  assign reset_n    = rst_n && rst_delay_n;
+  assign late_reset = !rst_n && !rst_delay_n;
 
   // ---------------------------------------------------------- request register
   logic [1:0] request_valid_q;
@@ -63,13 +66,19 @@ module profile_table
 
   // ---------------------------------------------------------- register access slot
   // Register accesses wait for a cycle that carries no refill read.
+  //
+  // The first reset edge clears the refill reads, so an access that still
+  // waits is issued at the second edge, with the ring master's command that
+  // started it, and only then cleared. A profile write that has reached
+  // the other copy therefore reaches this one too. A core reset lasts at
+  // least 16 cycles, so the second edge always falls within it.
   logic access_pending;
   logic access_issue;
 
   assign access_issue = access_pending && !request_any;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (late_reset) begin
       access_pending <= 1'b0;
     end else if (access_start) begin
       access_pending <= 1'b1;

@@ -50,15 +50,18 @@ module ring_master
 );
 
   // ---------------------------------------------------------- reset staging
-  // Release one cycle after the pin, assertion together with it
+  // Release one cycle after the pin, assertion together with it.
+  // late_reset is high from the second cycle of a core reset on.
   logic rst_delay_n;
   logic reset_n;
+  logic late_reset;
 
   always_ff @(posedge clk) begin
     rst_delay_n <= rst_n;
   end
 
-  assign reset_n = rst_n && rst_delay_n;
+  assign reset_n    = rst_n && rst_delay_n;
+  assign late_reset = !rst_n && !rst_delay_n;
 
   // ---------------------------------------------------------- control
   typedef enum logic [1:0] {
@@ -77,6 +80,13 @@ module ring_master
   // ---------------------------------------------------------- command register
   // The request fields come from the fabric clock and are stable while
   // request_valid is high, so they are copied here once at accept.
+  //
+  // The command and the staged low word give a profile write its index,
+  // data and write flag until both table copies have issued it. A copy
+  // that still waits when a core reset arrives issues the write at the
+  // second reset edge (profile_table), so both are cleared from that edge
+  // on. A core reset lasts at least 16 cycles, and no transfer is accepted
+  // while a profile access waits.
   logic        command_clk;
   logic        command_write;
   logic [15:2] command_address;
@@ -84,13 +94,13 @@ module ring_master
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (accept || !reset_n),
+    .enable      (accept || late_reset),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    if (!reset_n) begin
+    if (late_reset) begin
       command_write   <= 1'b0;
       command_address <= '0;
       command_data    <= '0;
@@ -167,13 +177,13 @@ module ring_master
 
   clock_gate u_staging_gate (
     .clk         (clk),
-    .enable      (staging_write || !reset_n),
+    .enable      (staging_write || late_reset),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
 
   always_ff @(posedge staging_clk) begin
-    if (!reset_n) begin
+    if (late_reset) begin
       staging_low <= '0;
     end else begin
       staging_low <= command_data;
@@ -192,6 +202,9 @@ module ring_master
   assign profile_finished = !(profile_wait_a && !profile_done_a) && !(profile_wait_b && !profile_done_b);
 
   // ---------------------------------------------------------- sequencer
+  // response_data has no reset. The fabric half takes it on the response
+  // toggle, which can still be on its way when a core reset arrives, so the
+  // word is held until the next transfer is answered.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state               <= IDLE;
@@ -201,7 +214,6 @@ module ring_master
       profile_wait_a      <= 1'b0;
       profile_wait_b      <= 1'b0;
       response_valid      <= 1'b0;
-      response_data       <= '0;
     end else begin
       ring_out_valid      <= 1'b0;
       profile_read_start  <= 1'b0;
