@@ -19,7 +19,7 @@ Q8_TOP_CPUS   ?= 8-11
 Q8_MAKE        = $(MAKE) --no-print-directory -j1 -C $(Q8_TREE) CPUS=$(Q8_CPUS) TOP_CPUS=$(Q8_TOP_CPUS) \
                    REVISION=1 HANDOFF_BUILDS= HANDOFF_GRADES= HANDOFF=$(abspath $(BUILD))/handoff_q8
 
-.PHONY: regrant-worst bench-at-12 q8-pins q8-pin-tables q8-sources q8-synth q8-slice q8-top q8 q8-function q8-checks q8-handoff q8-demo
+.PHONY: regrant-worst regrant-resume register-wait bench-at-12 q8-pins q8-pin-tables q8-sources q8-synth q8-slice q8-top q8 q8-function q8-checks q8-handoff q8-demo
 
 # ---------------------------------------------------------------- pin tables
 # Generated from the 16-queue part's tables for the part's outline: the
@@ -41,19 +41,20 @@ $(Q8)/keys/tree: $(GRADE_COPIED) FORCE
 	$(call write_key,q8)
 
 # $(call part_tree,PART,TREE,PATCHES,FOLDER): the patched copy of a part,
-# with its pin tables, settings and failing cases in place, and its design
-# files naming the copy's sources
+# with its pin tables, settings and failing cases in place where it has its
+# own, and its design files naming the copy's sources
 define part_tree
 	rm -rf $(2) && mkdir -p $(2) $(4)/build
 	cp -p --parents $(GRADE_COPIED) $(2)
 	for patch in $(3); do patch -s -p1 -d $(2) < $$patch || exit 1; done
 	for level in sched_slice egress_sched; do \
-	  cp -p doc/$${level}_$(1)_pins.txt $(2)/doc/$${level}_pins.txt; \
+	  if [ -f doc/$${level}_$(1)_pins.txt ]; then \
+	    cp -p doc/$${level}_$(1)_pins.txt $(2)/doc/$${level}_pins.txt; fi; \
 	  if [ -f $(1)/$$level.settings.tcl ]; then \
 	    cat $(1)/$$level.settings.tcl >> $(2)/flow/$$level/settings.tcl; fi; \
 	done
 	if [ -f $(1)/die.tcl ]; then cat $(1)/die.tcl >> $(2)/flow/die.tcl; fi
-	cp -p tests/cases/$(1)/*.sed $(2)/tests/cases/
+	if [ -d tests/cases/$(1) ]; then cp -p tests/cases/$(1)/*.sed $(2)/tests/cases/; fi
 	ln -s ../build $(2)/build
 	sed -E 's#"(rtl|tb|tests)/#"$(2)/\1/#g' $(2)/design.json > $(4)/design.json
 	sed -E 's#"(rtl|tb|tests)/#"$(2)/\1/#g' $(2)/designs/sched_slice.json > $(4)/sched_slice.json
@@ -153,19 +154,55 @@ REGRANT_ONLY  ?= 850 1ghz q8 2.0
 REGRANT_PARTS := $(foreach part,$(REGRANT_ALL),$(if $(filter $(firstword $(subst :, ,$(part))),$(REGRANT_ONLY)),$(part)))
 REGRANT_TREES := $(foreach part,$(REGRANT_PARTS),$(word 2,$(subst :, ,$(part)))/patched)
 
-regrant-worst: THREADS = 3
-regrant-worst: CPUS    = 12-14
-regrant-worst: $(REGRANT_TREES)
-	rm -rf $(REGRANT) && mkdir -p $(REGRANT)
+# $(call part_runs,TOP,BENCH,OUT,PLUSARGS,LINES): the bench TOP of file BENCH
+# once on each part of REGRANT_PARTS, each part's figures being the log
+# lines that match LINES; fails unless every part passes
+define part_runs
+	rm -rf $(3) && mkdir -p $(3)
 	status=0; for part in $(REGRANT_PARTS); do \
 	    name=$${part%%:*}; rest=$${part#*:}; tree=$${rest%%:*}; rest=$${rest#*:}; period=$${rest%%:*}; rules=$${rest##*:}; \
 	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$tree/design.json \
-	        | sed "s|^$$tree/||; s|^|$$tree/|" > $(REGRANT)/$$name.f; \
+	        | sed "s|^$$tree/||; s|^|$$tree/|" > $(3)/$$name.f; \
 	    printf '%s\n' rtl/models/*.sv $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
 	        $$tree/tb/sched_model.sv $$tree/tb/ahb_master.sv $$tree/tb/queue_manager.sv $$tree/tb/port_logic.sv \
-	        tests/regrant_worst_tb.sv >> $(REGRANT)/$$name.f; \
-	    $(call simulation,regrant_worst_tb,$(REGRANT)/$$name.f,$(REGRANT)/$$name.log,,+period_ns=$$period +rules=$$rules) || true; \
-	    echo "$$name at $$period ns: $$(tail -n 1 $(REGRANT)/$$name.log)"; \
-	    grep -h "drops of each rival\|^FIGURE\|^ERROR" $(REGRANT)/$$name.log | sed 's/^/  /'; \
-	    test "$$(tail -n 1 $(REGRANT)/$$name.log)" = "BENCH PASS" || status=1; \
+	        $(2) >> $(3)/$$name.f; \
+	    $(call simulation,$(1),$(3)/$$name.f,$(3)/$$name.log,,+period_ns=$$period +rules=$$rules $(4)) || true; \
+	    echo "$$name at $$period ns: $$(tail -n 1 $(3)/$$name.log)"; \
+	    grep -h "$(5)" $(3)/$$name.log | sed 's/^/  /'; \
+	    test "$$(tail -n 1 $(3)/$$name.log)" = "BENCH PASS" || status=1; \
 	done; exit $$status
+endef
+
+regrant-worst: THREADS = 3
+regrant-worst: CPUS    = 12-14
+regrant-worst: $(REGRANT_TREES)
+	$(call part_runs,regrant_worst_tb,tests/regrant_worst_tb.sv,$(REGRANT),,drops of each rival\|^FIGURE\|^ERROR)
+
+# ---------------------------------------------------------------- re-grant with resumes
+# The same parts as regrant-worst. Each rival win is dropped by a pause of
+# its offered class, and a link resume frees its classes again without
+# losing its candidate, so the drops go on as long as the events do. Three
+# rivals of the lone queue's bank hold it until the idle refill visits of
+# the sweep, and with a fourth rival of the other bank the run holds it for
+# RESUME_HOLD cycles. It fails while a lone queue waits more than 10 cycles.
+RESUME      := $(BUILD)/regrant_resume
+RESUME_HOLD ?= 1000
+
+regrant-resume: THREADS = 3
+regrant-resume: CPUS    = 12-14
+regrant-resume: $(REGRANT_TREES)
+	$(call part_runs,regrant_resume_tb,tests/regrant_resume_tb.sv,$(RESUME),+hold=$(RESUME_HOLD),rivals\|plan:\|differs\|^FIGURE\|^ERROR)
+
+# ---------------------------------------------------------------- register waits
+# Every kind of register transfer, timed in hclk cycles with every queue of
+# every slice shaped, on the same parts as regrant-worst. The profile
+# accesses must take exactly the length that the refill's busy cycles of
+# the profile tables give, both at every phase and placed where they wait
+# longest. REGISTER_OFFSET sets the phase of hclk against clk.
+WAITS           := $(BUILD)/register_wait
+REGISTER_OFFSET ?= 0.37
+
+register-wait: THREADS = 3
+register-wait: CPUS    = 12-14
+register-wait: $(REGRANT_TREES)
+	$(call part_runs,register_wait_tb,tests/register_wait_tb.sv,$(WAITS),+hclk_offset_ns=$(REGISTER_OFFSET),transfers$(comma)\|placed at\|^FIGURE\|^ERROR)
