@@ -9,8 +9,7 @@ BUILD   := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff release-runs proofs release-layouts release-1.3-layouts release-1.3-checks release-1.3.1-signoff
-.PHONY: release-1.3.1-layouts release-1.3.1-checks release-1.4-signoff release-1.5-signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
+.PHONY: all ci signoff release-runs proofs release-layouts release-1.4.2-signoff release-1.5.1-signoff handoff function sched_slice-pins pins-demo slice synth floorplan power scan place cts groute route eco final gds picture abstract equivalence check check-demo early top-early clean-slice FORCE
 
 all: slice
 
@@ -19,13 +18,13 @@ all: slice
 # check's own failing case, equivalence with the RTL, the early sign-off run
 # of each level, the pins of both levels against their committed tables, the
 # floorplan's stop on each bad table, the comparison's failing case, and the
-# lock, design and bench checks of releases 1.3.1, 1.4, 1.5 and 2.0 on
+# lock, design and bench checks of releases 1.3.3, 1.4.2, 1.5.1 and 2.0.2 on
 # their patched copies, the 1.4 bench's stop on the 850 MHz reset step, the
 # 1.5 bench's stop on the 272-cycle rate unit, the pins of releases 1.5
 # and 2.0 against their own tables with the floorplans' stops on bad tables,
 # and release 2.0's ring spacing check with its stops on bad ring masters.
 ci: function check check-demo equivalence early top-early sched_slice-pins pins-demo egress_sched-pins egress_sched-pins-demo \
-    eco-function grade-function grade-demo q8-function q8-demo q8-pins r2-function r2-pins r2-ring-spacing r2-ring-spacing-demo
+    r13-function grade-function grade-demo q8-function q8-demo q8-pins r2-function r2-pins r2-ring-spacing r2-ring-spacing-demo
 
 # ---------------------------------------------------------------- sources
 PACKAGE      := rtl/sched_pkg.sv
@@ -225,19 +224,19 @@ pins-demo: $(SLICE)/synth/sched_slice.v
 # ---------------------------------------------------------------- sign-off
 # Every release from a clean checkout to GDS, each level with the release
 # bars, under which nothing may be open, then the tap report and the
-# project's own checks of each release. The 850 MHz part is release 1.3's
-# layout and its metal change, signed off as release 1.3.2 with the die
-# ports against virtual clocks; the change is checked against its base
-# layers. Release 1.4.1, the speed grade, is laid out beside release 1.3,
-# and release 1.5, the eight-queue part, and release 2.0.1 beside the metal
-# change. The own checks of one release run beside the sign-off runs of the
+# project's own checks of each release: release 1.3.3 at 850 MHz, release
+# 1.4.2, the speed grade, release 1.5.1, the eight-queue part, and release
+# 2.0.2. The own checks of one release run beside the sign-off runs of the
 # next. The slice comes first at each release, because the top's levels
 # check reads the slice's run. The proof of the re-grant bound runs beside
-# all of it, on cores of its own. Release 2.0.1's verdict with the release
-# bars ends the run, after every other check.
+# all of it, on cores of its own. Release 2.0.2's verdict with the release
+# bars ends the run, after every other check. RELEASE_FLAGS="--release
+# --record" also renews the recorded figures after a change that moves them.
+RELEASE_FLAGS ?= --release
+
 signoff:
 	$(MAKE) --no-print-directory -j2 release-runs proofs
-	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0.1 is not signed off with the release bars"; exit 1; }
+	@test "$$(cat $(R2_VERDICT))" = 0 || { echo "release 2.0.2 is not signed off with the release bars"; exit 1; }
 
 # The proof of the re-grant rules, then the same properties on release 1.3.1's
 # rules, which must fail
@@ -246,43 +245,23 @@ proofs:
 	$(MAKE) --no-print-directory proof-old
 
 release-runs: release-layouts
-	signoff run signoff/sched_slice.toml --release
-	signoff run signoff/egress_sched.toml --release
-	$(MAKE) --no-print-directory -j2 release-1.3-checks release-1.3.1-signoff
-	$(MAKE) --no-print-directory -j2 release-1.3.1-checks release-1.4-signoff
-	$(MAKE) --no-print-directory -j2 grade-checks release-1.5-signoff
-	$(MAKE) --no-print-directory -j2 q8-checks release-2.0.1-signoff
+	$(MAKE) --no-print-directory -j1 release-1.3.3-signoff
+	$(MAKE) --no-print-directory -j2 r13-checks release-1.4.2-signoff
+	$(MAKE) --no-print-directory -j2 grade-checks release-1.5.1-signoff
+	$(MAKE) --no-print-directory -j2 q8-checks release-2.0.2-signoff
 	$(MAKE) --no-print-directory -j1 r2-checks r2-ring-spacing r2-ring-spacing-demo
 
 release-layouts:
-	$(MAKE) --no-print-directory -j2 release-1.3-layouts grade
-	$(MAKE) --no-print-directory -j3 release-1.3.1-layouts q8 r2 Q8_CPUS=12-14 Q8_TOP_CPUS=12-14 R2_CPUS=6-10
+	$(MAKE) --no-print-directory -j2 r13 grade
+	$(MAKE) --no-print-directory -j2 q8 r2 Q8_CPUS=0-5 Q8_TOP_CPUS=0-3 R2_CPUS=6-10
 
-release-1.3-layouts:
-	$(MAKE) --no-print-directory -j1 slice
-	$(MAKE) --no-print-directory -j1 egress_sched-gds
+release-1.4.2-signoff:
+	signoff run signoff/sched_slice_1ghz.toml $(RELEASE_FLAGS) --out $(GRADE_SIGNOFF)/sched_slice
+	signoff run signoff/egress_sched_1ghz.toml $(RELEASE_FLAGS) --out $(GRADE_SIGNOFF)/egress_sched
 
-release-1.3.1-layouts:
-	$(MAKE) --no-print-directory -j1 eco eco-synth
-
-release-1.3-checks:
-	$(MAKE) --no-print-directory -j1 egress_sched-taps own-checks power-breakdown
-
-release-1.3.1-signoff:
-	signoff run signoff/sched_slice_eco.toml --release
-	signoff run signoff/egress_sched_eco.toml --release
-
-release-1.3.1-checks:
-	$(MAKE) --no-print-directory -j1 eco-taps
-	$(MAKE) --no-print-directory -j1 own-checks power-breakdown CHECK_VARIANT=_eco
-
-release-1.4-signoff:
-	signoff run signoff/sched_slice_1ghz.toml --release --out $(GRADE_SIGNOFF)/sched_slice
-	signoff run signoff/egress_sched_1ghz.toml --release --out $(GRADE_SIGNOFF)/egress_sched
-
-release-1.5-signoff:
-	signoff run signoff/sched_slice_q8.toml --release --out $(Q8_SIGNOFF)/sched_slice
-	signoff run signoff/egress_sched_q8.toml --release --out $(Q8_SIGNOFF)/egress_sched
+release-1.5.1-signoff:
+	signoff run signoff/sched_slice_q8.toml $(RELEASE_FLAGS) --out $(Q8_SIGNOFF)/sched_slice
+	signoff run signoff/egress_sched_q8.toml $(RELEASE_FLAGS) --out $(Q8_SIGNOFF)/egress_sched
 
 include flow/handoff.mk
 
@@ -311,6 +290,9 @@ include flow/q8.mk
 
 # ---------------------------------------------------------------- release 2.0
 include flow/r2.mk
+
+# ---------------------------------------------------------------- release 1.3.3
+include flow/r13.mk
 
 # ---------------------------------------------------------------- re-grant proof
 -include proof/proof.mk

@@ -5,7 +5,10 @@
 # The RTL and testbench changes stand as patches under eco/, applied to a
 # copy, so that the frozen sources still rebuild release 1.3. The layout
 # change is a script on each level's routed 1.3 database. The patched copy
-# is synthesized for the equivalence proof of the changed netlists.
+# is synthesized for the equivalence proof of the changed netlists. The
+# layout change built releases 1.3.1 and 1.3.2 on release 1.3's layouts,
+# and runs as such at commit 906129c. Later releases are laid out anew
+# (r13.mk), so make signoff and make ci run only the patched copy here.
 ECO          := $(BUILD)/eco
 ECO_SRC      := $(ECO)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))

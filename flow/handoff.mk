@@ -2,14 +2,14 @@
 # handoff.mk : block views and the hand-off collection
 # ==============================================================================
 
-# The hand-off is release 1.3.1, the metal change of release 1.3. This file
-# is read before the top's stages, so its prerequisites name the folders of
-# the change here and not through the variables of its stages. The views
-# keep their key in their own folder.
-BLOCK        := $(BUILD)/egress_sched_eco
+# Each release's copy collects its own hand-off from its own layouts. This
+# file is read before the top's stages, so its prerequisites name the
+# folders here and not through the variables of its stages. The views keep
+# their key in their own folder.
+BLOCK        ?= $(BUILD)/egress_sched
 BLOCK_VIEWS  := $(BLOCK)/views
 BLOCK_FINAL  := $(BLOCK)/final/egress_sched
-SLICE_DONE   := $(BUILD)/sched_slice_eco
+SLICE_DONE   ?= $(BUILD)/sched_slice
 SLICE_FINAL  := $(SLICE_DONE)/final/sched_slice
 SLICE_MODELS := $(foreach corner,slow typical fast,$(SLICE_DONE)/views/sched_slice_$(corner).lib)
 PIN_TABLES   := doc/egress_sched_pins.txt doc/sched_slice_pins.txt
@@ -58,11 +58,16 @@ $(BLOCK_VIEWS)/egress_sched.lef: $(BLOCK_VIEWS)/keys/abstract $(BLOCK_FINAL).odb
 # tables that the queue-manager and port-logic teams build to. The final
 # layouts of both levels must have their pins exactly where the committed
 # tables put them.
-HANDOFF_BUILDS ?= eco eco-taps
-HANDOFF_GRADES ?= grade-handoff q8-handoff r2-handoff
+# The project's own handoff asks each release's copy for its collection,
+# and a copy collects when it is given no releases of its own.
+HANDOFF_BUILDS ?=
+HANDOFF_GRADES ?= r13-handoff grade-handoff q8-handoff r2-handoff
 HANDOFF_SDC    ?= constraints/*.sdc
 
-handoff: $(HANDOFF_BUILDS) egress_sched-views $(HANDOFF_GRADES)
+ifneq ($(strip $(HANDOFF_GRADES)),)
+handoff: $(HANDOFF_GRADES)
+else
+handoff: $(HANDOFF_BUILDS) egress_sched-views
 	python3 flow/egress_sched/check_floorplan.py --pin-order doc/egress_sched_pins.txt $(BLOCK_FINAL).def
 	python3 flow/egress_sched/check_floorplan.py --pin-order doc/sched_slice_pins.txt $(SLICE_FINAL).def
 	rm -rf $(HANDOFF)
@@ -75,3 +80,4 @@ handoff: $(HANDOFF_BUILDS) egress_sched-views $(HANDOFF_GRADES)
 	cp -r $(HANDOFF_SDC) $(HANDOFF)/sdc/
 	cp $(BLOCK)/reports/taps.rpt $(PIN_TABLES) $(HANDOFF)/reports/
 	find $(HANDOFF) -type f | sort
+endif

@@ -6,9 +6,9 @@
 # rules of r2/. A copy of the project takes the patches of eco/ and then
 # those of r2/, the release's pin tables in place of the 16-queue ones, and
 # its outline and layout settings after each level's own. The copy's flow
-# builds its levels under its own build folder beside the copy. Release
-# 2.0.1 is the same RTL laid out with the slice's clock tree in LVT buffers,
-# and the layouts here are 2.0.1's.
+# builds its levels under its own build folder beside the copy. The layouts
+# here are release 2.0.2's, with the slice's clock tree in LVT buffers as in
+# release 2.0.1.
 R2            := $(BUILD)/r2
 R2_TREE       := $(R2)/tree
 R2_BUILD      := $(R2)/build
@@ -26,7 +26,7 @@ R2_MAKE        = $(MAKE) --no-print-directory -j1 -C $(R2_TREE) CPUS=$(R2_CPUS) 
 
 .PHONY: r2-pin-tables r2-sources r2-synth r2-slice r2-top r2 r2-function r2-pins r2-checks r2-handoff
 .PHONY: r2-ring-spacing r2-ring-spacing-demo
-.PHONY: release-2.0.1-signoff
+.PHONY: release-2.0.2-signoff
 
 # ---------------------------------------------------------------- pin tables
 # Generated from the 16-queue part's tables for the release's slice, which
@@ -124,11 +124,11 @@ r2-handoff: r2
 # Both levels with the release bars, the slice first, because the top's
 # levels check reads the slice's run. The top runs even when the slice
 # fails, and the verdict is kept for the end of make signoff.
-R2_VERDICT := $(R2_SIGNOFF)/release-2.0.1.status
+R2_VERDICT := $(R2_SIGNOFF)/release-2.0.2.status
 
-release-2.0.1-signoff:
+release-2.0.2-signoff:
 	mkdir -p $(R2_SIGNOFF)
 	status=0; \
-	signoff run signoff/sched_slice_r2.toml --release --out $(R2_SIGNOFF)/sched_slice || status=1; \
-	signoff run signoff/egress_sched_r2.toml --release --out $(R2_SIGNOFF)/egress_sched || status=1; \
+	signoff run signoff/sched_slice_r2.toml $(RELEASE_FLAGS) --out $(R2_SIGNOFF)/sched_slice || status=1; \
+	signoff run signoff/egress_sched_r2.toml $(RELEASE_FLAGS) --out $(R2_SIGNOFF)/egress_sched || status=1; \
 	echo $$status > $(R2_VERDICT)
