@@ -58,9 +58,9 @@ set_false_path -hold -from $fabric_reset -to $fabric_reset_sync
 set_max_delay  $crossing_bound -ignore_clock_latency -from $request_words -to $command_words
 set_false_path -hold -from $request_words -to $command_words
 
-# Response data is held in the ring master until the next transfer. The slave
-# loads it into ahb_hrdata only on the edge of the synchronized response
-# toggle.
+# Response data has no reset and is held in the ring master until the next
+# transfer is answered, also through a core reset. The slave loads it into
+# ahb_hrdata only on the edge of the synchronized response toggle.
 set_max_delay  $crossing_bound -ignore_clock_latency -from $response_words -to $read_data
 set_false_path -hold -from $response_words -to $read_data
 

@@ -60,7 +60,7 @@ reason = "request words are loaded on hclk with the request toggle and held unti
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_master.response_data"]
-reason = "response data is held in the ring master until the next transfer, and the fabric loads it into ahb_hrdata only on the edge of the synchronized response toggle"
+reason = "response data has no reset and is held in the ring master until the next transfer is answered, also through a core reset, and the fabric loads it into ahb_hrdata only on the edge of the synchronized response toggle"
 
 [[crossing]]
 scheme = "static"
