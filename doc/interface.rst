@@ -3,13 +3,16 @@ Egress Scheduler Interface Specification
 ==========================================
 
 The egress scheduler ``egress_sched`` issues one grant per cycle for each of
-its four slices, at 850 MHz in releases 1.0 to 1.3.2 and at 1.0 GHz in
-releases 1.4 and 1.4.1, the speed grade. Each slice (``sched_slice``) serves
+its four slices, at 850 MHz in releases 1.0 to 1.3.3 and at 1.0 GHz in
+releases 1.4 to 1.4.2, the speed grade. Each slice (``sched_slice``) serves
 eight 100G ports of 16 queues each, or of 8 queues each in release 1.5, the
 eight-queue part. Release 2.0 is the 850 MHz part at 16 queues per port with
 the selection rules that bound the re-grant interval in every case
 (sections 3.3, 5.2, 5.5 and 5.6); where a section does not name it, it
-behaves as release 1.3.1. This document gives everything that is seen at the
+behaves as release 1.3.1. A release named by two numbers, such as 1.5,
+includes its later releases (1.5.1). Releases 1.3.3, 1.4.2, 1.5.1 and 2.0.2
+mend three defects by which the releases before them broke the rules of
+sections 5.1, 6.2 and 9.1 (release notes). This document gives everything that is seen at the
 block's pins and registers: fields, protocols, cycle latencies, reset
 behaviour, the register map and the outcome wherever two requests meet on one
 queue, entry, memory or port. The sizing parameter ``QUEUES_PER_PORT`` is
@@ -110,8 +113,9 @@ its configuration register (section 6.3). Software reads ``QPP`` from
 ``BLOCK_INFO[7:0]``.
 
 Where ``QPP`` is below 16, a ``queue_in_port`` at or above ``QPP`` names no
-queue. A head event that names one is accepted in the cycle that it is
-offered, whatever the state of its bank, and has no effect. A
+queue. A head event that names one is transferred like any other
+(section 3.1), passes the event buffer in turn without waiting for its bank
+(section 5.6), and has no effect. A
 ``QUEUE_CONFIG`` access to one reads zero, ignores a write, answers OKAY and
 withholds no port (section 6.3).
 
@@ -180,9 +184,10 @@ Bits       Field     Meaning
 
 Head events use a valid and ready handshake. An event is transferred at a
 rising edge at which both ``qm_evt_valid`` and ``qm_evt_ready`` are high.
-``qm_evt_ready`` is driven from a register and can be low in any cycle. In
-release 2.0 it is high in every cycle from cycle 1 after a core reset
-(section 9.1), because no event waits (section 5.6). The
+``qm_evt_ready`` is driven from a register and can be low in any cycle. Up
+to release 1.5 it is low in every cycle in which the slice's event buffer
+holds two events (section 5.6). In release 2.0 it is high in every cycle
+from cycle 1 after a core reset (section 9.1), because no event waits. The
 queue manager must keep ``qm_evt_data`` stable while ``qm_evt_valid`` is high
 and the event has not been transferred.
 
@@ -240,11 +245,16 @@ after its own last grant, starts a fresh deadline later than *g + 10*. In run
 R17 the interval stayed within the limit with seven ports coming back
 together after long or short credit stalls.
 
-Up to release 1.5 the count can exceed the limit. A winner that the grant
-stage drops keeps its deadline and age, so it can rank ahead of the queue
-again, and each refill slot and register access can withhold a cycle more
-than once in one interval: run R40 measured 34 cycles with drops, 11 without
-and 13 with a register access. Release 2.0 changes the rules of sections 5.2,
+Up to release 1.5 the interval has no bound. A winner that the grant stage
+drops keeps its deadline and age, so it ranks ahead of the queue again, and
+a link resume frees the classes that its drops paused without ending its
+offer. Four rival ports whose wins are dropped by PFC pauses, each with a
+link resume after seven drops, hold the queue for as long as such events
+arrive: 1,008 cycles for a stream of 1,000 cycles (run R54). Three rivals of
+the queue's configuration bank hold it until the idle visits of the refill
+sweep, 272 cycles at 16 queues per port and 144 at 8. Without resumes the
+interval reached 34 cycles, 11 without drops and 13 with a register access
+(run R40). Release 2.0 changes the rules of sections 5.2,
 5.5 and 5.6 so that the bound holds in every case, as derived below in
 selection cycles. The queue Q wins the selection in cycle *w*, is granted at
 the pins in *w + 2*, is answered in *w + 3* and offers again in *w + 7*, so
@@ -392,7 +402,7 @@ visits each queue once in every sweep of ``2 * (8 * QPP + 8)`` cycles (272 at
 After a core reset every token count is zero. Over any run of *N* sweeps a
 backlogged queue is granted between ``N * rate - burst - 4095`` and
 ``N * rate + burst + 4095`` units, provided the rate is below its share of the
-port and the slice.
+port and the slice and the burst is at least the rate.
 
 The rate is counted per sweep and not per second, so its unit follows the
 core clock. The units of each part are listed below. Software works out the
@@ -403,10 +413,10 @@ on the clock.
 ================  ========  ====  ==========  ========  =============  ==================
 Release           Clock     QPP   Sweep       Sweep     One rate unit  Field for 10 Gb/s
 ================  ========  ====  ==========  ========  =============  ==================
-1.0 to 1.3.2      850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
-1.4, 1.4.1        1.0 GHz   16    272 cycles  272.0 ns  117.6 Mb/s     85
-1.5               850 MHz   8     144 cycles  169.4 ns  188.9 Mb/s     53
-2.0               850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
+1.0 to 1.3.3      850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
+1.4 to 1.4.2      1.0 GHz   16    272 cycles  272.0 ns  117.6 Mb/s     85
+1.5, 1.5.1        850 MHz   8     144 cycles  169.4 ns  188.9 Mb/s     53
+2.0 to 2.0.2      850 MHz   16    272 cycles  320.0 ns  100.0 Mb/s     100
 ================  ========  ====  ==========  ========  =============  ==================
 
 A refill that is late by *d* cycles against its nominal cycle widens the
@@ -439,10 +449,14 @@ except the first four idle ones, which read nothing.
 A visit in cycle *v* refills its queue when the queue has been granted since
 the core reset at the pins in cycle *v* or earlier and, for a shaped queue,
 also in cycle *v - 9* or earlier. The refill result takes effect in cycle
-*v + 2*, and the queue's conforming state follows from cycle *v + 3*. A
-grant's charge takes effect in the cycle of the grant at the pins, and the
-conforming state follows from the next cycle. The two apply in the order of
-these cycles, which never coincide for one queue.
+*v + 2*, and the sign of the count that condition 2 of section 5.1 reads
+follows from cycle *v + 3*. A grant's charge takes effect in the cycle of
+the grant at the pins, and the sign follows from the next cycle. The two
+apply in the order of these cycles, which never coincide for one queue.
+Condition 2 reads the present shaper enable, so a ``QUEUE_CONFIG`` write
+that clears an enable makes the queue conforming from the cycle of its
+answer, whatever grant or refill read the old enable, and one that sets it
+again holds the queue back while its count is negative.
 
 The refill passes over a queue whose deficit and token count have not been
 written since the core reset. The first grant of a queue writes both.
@@ -461,9 +475,7 @@ count that was read. A visit in cycle *v* then refills its queue when the
 queue has been granted since the core reset at the pins in its read cycle or
 earlier: surely when by *v - 11*, never when after *v - 9*. A refill result
 and a grant charge of one queue can fall in the same cycle; the charge is
-applied first. A ``QUEUE_CONFIG`` write that clears a shaper enable makes
-the queue conforming from the cycle of its answer, whatever grant or refill
-read the old enable.
+applied first.
 
 5.6 Selection timing
 --------------------
@@ -488,16 +500,28 @@ PFC event in cycle *x*                          paused bits set or cleared from 
 A grant's update retires in its own pin cycle, so a grant that ends its turn
 holds its group in flight for that cycle alone.
 
-A head event reaches the selection in the cycle after its transfer unless it
-has to wait. A non-empty event waits while its state bank (``port[1:0]``)
-holds an earlier head-length write that cannot be written in that cycle. The
-held write cannot be written while the bank writes a grant update (a grant of
-one of the bank's ports at the pins in that cycle) or a refill result that is
-waiting. A waiting refill result is written in the first cycle without a grant
-update of its bank, and a grant update of the same queue replaces it. A held
-head-length write of the same queue as the bank's write goes with that write.
-The waiting event's effects then move by the same number of cycles, and
-``qm_evt_ready`` falls when two events wait.
+The table gives the effects of an event that reaches the selection in the
+cycle after its transfer. An event that reaches it *r* cycles later has each
+of its effects *r* cycles later.
+
+Up to release 1.5 the events pass a two-entry buffer in the order of their
+transfer, and an event behind a waiting event waits too, whatever its bank
+or kind. The event at the head of the buffer reaches the selection in the
+first cycle in which it may. An empty event and an event for a missing queue
+(section 2.1) may in any cycle. A non-empty event may only in a cycle in
+which its state bank (``port[1:0]``) holds no head-length write, or in which
+the held write is written with no grant update and no refill result in that
+bank. It waits while the held write goes with a write of its own queue.
+
+The head length of a non-empty event is held from the cycle after the event
+reaches the selection. It is written in the first cycle in which its bank
+writes no grant update (a grant of one of the bank's ports at the pins in
+that cycle) and holds no refill result, or together with the bank's write
+when that write is for the same queue. Only the refill result of a queue
+with shaping enabled uses the write port. It is held from the cycle after
+its result cycle and written in the first cycle without a grant update of
+its bank, and a grant update of the same queue replaces it.
+``qm_evt_ready`` is low in every cycle in which the buffer holds two events.
 
 In release 2.0 no event waits. Each queue's head length is held in
 flip-flops beside its head valid bit and travels with the selection, so an
@@ -526,8 +550,30 @@ core answers. An ERROR response takes two cycles as AHB-Lite requires.
 ``ahb_hrdata`` is zero except in the cycle that completes a read with OKAY.
 Only one transfer is in progress at a time.
 
+The longest data phase of each kind of transfer, in ``hclk`` cycles at the
+rated clocks with every queue shaped, is listed below (run R54). A data
+phase of one cycle has no wait state. A profile access waits for a cycle
+that the refill reads leave free in its profile table copy (a
+``PROFILE_HIGH`` write in both), and with every queue of a copy's two slices
+shaped and granted, the reads leave it free only in the idle visits of each
+sweep (section 5.5). The figures take each synchronizer as resolving in its
+first cycle. One that resolves a cycle late adds one cycle for each of the
+two crossings of a transfer.
+
+===========================================  ============  ============  ==========  ============
+Transfer                                     1.3 to 1.3.3  1.4 to 1.4.2  1.5, 1.5.1  2.0 to 2.0.2
+===========================================  ============  ============  ==========  ============
+``BLOCK_INFO``, ``TIME_STEP``, ``TIME_NOW``  9             8             9           9
+``PROFILE_LOW`` write                        9             8             9           9
+``PROFILE_LOW`` or ``PROFILE_HIGH`` read     85            73            48          85
+``PROFILE_HIGH`` write                       85            73            48          85
+``CREDIT``, ``PAUSED_*``, ``GRANT_COUNT``    11            11            11          11
+``QUEUE_CONFIG``                             12            11            12          14 (derived)
+ERROR response                               2             2             2           2
+===========================================  ============  ============  ==========  ============
+
 Reads of addresses that no register uses return zero, and writes to them are
-ignored, with an OKAY response.
+ignored, with an OKAY response. Bits that no field uses read as zero.
 
 6.2 Top registers
 -----------------
@@ -544,9 +590,11 @@ Offset        Name              Type  Contents
 0x0804+8i     PROFILE_HIGH[i]   RW    bits 63:32 of profile *i*
 ============  ================  ====  ==========================================
 
-A write to ``PROFILE_LOW[i]`` is held in a staging register. A write to
-``PROFILE_HIGH[i]`` writes the entry ``{written data, staged low word}`` into
-both copies of the profile table. A read of either half reads the entry from
+A write to ``PROFILE_LOW[i]`` is held in a staging register, which keeps it
+until the next ``PROFILE_LOW`` write and a core reset clears to zero. A
+write to ``PROFILE_HIGH[i]`` writes the entry ``{written data, staged low
+word}`` into both copies of the profile table, and leaves the staged word as
+it is. A read of either half reads the entry from
 copy A. The written entry is used by every refill that reads it after the
 write's response has left the core. A refill read that meets the write in the
 same sweep can take the old or the new entry (the order is free).
@@ -557,31 +605,31 @@ same sweep can take the old or the new entry (the order is free).
 ==================  ========  ===============  ===================
 Release             Clock     TIME_STEP reset  Counted per cycle
 ==================  ========  ===============  ===================
-1.0 to 1.3.2, 1.5   850 MHz   0x3AD (941)      1.17625 ns
-1.4, 1.4.1          1.0 GHz   0x320 (800)      1.00000 ns
+1.0 to 1.3.3, 1.5   850 MHz   0x3AD (941)      1.17625 ns
+1.4 to 1.4.2        1.0 GHz   0x320 (800)      1.00000 ns
 ==================  ========  ===============  ===================
 
 Software tells the 1.0 GHz grade by this reset value. It must read
 ``TIME_STEP`` after a core reset and before it writes the register, because a
 write replaces the value until the next core reset.
 
-``BLOCK_INFO`` bits 31:24 read as zero. Bits 23:20 give the selection
+``BLOCK_INFO`` bits 23:20 give the selection
 rules: 1 in release 2.0 (sections 3.3, 5.2, 5.5 and 5.6) and 0 in every
 earlier release. The metal revision in bits 19:16 tells
 parts that differ only in metal and via layers apart. Its value in each
 release is listed below.
 
-============  ==============  ===========================================================
-Release       Metal revision  Function
-============  ==============  ===========================================================
-1.3           0               ``GRANT_COUNT`` counts since the core reset
-1.3.1, 1.3.2  1               ``GRANT_COUNT`` clears when read
-1.4, 1.4.1    1               as release 1.3.1, at 1.0 GHz
-1.5           1               as release 1.3.1, with 8 queues per port (``BLOCK_INFO[7:0]`` = 8)
-2.0           1               as release 1.3.1, with the rules of ``BLOCK_INFO[23:20]`` = 1
-============  ==============  ===========================================================
+==============  ==============  ==================================================================
+Release         Metal revision  Function
+==============  ==============  ==================================================================
+1.3             0               ``GRANT_COUNT`` counts since the core reset
+1.3.1 to 1.3.3  1               ``GRANT_COUNT`` clears when read
+1.4 to 1.4.2    1               as release 1.3.1, at 1.0 GHz
+1.5             1               as release 1.3.1, with 8 queues per port (``BLOCK_INFO[7:0]`` = 8)
+2.0             1               as release 1.3.1, with the rules of ``BLOCK_INFO[23:20]`` = 1
+==============  ==============  ==================================================================
 
-Releases 1.4 and 1.5 read 1 because they carry the function of release
+Releases 1.3.3, 1.4 and 1.5 read 1 because they carry the function of release
 1.3.1, which software tells by this field. Each is a new set of base layers,
 and a later metal change of it counts up from 1. Software tells release 1.5
 by ``BLOCK_INFO[7:0]``, which reads 8 there and 16 in every other release.
@@ -601,7 +649,7 @@ Offset        Name                Type  Contents
 0x480         GRANT_COUNT         RO    grants issued since the core reset (1.3) or since the last read (1.3.1 and 1.4), 32 bits, wrapping
 ============  ==================  ====  ===========================================
 
-``QUEUE_CONFIG`` bits 31:28 read as zero. Where ``QPP`` is below 16, the
+Where ``QPP`` is below 16, the
 words of ``queue_in_port`` at or above ``QPP`` hold no queue: a read returns
 zero, a write is ignored, both answer OKAY, and neither withholds a port. The queue configuration has no
 reset value and is kept through a core reset, so every queue's configuration
@@ -764,8 +812,9 @@ AHB               transfers that reach the core while it is in reset get ERROR
 ================  =====================================================================
 
 The core reset clears every head, credit counter, paused bit, deficit, token
-count, pointer, ``GRANT_COUNT``, ``TIME_STEP`` and the timebase. The queue
-configuration and the profile table keep their contents. After the
+count, pointer, ``GRANT_COUNT``, ``TIME_STEP``, the staged profile low word
+(section 6.2) and the timebase. The queue configuration and the profile
+table keep their contents. After the
 release the queue manager announces every non-empty queue again (rule 1 of
 section 3.1) and sends no answer owed for a grant issued before the reset.
 The port logic returns its free credits.
@@ -777,8 +826,10 @@ pulse therefore clears the whole core.
 The fabric side sees the core reset through a synchronizer. From at most three
 ``hclk`` cycles after ``rst_n`` falls until at most three ``hclk`` cycles after
 it rises, every transfer is answered with ERROR. A transfer that is waiting for
-the core when the reset arrives is answered with ERROR, and a write in it may
-or may not have taken effect.
+the core when the reset arrives is answered with ERROR, or with OKAY and its
+own data when the core answered it before the reset. Which of the two is
+free. A write in it may or may not have taken effect, and a ``PROFILE_HIGH``
+write then takes effect in both copies of the profile table or in neither.
 
 9.2 Fabric reset
 ----------------
@@ -787,10 +838,11 @@ or may not have taken effect.
 transfer in the first ``hclk`` cycle after the release. A fabric reset clears
 the AHB slave and both halves of the crossing and leaves the core running.
 Grants, events, credits and pauses continue unaffected, and so do the register
-contents. A transfer in progress when ``hresetn`` falls is abandoned, and a
-write in it may or may not have taken effect. The core side of the crossing
-stays in reset until it sees ``hresetn`` released, and a new transfer is not
-started until both halves are out of reset.
+contents. A transfer in progress when ``hresetn`` falls is abandoned. A write in it may
+or may not have taken effect, and a read of ``GRANT_COUNT`` in it may have
+cleared the count (release 1.3.1 and later). The core side of the crossing
+stays in reset until it sees ``hresetn`` released, and a transfer that the
+slave takes before then waits for it.
 
 While either reset is asserted, each side treats the other's request or
 response signals as invalid, so a reset never creates a request or a response.
@@ -801,7 +853,9 @@ response signals as invalid, so a reset never creates a request or a response.
 ``rst_n`` must stay asserted for at least 16 ``clk`` cycles and ``hresetn``
 for at least four ``hclk`` cycles, so that the other domain's synchronizer sees
 the reset and the crossing restarts in step. A shorter pulse can pass unseen
-by the other side of the crossing.
+by the other side of the crossing. These widths, and the three ``hclk``
+cycles of section 9.1, hold for an ``hclk`` period of 2 to 4.33 ``clk``
+periods (design specification, section 2).
 
 10. Requests that meet
 ======================
@@ -841,6 +895,8 @@ Register access and selection            The access withholds the ports of its
                                          write. Which cycle is free.
 Profile write and refill read            As for a ring write (section 6.2).
 Credit pulse and grant on one port       The count is unchanged.
-AHB transfer during a core reset         ERROR response.
+AHB transfer during a core reset         ERROR response, or OKAY with its own data
+                                         when the core answered it before the reset
+                                         (section 9.1).
 AHB transfer at a fabric reset           Abandoned. A write may or may not take effect.
 =======================================  ================================================

@@ -42,6 +42,17 @@ Clock      Source               Functional  Shift     Domain
 
 In release 1.4 the functional period of ``clk`` is 1.000 ns (section 10.2).
 
+The crossing and the reset rules of the interface specification (sections
+6.1 and 9) hold at any phase for an ``hclk`` period of 2 to 4.33 ``clk``
+periods, 2.35 to 5.10 ns at 850 MHz and 2.0 to 4.33 ns at 1.0 GHz. The
+lower end is set by the window of three ``hclk`` cycles in which a core
+reset reaches the fabric half, and the upper end by the 16 ``clk`` cycles of
+``rst_n``, which must outlast three cycles of each clock so that the fabric
+half clears its request toggle before the core half leaves reset (run R55).
+``hclk`` may stop high or low between transfers and during one, provided
+that it runs at its period through every core reset and that neither reset
+is asserted while it is stopped.
+
 Two modes are signed off. In ``func`` the scan enable is low and both clocks
 run at their functional periods. In ``shift`` the scan enable is high and both
 clocks run at 100 MHz. Setup uncertainty is 35 ps and hold uncertainty is
@@ -112,9 +123,12 @@ profile tables are gated in the same way.
 3.3 Eligibility
 ---------------
 
-Eligibility lives in flip-flops. Each queue has a head valid bit, a conforming
-bit (token count not negative), an update pending bit, a state valid bit and a
-copy of its class. Each (port, class) group has a DRR pointer, an in-flight
+Eligibility lives in flip-flops. Each queue has a head valid bit, the sign
+of its token count, an update pending bit, a state valid bit and copies of
+its class and shaper enable. The sign follows every grant update and refill
+result that writes the count, and condition 2 is the enable copy or the sign
+clear, so it follows the queue's present enable whatever enable an update
+had read. Each (port, class) group has a DRR pointer, an in-flight
 bit and the queue it is waiting for. Each port has a credit counter, and each
 port and priority a paused bit.
 
@@ -244,10 +258,15 @@ lone queue's configuration bank fill the three selection cycles in four
 that the refill leaves to the bank. With one drop of each the interval is
 10 cycles, and each further drop of each adds four, so with *d* drops it is
 10 + 4 (*d* - 1) cycles, and 34 with seven, the most that eight classes
-allow, at 16 queues per port (run R40). Moving the deadline and age on
-every win instead of every grant holds the interval at 8 cycles in that run,
-but it changes the selection order that the reference model checks, so it
-is not part of any release, and the limit is missed in this case.
+allow without a resume, at 16 queues per port (run R40). A link resume
+clears all eight paused bits of a port at once, so a rival can be dropped
+again and again for one PFC event a drop and one resume every seven drops,
+and never loses its offer. Three rivals then hold the lone queue until the
+first idle visits of the refill sweep (272 cycles at 16 queues per port,
+144 at 8), and a fourth rival of the other bank covers those visits, so the
+interval lasts as long as the events do (run R54). Releases up to 1.5
+miss the limit in this case. Release 2.0 moves the deadline and age on
+every win instead of every grant (section 12.2).
 
 5.2 Pause stop
 --------------
