@@ -57,20 +57,21 @@
    // Measurement
    // ==========================================================================
  
-@@ -431,6 +459,12 @@
+@@ -431,6 +459,13 @@
    // Helpers
    // ==========================================================================
  
-+  // Printed whatever the number of errors before it
++  // A broken rule of the interface, reported whatever the number of errors
++  // before it
 +  function automatic void rule_error(string text);
 +    error_count++;
-+    $display("ERROR cycle %0d: %s", now, text);
++    $error("cycle %0d: %s", now, text);
 +  endfunction
 +
    task automatic wait_cycles(int count);
      repeat (count) @(negedge clk);
    endtask
-@@ -503,6 +537,111 @@
+@@ -503,6 +538,111 @@
                               what, address, data & mask, expected & mask));
    endtask
  
@@ -182,22 +183,7 @@
    task automatic expect_error(bit write, bit [31:0] address, bit [2:0] size, string what);
      bit [31:0] data;
      int        status;
-@@ -626,10 +765,12 @@
-     $display("order: %0d grants matched the one expected port and queue, %0d matched a set",
-              order_exact, order_set);
-     $display("grants %0d over %0d cycles, %0d errors", total_grants, cycle, error_count);
--    if (error_count == 0)
-+    if (error_count == 0) begin
-       $display("BENCH PASS");
--    else
-+    end else begin
-       $display("BENCH FAIL");
-+      $error("run %s: %0d errors", test_name, error_count);
-+    end
-     $finish;
-   endtask
- 
-@@ -1416,6 +1557,295 @@
+@@ -1416,6 +1556,295 @@
      finish_run();
    endtask
  
@@ -493,7 +479,7 @@
    // ------------------------------------------------------------ core reset
    task automatic run_core_reset();
      bit [31:0] data;
-@@ -1427,6 +1857,7 @@
+@@ -1427,6 +1856,7 @@
      longint    cycle0;
      longint    earliest;
      longint    latest;
@@ -501,7 +487,7 @@
      // one credit for slice 0 port 5, returned only by a restart
      ports[0].buffers[5] = 1;
      ports[0].keep[5]    = 1;
-@@ -1477,10 +1908,19 @@
+@@ -1477,10 +1907,19 @@
      void'(send_pfc(cycle + 3, 1, 1000, 0, 1, 1));
      wait_cycles(40);
  
@@ -525,7 +511,7 @@
      $display("core reset released, cycle 0 is %0d", cycle0);
  
      repeat (4) @(posedge hclk);
-@@ -1495,11 +1935,7 @@
+@@ -1495,11 +1934,7 @@
      latest = cycle - cycle0;
      if (longint'(data[27:0]) > ((latest + 2) * 32'h3AD) / 256)
        report_error($sformatf("TIME_NOW 0x%07h %0d cycles after the core reset", data[27:0], latest));
@@ -538,7 +524,7 @@
      wait_cycles(200);
      reg_expect(config_address(3, queue_of(6, spare)), old_word, '1, "QUEUE_CONFIG after a write at the core reset");
      if (model[0].grants_of[queue_of(5, 0)] != 1)
-@@ -1507,6 +1943,20 @@
+@@ -1507,6 +1942,20 @@
      wait_cycles(1000);
      check_served("after the core reset");
  
@@ -559,7 +545,7 @@
      // A reset of the shortest width must not replay the last write. It is
      // placed while the DRR pointer of the first class of slice 0 port 4
      // points at queue 1, and the credits come back only once every queue
-@@ -1521,9 +1971,17 @@
+@@ -1521,9 +1970,17 @@
      credits_held = 1;
      @(negedge clk);
      rst_n = 1'b0;
@@ -580,7 +566,7 @@
      for (int wait_count = 0; wait_count < 400; wait_count++) begin
        if (qm[0].waiting() + qm[1].waiting() + qm[2].waiting() + qm[3].waiting() == 0)
          break;
-@@ -1538,6 +1996,13 @@
+@@ -1538,6 +1995,13 @@
      reg_expect(32'h0004, 32'h3AD, 32'hFFF, "TIME_STEP 300 cycles after a 16-cycle core reset");
      wait_cycles(700);
      check_served("after the 16-cycle core reset");
@@ -594,7 +580,7 @@
      finish_run();
    endtask
  
-@@ -1577,8 +2042,8 @@
+@@ -1577,8 +2041,8 @@
      cycles_during = cycle;
      fork
        begin
@@ -605,7 +591,7 @@
            report_error($sformatf("read cut by the fabric reset answered %0d", status));
        end
        begin
-@@ -1632,6 +2097,7 @@
+@@ -1632,6 +2096,7 @@
        reg_expect(config_address(s, queue_of(7, spare)), words[s], '1,
                   $sformatf("slice %0d QUEUE_CONFIG after the second fabric reset", s));
      check_served("across the fabric resets");
@@ -613,7 +599,7 @@
      finish_run();
    endtask
  
-@@ -1658,8 +2124,9 @@
+@@ -1658,8 +2123,9 @@
      // block information
      reg_read(32'h0000, info);
      qpp = int'(info[7:0]);
@@ -625,7 +611,7 @@
      for (int s = 0; s < 4; s++)
        model[s].set_qpp(qpp);
      sweep = 2 * (8 * qpp + 8);
-@@ -1717,6 +2184,9 @@
+@@ -1717,6 +2183,9 @@
          add_queue(s, queue_of(p, qpp - 3), p, 24, 24, 24);
        end
      start_traffic();
@@ -635,7 +621,7 @@
      queues    = '{0, 1, 17, 34, 51, 68, 85, 0};
      queues[7] = queue_of(7, qpp - 1);
      for (int s = 0; s < 4; s++)
-@@ -1804,11 +2274,194 @@
+@@ -1804,11 +2273,194 @@
  
      // grant counters at rest
      wait_cycles(50);
