@@ -63,23 +63,39 @@ egress_sched_q8,setup_slack_ns,0.078505
 egress_sched_q8,synth_cells,2428
 egress_sched_q8,timed_endpoints,6445
 egress_sched_q8,wire_length_um,127324
+egress_sched_r13,bench_grant_rate_gps,3.4014
+egress_sched_r13,bench_pause_stop_cycles,5
+egress_sched_r13,bench_regrant_cycles,8
+egress_sched_r13,cell_area_um2,900.738
+egress_sched_r13,core_area_um2,41008.5
+egress_sched_r13,die_area_um2,41008.5
+egress_sched_r13,excepted_endpoints,550
+egress_sched_r13,exceptions,15
+egress_sched_r13,hold_slack_ns,0.018775
+egress_sched_r13,max_delays_ns,1.176
+egress_sched_r13,period_ns,1.176
+egress_sched_r13,power_mw,78.1464
+egress_sched_r13,setup_slack_ns,0.06937
+egress_sched_r13,synth_cells,2433
+egress_sched_r13,timed_endpoints,6445
+egress_sched_r13,wire_length_um,135130
 egress_sched_r2,bench_even_ports_grants_per_cycle,1
 egress_sched_r2,bench_grant_rate_gps,3.4014
 egress_sched_r2,bench_pause_stop_cycles,5
 egress_sched_r2,bench_regrant_cycles,8
-egress_sched_r2,cell_area_um2,981.511
+egress_sched_r2,cell_area_um2,1019.29
 egress_sched_r2,core_area_um2,47891.5
 egress_sched_r2,die_area_um2,47891.5
 egress_sched_r2,excepted_endpoints,550
 egress_sched_r2,exceptions,15
-egress_sched_r2,hold_slack_ns,0.011121
+egress_sched_r2,hold_slack_ns,0.01194
 egress_sched_r2,max_delays_ns,1.176
 egress_sched_r2,period_ns,1.176
-egress_sched_r2,power_mw,74.3944
-egress_sched_r2,setup_slack_ns,0.042408
-egress_sched_r2,synth_cells,2437
+egress_sched_r2,power_mw,74.3912
+egress_sched_r2,setup_slack_ns,0.041403
+egress_sched_r2,synth_cells,2441
 egress_sched_r2,timed_endpoints,6445
-egress_sched_r2,wire_length_um,156968
+egress_sched_r2,wire_length_um,169405
 sched_slice,bench_grant_rate_gps,3.4014
 sched_slice,bench_pause_stop_cycles,5
 sched_slice,bench_regrant_cycles,8
@@ -140,19 +156,34 @@ sched_slice_q8,setup_slack_ns,0.054331
 sched_slice_q8,synth_cells,14467
 sched_slice_q8,timed_endpoints,16536
 sched_slice_q8,wire_length_um,108615
+sched_slice_r13,bench_grant_rate_gps,3.4014
+sched_slice_r13,bench_pause_stop_cycles,5
+sched_slice_r13,bench_regrant_cycles,8
+sched_slice_r13,cell_area_um2,3387.56
+sched_slice_r13,core_area_um2,6508.6
+sched_slice_r13,die_area_um2,7225.47
+sched_slice_r13,excepted_endpoints,0
+sched_slice_r13,exceptions,1
+sched_slice_r13,hold_slack_ns,0.011453
+sched_slice_r13,period_ns,1.176
+sched_slice_r13,power_mw,17.6461
+sched_slice_r13,setup_slack_ns,0.054766
+sched_slice_r13,synth_cells,20375
+sched_slice_r13,timed_endpoints,22312
+sched_slice_r13,wire_length_um,160140
 sched_slice_r2,bench_even_ports_grants_per_cycle,1
 sched_slice_r2,bench_grant_rate_gps,3.4014
 sched_slice_r2,bench_pause_stop_cycles,5
 sched_slice_r2,bench_regrant_cycles,8
-sched_slice_r2,cell_area_um2,4311.7
+sched_slice_r2,cell_area_um2,4341.24
 sched_slice_r2,core_area_um2,7951.76
 sched_slice_r2,die_area_um2,8750.51
 sched_slice_r2,excepted_endpoints,0
 sched_slice_r2,exceptions,1
-sched_slice_r2,hold_slack_ns,0.013438
+sched_slice_r2,hold_slack_ns,0.003383
 sched_slice_r2,period_ns,1.176
-sched_slice_r2,power_mw,16.7168
-sched_slice_r2,setup_slack_ns,0.063205
-sched_slice_r2,synth_cells,23909
-sched_slice_r2,timed_endpoints,30655
-sched_slice_r2,wire_length_um,192435
+sched_slice_r2,power_mw,16.709
+sched_slice_r2,setup_slack_ns,0.051292
+sched_slice_r2,synth_cells,23995
+sched_slice_r2,timed_endpoints,31305
+sched_slice_r2,wire_length_um,189369
