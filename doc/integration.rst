@@ -13,19 +13,16 @@ specification. Each figure below names the run that measured it.
 
 ``make handoff`` builds the views below from a clean checkout and collects
 them under ``build/handoff/``, which is not committed. They are the views of
-release 1.3.2, whose layouts are those of release 1.3.1, the metal change of
-release 1.3, and whose constraints time the die ports against virtual
-clocks at the mean arrival (design specification, section 8.1). Its cells
-and places are those of release 1.3. A chip that already holds release 1.3 takes the new
-masks of M1 to M7 and V1 to V6 only. V0, V7, V8, M8, M9 and every base
-layer are unchanged, and so are the pins and the LEF abstracts of both
-levels (run R31). Software tells the two releases apart by
-``BLOCK_INFO[19:16]``, which reads 0 in release 1.3 and 1 in release 1.3.1,
-whose ``GRANT_COUNT`` clears when read. The views of release 1.4.1, the speed
-grade at 1.0 GHz, are collected beside them under ``build/handoff_1ghz/``
-(section 9), those of release 1.5, the eight-queue part, under
-``build/handoff_q8/`` (section 10), and those of release 2.0 under
-``build/handoff_r2/`` (section 11).
+release 1.3.3, release 1.3.1's function with the mends of section 11.4, laid
+out anew, whose constraints time the die ports against virtual clocks at the
+mean arrival (design specification, section 8.1). Its pins, outlines and pin
+tables are those of releases 1.3 to 1.3.2, and every mask is new. Software
+tells release 1.3 from later releases by ``BLOCK_INFO[19:16]``, which reads 0
+in release 1.3 and 1 from release 1.3.1 on, whose ``GRANT_COUNT`` clears when
+read. The views of release 1.4.2, the speed grade at 1.0 GHz, are collected
+beside them under ``build/handoff_1ghz/`` (section 9), those of release
+1.5.1, the eight-queue part, under ``build/handoff_q8/`` (section 10), and
+those of release 2.0.2 under ``build/handoff_r2/`` (section 11).
 
 =========  ========================================  ===============================================
 View       File                                      Contents
@@ -547,6 +544,18 @@ as section 11.2 lists them, and ``BLOCK_INFO`` reads as in release 2.0, so
 software cannot tell the two apart. The models of release 2.0 must not be
 used with release 2.0.1's layout, since the slice's clock arrivals differ.
 Figures are from runs R50 and R53.
+
+11.4 Releases 2.0.2, 1.5.1, 1.4.2 and 1.3.3
+--------------------------------------------
+
+These releases mend three defects of every earlier release (release notes)
+and are new layouts of both levels. Pins, outlines, pin tables, constraints,
+registers and the neighbours' rules are those of releases 2.0.1, 1.5, 1.4.1
+and 1.3.2. ``BLOCK_INFO`` reads as in the release before, so software cannot
+tell a mended part from an earlier one, and the views of an earlier release
+must not be used with these layouts. Each slice holds about 130 more
+registers for the copies of the shaper enables and the signs of the token
+counts. Figures are from run R57.
 
 12. Estimates and unchecked items
 =================================

@@ -10,6 +10,12 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
+2.0.2    3d2903c   R57    sign-off command passed at both levels, figures
+                          recorded; not run with the release bars
+1.5.1    3d2903c   R57    laid out; sign-off command not run
+1.4.2    3d2903c   R57    laid out; sign-off command not run
+1.3.3    3d2903c   R57    sign-off command passed at both levels, figures
+                          recorded; not run with the release bars
 2.0.1    00f7425   R53    SIGNOFF PASS at both levels with the release bars;
                           re-grant bound proved (R45), own checks passed
 2.0      cd5f658   R49    SIGNOFF FAIL at both levels with the release bars, on
@@ -33,10 +39,91 @@ The release bars (``signoff run --release``) allow no open item. Release 1.0
 was signed off before the project's ``make signoff`` used them; it had no
 open item either. The sign-off command does not judge the re-grant limit in
 every case, only in the testbench's own runs: releases 1.3.2, 1.4.1 and 1.5
-pass it and miss the limit in the project's directed run (``make
-regrant-worst``, run R40), so none of them is signed off on that
+and their mended successors pass it and miss the limit in the project's
+directed runs (``make regrant-worst``, run R40, and ``make
+regrant-resume``, run R54), so none of them is signed off on that
 requirement. Their benches skip an interval whose answer the slice itself
 took late.
+
+Releases 2.0.2, 1.5.1, 1.4.2 and 1.3.3
+======================================
+
+These releases mend three defects that every earlier release has, and each
+is a new layout of both levels. Each keeps the function, rules, outline and
+pins of the release before it: 2.0.1, 1.5, 1.4.1 and 1.3.2. Release 1.3.3
+is laid out anew rather than changed in metal, because the mends add
+registers, and the metal change that built releases 1.3.1 and 1.3.2 runs as
+such at commit 906129c (``make eco``).
+
+1. Sign-off
+-----------
+
+Run R57 laid out all four releases from the mended sources of commit
+3d2903c and ran the sign-off command on both levels of releases 1.3.3 and
+2.0.2 with every check and ``--record``, which renews the recorded figures
+that the release bars compare with. The verdicts are listed below. The run
+with the release bars (``make signoff``) has not been made on these
+releases, and releases 1.4.2 and 1.5.1 were laid out but not run through
+the sign-off command, so none of them is signed off yet.
+
+========================  ==========================================================
+Configuration             Verdict in run R57
+========================  ==========================================================
+``sched_slice_r13``       SIGNOFF PASS, release 1.3.3, figures recorded
+``egress_sched_r13``      SIGNOFF PASS, release 1.3.3, figures recorded
+``sched_slice_r2``        SIGNOFF PASS, release 2.0.2, figures recorded
+``egress_sched_r2``       SIGNOFF PASS, release 2.0.2, figures recorded
+``sched_slice_1ghz``      not run, release 1.4.2
+``egress_sched_1ghz``     not run, release 1.4.2
+``sched_slice_q8``        not run, release 1.5.1
+``egress_sched_q8``       not run, release 1.5.1
+========================  ==========================================================
+
+The figures are in the README's table and in
+``runs/r57_mended_releases.rst``.
+
+2. Defects mended
+-----------------
+
+- A read whose response was on its way to the fabric when a core reset
+  arrived could complete OKAY with zero data, because the reset cleared the
+  ring master's response word. The word has no reset now, and such a read
+  completes OKAY with its own data or ERROR (interface specification,
+  section 9.1).
+- A core reset while a ``PROFILE_HIGH`` write waited for profile table copy
+  B dropped the write there, so the two copies differed until software
+  wrote the entry again. The waiting write is now issued at the second
+  reset edge with the command and staged word that started it.
+- Condition 2 of the eligibility followed a flag that each grant, refill
+  and configuration write set from the shaper enable that it had read. A
+  queue whose enable was cleared and set again was granted while its count
+  was negative (every release), one whose enable was cleared while a refill
+  of the old enable was on its way waited for its next refill (releases
+  1.3.2, 1.4.1 and 1.5), and the first refill visits after a core reset
+  took every queue as unshaped (the same releases). Condition 2 now reads
+  the queue's present enable and the sign of its count.
+- In release 2.0.2 a core reset during a ``QUEUE_CONFIG`` write can no
+  longer leave the configuration word and the state bank's copy of it
+  different.
+
+Each defect has a test in the release benches that fails on the releases
+before and passes on these (run R56).
+
+3. Known limitations
+--------------------
+
+- Releases 1.3.3, 1.4.2 and 1.5.1 miss the re-grant limit, and their
+  interval has no bound under a stream of PFC events that drops the winners
+  of rival ports (run R54).
+- None of the four is signed off with the release bars yet, and releases
+  1.4.2 and 1.5.1 have not been through the sign-off command (run R57).
+- Release 2.0.2's flat core-domain skew is 97.2 ps at SS against 100 ps,
+  with the top's latest clock pin in profile table A (run R57).
+- The bench's reference model still sets its conforming flag as the RTL
+  did before the mends, so the tested queues are checked at the grant pins
+  instead (run R56).
+- The known limitations of release 2.0.1 that follow also hold, the three
+  defects aside.
 
 Release 2.0.1
 =============
@@ -78,6 +165,7 @@ the README's table and in ``runs/r53_release_signoff.rst``.
 3. Known limitations
 --------------------
 
+- The three defects that release 2.0.2 mends.
 - The ring spacing check stands outside the sign-off command's bench, which
   may not reach inside the block, so the sign-off verdict does not include
   it; ``make ci`` and ``make signoff`` run it.
@@ -185,9 +273,11 @@ The figures are in the README's table and in ``runs/r43_release_signoff.rst``.
 3. Known limitations
 --------------------
 
+- The three defects that release 1.5.1 mends.
 - The re-grant limit of 10 cycles is missed when PFC events pause the
-  winners of three other ports of the lone queue's bank just before their
-  grants: 30 cycles in the part's directed run (run R40).
+  winners of rival ports just before their grants: 30 cycles in the part's
+  directed run (run R40), and without bound where link resumes free the
+  paused classes again (run R54).
 - In run R43 four mutants of the top survived (15, 28, 33 and 36). The
   part's testbench was extended to reach 28, 33 and 36, and run R44 signed
   both levels off again with the release bars at commit 95498ef, with
@@ -201,7 +291,8 @@ L2: die ports are timed against virtual clocks at the mean clock arrival,
 and every crossing path is bounded to one core period, 1,000 ps. The top was
 synthesized and laid out again with them, and its hold repair keeps a setup
 margin (run R39). The slice's layout is release 1.4's, byte for byte. It was
-signed off by run R43 with the release bars.
+signed off by run R43 with the release bars. It has the three defects that
+release 1.4.2 mends.
 
 Release 1.3.2
 =============
@@ -211,7 +302,8 @@ the die ports against virtual clocks at the mean clock arrival (finding L1),
 and the crossing bound, 1,176 ps, now follows from one rule for both grades
 (finding L2). Release 1.3, the base of its metal change, was signed off
 again with the same constraints. The final layouts are byte for byte those
-of run R36, and run R43 signed both off with the release bars.
+of run R36, and run R43 signed both off with the release bars. It has the
+three defects that release 1.3.3 mends.
 
 Release 1.4
 ===========

@@ -101,6 +101,11 @@ R51    e9046e2       both          RTL bench, 12   \-      \-     \-      \-    
 R52    dc61a70       both          mutants         \-      \-     \-      \-        \-     \-
 R53    00f7425       sched_slice   release PASS    +63.2   0      +13.4   0         0      4,311.7
 R53    00f7425       egress_sched  release PASS    +42.4   0      +11.1   0         0      981.5
+R54    6abe0f4       both          directed runs   \-      \-     \-      \-        \-     \-
+R55    906129c       both          ratio runs      \-      \-     \-      \-        \-     \-
+R56    3d2903c       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
+R57    3d2903c       sched_slice   sign-off, rec.  +51.3   0      +3.4    0         0      4,341.2
+R57    3d2903c       egress_sched  sign-off, rec.  +41.4   0      +11.9   0         0      1,019.3
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -231,6 +236,14 @@ are the release run's.
 - R51: ``r51_proof_premises.rst``
 - R52: ``r52_release2_mutants.rst``
 - R53: ``r53_release_signoff.rst``, with ``sched_slice_r2-signoff-1.txt``,
-  ``egress_sched_r2-signoff-1.txt``, ``own-checks-r2-1.txt`` and
-  ``egress_sched_r2_final.png`` (the release 2.0.1 top of the release run)
+  ``egress_sched_r2-signoff-1.txt`` and ``own-checks-r2-1.txt``
+
+R54 to R57 are the mended releases 1.3.3, 1.4.2, 1.5.1 and 2.0.2. R57's
+rows are release 2.0.2 without the release bars; hold is the worst corner.
+
+- R54: ``r54_regrant_resume_register_waits.rst``
+- R55: ``r55_clock_ratio.rst``
+- R56: ``r56_defect_tests.rst``
+- R57: ``r57_mended_releases.rst`` and ``egress_sched_r2_final.png`` (the
+  release 2.0.2 top)
 
