@@ -18,19 +18,19 @@ egress_sched,wire_length_um,121683
 egress_sched_1ghz,bench_grant_rate_gps,4
 egress_sched_1ghz,bench_pause_stop_cycles,5
 egress_sched_1ghz,bench_regrant_cycles,8
-egress_sched_1ghz,cell_area_um2,873.415
+egress_sched_1ghz,cell_area_um2,856.181
 egress_sched_1ghz,core_area_um2,41008.5
 egress_sched_1ghz,die_area_um2,41008.5
 egress_sched_1ghz,excepted_endpoints,550
 egress_sched_1ghz,exceptions,15
-egress_sched_1ghz,hold_slack_ns,0.009129
+egress_sched_1ghz,hold_slack_ns,0.011865
 egress_sched_1ghz,max_delays_ns,1
 egress_sched_1ghz,period_ns,1
-egress_sched_1ghz,power_mw,90.5071
-egress_sched_1ghz,setup_slack_ns,0.022087
-egress_sched_1ghz,synth_cells,2445
+egress_sched_1ghz,power_mw,90.3823
+egress_sched_1ghz,setup_slack_ns,0.040857
+egress_sched_1ghz,synth_cells,2473
 egress_sched_1ghz,timed_endpoints,6445
-egress_sched_1ghz,wire_length_um,124532
+egress_sched_1ghz,wire_length_um,128581
 egress_sched_eco,bench_grant_rate_gps,3.4014
 egress_sched_eco,bench_pause_stop_cycles,5
 egress_sched_eco,bench_regrant_cycles,8
@@ -50,19 +50,19 @@ egress_sched_eco,wire_length_um,121718
 egress_sched_q8,bench_grant_rate_gps,3.4014
 egress_sched_q8,bench_pause_stop_cycles,5
 egress_sched_q8,bench_regrant_cycles,8
-egress_sched_q8,cell_area_um2,919.021
+egress_sched_q8,cell_area_um2,897.589
 egress_sched_q8,core_area_um2,34277.7
 egress_sched_q8,die_area_um2,34277.7
 egress_sched_q8,excepted_endpoints,550
 egress_sched_q8,exceptions,15
-egress_sched_q8,hold_slack_ns,0.015097
+egress_sched_q8,hold_slack_ns,0.015891
 egress_sched_q8,max_delays_ns,1.176
 egress_sched_q8,period_ns,1.176
-egress_sched_q8,power_mw,72.6835
-egress_sched_q8,setup_slack_ns,0.078505
-egress_sched_q8,synth_cells,2428
+egress_sched_q8,power_mw,72.7411
+egress_sched_q8,setup_slack_ns,0.064557
+egress_sched_q8,synth_cells,2436
 egress_sched_q8,timed_endpoints,6445
-egress_sched_q8,wire_length_um,127324
+egress_sched_q8,wire_length_um,131274
 egress_sched_r13,bench_grant_rate_gps,3.4014
 egress_sched_r13,bench_pause_stop_cycles,5
 egress_sched_r13,bench_regrant_cycles,8
@@ -114,18 +114,18 @@ sched_slice,wire_length_um,150381
 sched_slice_1ghz,bench_grant_rate_gps,4
 sched_slice_1ghz,bench_pause_stop_cycles,5
 sched_slice_1ghz,bench_regrant_cycles,8
-sched_slice_1ghz,cell_area_um2,3357.48
+sched_slice_1ghz,cell_area_um2,3419.91
 sched_slice_1ghz,core_area_um2,6508.6
 sched_slice_1ghz,die_area_um2,7225.47
 sched_slice_1ghz,excepted_endpoints,0
 sched_slice_1ghz,exceptions,1
-sched_slice_1ghz,hold_slack_ns,0.012397
+sched_slice_1ghz,hold_slack_ns,0.013399
 sched_slice_1ghz,period_ns,1
-sched_slice_1ghz,power_mw,20.4231
-sched_slice_1ghz,setup_slack_ns,0.044697
-sched_slice_1ghz,synth_cells,20408
-sched_slice_1ghz,timed_endpoints,21672
-sched_slice_1ghz,wire_length_um,149713
+sched_slice_1ghz,power_mw,20.3943
+sched_slice_1ghz,setup_slack_ns,0.024646
+sched_slice_1ghz,synth_cells,20657
+sched_slice_1ghz,timed_endpoints,22312
+sched_slice_1ghz,wire_length_um,160979
 sched_slice_eco,bench_grant_rate_gps,3.4014
 sched_slice_eco,bench_pause_stop_cycles,5
 sched_slice_eco,bench_regrant_cycles,8
@@ -144,18 +144,18 @@ sched_slice_eco,wire_length_um,150970
 sched_slice_q8,bench_grant_rate_gps,3.4014
 sched_slice_q8,bench_pause_stop_cycles,5
 sched_slice_q8,bench_regrant_cycles,8
-sched_slice_q8,cell_area_um2,2461.41
+sched_slice_q8,cell_area_um2,2503.25
 sched_slice_q8,core_area_um2,5075.71
 sched_slice_q8,die_area_um2,5710.46
 sched_slice_q8,excepted_endpoints,0
 sched_slice_q8,exceptions,1
-sched_slice_q8,hold_slack_ns,0.0131
+sched_slice_q8,hold_slack_ns,0.012457
 sched_slice_q8,period_ns,1.176
-sched_slice_q8,power_mw,16.2808
-sched_slice_q8,setup_slack_ns,0.054331
-sched_slice_q8,synth_cells,14467
-sched_slice_q8,timed_endpoints,16536
-sched_slice_q8,wire_length_um,108615
+sched_slice_q8,power_mw,16.2952
+sched_slice_q8,setup_slack_ns,0.064289
+sched_slice_q8,synth_cells,14441
+sched_slice_q8,timed_endpoints,16856
+sched_slice_q8,wire_length_um,106413
 sched_slice_r13,bench_grant_rate_gps,3.4014
 sched_slice_r13,bench_pause_stop_cycles,5
 sched_slice_r13,bench_regrant_cycles,8
