@@ -10,12 +10,15 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
-2.0.2    3d2903c   R57    sign-off command passed at both levels, figures
-                          recorded; not run with the release bars
-1.5.1    3d2903c   R57    laid out; sign-off command not run
-1.4.2    3d2903c   R57    laid out; sign-off command not run
-1.3.3    3d2903c   R57    sign-off command passed at both levels, figures
-                          recorded; not run with the release bars
+2.0.2    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
+                          re-grant bound proved, own checks passed
+1.5.1    f0a740b   R58    SIGNOFF PASS at both levels with every check and
+                          --record, not run with the release bars; own
+                          spare-cell check failed; re-grant limit missed (R54)
+1.4.2    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
+                          re-grant limit missed (R54)
+1.3.3    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
+                          re-grant limit missed (R54)
 2.0.1    00f7425   R53    SIGNOFF PASS at both levels with the release bars;
                           re-grant bound proved (R45), own checks passed
 2.0      cd5f658   R49    SIGNOFF FAIL at both levels with the release bars, on
@@ -59,28 +62,34 @@ such at commit 906129c (``make eco``).
 -----------
 
 Run R57 laid out all four releases from the mended sources of commit
-3d2903c and ran the sign-off command on both levels of releases 1.3.3 and
-2.0.2 with every check and ``--record``, which renews the recorded figures
-that the release bars compare with. The verdicts are listed below. The run
-with the release bars (``make signoff``) has not been made on these
-releases, and releases 1.4.2 and 1.5.1 were laid out but not run through
-the sign-off command, so none of them is signed off yet.
+3d2903c. Run R58 ran the sign-off command on those layouts: both levels of
+releases 1.4.2 and 1.5.1 first with every check and ``--record``, which
+renews the recorded figures that the release bars compare with (those of
+releases 1.3.3 and 2.0.2 were renewed in run R57), and then each level with
+the release bars, one run at a time. The verdicts are listed below.
 
 ========================  ==========================================================
-Configuration             Verdict in run R57
+Configuration             Verdict in run R58
 ========================  ==========================================================
-``sched_slice_r13``       SIGNOFF PASS, release 1.3.3, figures recorded
-``egress_sched_r13``      SIGNOFF PASS, release 1.3.3, figures recorded
-``sched_slice_r2``        SIGNOFF PASS, release 2.0.2, figures recorded
-``egress_sched_r2``       SIGNOFF PASS, release 2.0.2, figures recorded
-``sched_slice_1ghz``      not run, release 1.4.2
-``egress_sched_1ghz``     not run, release 1.4.2
-``sched_slice_q8``        not run, release 1.5.1
-``egress_sched_q8``       not run, release 1.5.1
+``sched_slice_r2``        SIGNOFF PASS with the release bars, release 2.0.2
+``egress_sched_r2``       SIGNOFF PASS with the release bars, release 2.0.2
+``sched_slice_r13``       SIGNOFF PASS with the release bars, release 1.3.3
+``egress_sched_r13``      SIGNOFF PASS with the release bars, release 1.3.3
+``sched_slice_1ghz``      SIGNOFF PASS with the release bars, release 1.4.2
+``egress_sched_1ghz``     SIGNOFF PASS with the release bars, release 1.4.2
+``sched_slice_q8``        SIGNOFF PASS with ``--record``, release 1.5.1
+``egress_sched_q8``       SIGNOFF PASS with ``--record``, release 1.5.1
 ========================  ==========================================================
 
-The figures are in the README's table and in
-``runs/r57_mended_releases.rst``.
+Releases 2.0.2, 1.3.3 and 1.4.2 are signed off with the release bars, 1.3.3
+and 1.4.2 on every requirement but the re-grant limit. Release 1.5.1 passed
+every check with ``--record`` and was not run with the release bars in the
+time of the run. The project's own checks passed 58 of 58 items for releases
+1.3.3, 1.4.2 and 2.0.2, and 57 of 58 for release 1.5.1, whose slice has one
+register 15.5 um from the nearest spare cluster. The proof passed all 42
+tasks on release 2.0.2's RTL, and the same properties failed on release
+1.3.1's rules, as they must.
+The figures are in the README's table and in ``runs/r58_release_bars.rst``.
 
 2. Defects mended
 -----------------
@@ -115,13 +124,16 @@ before and passes on these (run R56).
 - Releases 1.3.3, 1.4.2 and 1.5.1 miss the re-grant limit, and their
   interval has no bound under a stream of PFC events that drops the winners
   of rival ports (run R54).
-- None of the four is signed off with the release bars yet, and releases
-  1.4.2 and 1.5.1 have not been through the sign-off command (run R57).
-- Release 2.0.2's flat core-domain skew is 97.2 ps at SS against 100 ps,
-  with the top's latest clock pin in profile table A (run R57).
+- Release 1.5.1 is not signed off with the release bars (run R58).
+- Release 1.5.1's slice fails the project's spare-cell check by 0.5 um: one
+  register of the pause timers lies 15.5 um from the nearest spare cluster,
+  against 15 um (design specification, section 11.5; run R58).
+- Release 2.0.2's flat core-domain skew is 86.6 ps at SS against 100 ps
+  (run R58, on the sign-off extraction; 72.8 ps in release 2.0.1).
 - The bench's reference model still sets its conforming flag as the RTL
   did before the mends, so the tested queues are checked at the grant pins
-  instead (run R56).
+  instead (run R56). Mutants of the sign flag, the enable copy and the
+  refill lookahead survive at both levels of every release (run R58).
 - The known limitations of release 2.0.1 that follow also hold, the three
   defects aside.
 

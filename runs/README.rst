@@ -106,6 +106,8 @@ R55    906129c       both          ratio runs      \-      \-     \-      \-    
 R56    3d2903c       both          RTL bench, 12   \-      \-     \-      \-        \-     \-
 R57    3d2903c       sched_slice   sign-off, rec.  +51.3   0      +3.4    0         0      4,341.2
 R57    3d2903c       egress_sched  sign-off, rec.  +41.4   0      +11.9   0         0      1,019.3
+R58    f0a740b       sched_slice   release PASS    +51.3   0      +3.4    0         0      4,341.2
+R58    f0a740b       egress_sched  release PASS    +41.4   0      +11.9   0         0      1,019.3
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -246,4 +248,16 @@ rows are release 2.0.2 without the release bars; hold is the worst corner.
 - R56: ``r56_defect_tests.rst``
 - R57: ``r57_mended_releases.rst`` and ``egress_sched_r2_final.png`` (the
   release 2.0.2 top)
+
+R58 is the mended releases' sign-off on R57's layouts. Its rows are release
+2.0.2 with the release bars; hold is the worst corner.
+
+- R58: ``r58_release_bars.rst``, with ``sched_slice_1ghz-signoff-2.txt``,
+  ``sched_slice_1ghz-signoff-3.txt``, ``egress_sched_1ghz-signoff-3.txt``,
+  ``egress_sched_1ghz-signoff-4.txt``, ``sched_slice_q8-signoff-3.txt``,
+  ``egress_sched_q8-signoff-3.txt``, ``sched_slice_r13-signoff-1.txt``,
+  ``egress_sched_r13-signoff-1.txt``, ``sched_slice_r2-signoff-2.txt``,
+  ``egress_sched_r2-signoff-2.txt``, ``own-checks-r13-1.txt``,
+  ``own-checks-1ghz-3.txt``, ``own-checks-q8-2.txt`` and
+  ``own-checks-r2-2.txt``
 
