@@ -331,10 +331,11 @@ M3    A 57 um top region cannot hold the          medium    The slice outline an
       profile tables and the top's cells on a               solved together: slices of 78.624 x 72.630 um,  R37)
       shorter slice                                         a region of 63.024 um, a die of 413.532 x
                                                             82.890 um
-M4    No stated outcome for an event or a         medium    The interface states both: the event is taken   the part's registers run, which
-      configuration access naming a queue at or             at once with no effect, the access reads zero,  sends both to queue 14 of every
-      above the parameter, and the model still              ignores a write, answers OKAY and withholds no  port in traffic, and the check of
-      marked the head valid                                 port. The model follows                         ``qm_evt_ready`` in every run
+M4    No stated outcome for an event or a         medium    The interface states both: the event is         the part's registers run, which
+      configuration access naming a queue at or             transferred and passes the event buffer like    sends both to queue 14 of every
+      above the parameter, and the model still              any other event, and has no effect, and the     port in traffic, and the check of
+      marked the head valid                                 access reads zero, ignores a write, answers     ``qm_evt_ready`` in every run
+                                                            OKAY and withholds no port. The model follows
 ====  ==========================================  ========  ==============================================  ================================
 
 11. Review of the re-grant bound and release 2.0

@@ -481,8 +481,8 @@ those of release 1.3.2. The items that differ are listed below.
 ==============================  ============================  ============================
 Item                            Release 1.3.2                 Release 2.0
 ==============================  ============================  ============================
-re-grant of a lone queue        missed in a worst case (34    10 cycles in every case,
-                                cycles, run R40)              proved (``make proof``)
+re-grant of a lone queue        missed, with no bound (run    10 cycles in every case,
+                                R54)                          proved (``make proof``)
 ``qm_evt_ready``                can fall when events wait     high in every cycle from
                                                               cycle 1 after a core reset
 ``QUEUE_CONFIG`` answer         within 5 cycles at the slice  within 12 cycles at the slice
@@ -574,9 +574,8 @@ The items below rest on estimates or were not checked.
   the slice, 16 in the top) were not judged.
 - The skew across the core domain is 83.6 ps at SS against its limit of
   100 ps (run R28), the smallest margin of the clock targets.
-- The re-grant interval of a lone queue is 9 cycles at worst in the testbench
-  (run R28). A trial outside the testbench, with lone queues on four other
-  ports and single credits returned to the rest, reached exactly 10, and no
-  proof bounds the interval.
+- The re-grant interval of a lone queue has no bound in the releases of
+  these views (interface specification, section 3.3). The testbench's own
+  runs measured 9 cycles at worst (run R28).
 - The figures in these notes come from run R28, the release run of 1.2,
   ``make signoff`` from a clean checkout, unless another run is named.

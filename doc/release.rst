@@ -278,9 +278,10 @@ The figures are in the README's table and in ``runs/r43_release_signoff.rst``.
   413.532 x 82.890 um (4.99:1). The pin tables are the part's own.
 - The refill sweep is 144 cycles, and a shaper rate unit is 188.9 Mb/s, so
   10 Gb/s is programmed as 53.
-- An event naming a queue 8 to 15 of a port is taken at once and has no
-  effect, and a ``QUEUE_CONFIG`` access to such a queue reads zero, ignores
-  a write, answers OKAY and withholds no port.
+- An event naming a queue 8 to 15 of a port is transferred and passes the
+  event buffer like any other event, and has no effect (interface
+  specification, sections 2.1 and 5.6). A ``QUEUE_CONFIG`` access to such a
+  queue reads zero, ignores a write, answers OKAY and withholds no port.
 
 3. Known limitations
 --------------------

@@ -954,10 +954,11 @@ and failing cases as the 16-queue part's.
 11.4 Queue range and rates
 --------------------------
 
-A head event that names a queue at or above eight of its port is accepted
-at once and has no effect, and a ``QUEUE_CONFIG`` access to such a queue
-reads zero, ignores a write, answers OKAY and withholds no port (interface
-specification, sections 2.1 and 6.3). At 16 queues per port the case cannot
+A head event that names a queue at or above eight of its port is
+transferred and passes the event buffer like any other event, and has no
+effect (interface specification, sections 2.1 and 5.6). A ``QUEUE_CONFIG``
+access to such a queue reads zero, ignores a write, answers OKAY and
+withholds no port (interface specification, section 6.3). At 16 queues per port the case cannot
 arise, so this part is the first to exercise that logic.
 
 The refill sweep is ``2 * (8 * 8 + 8)`` = 144 cycles, or 169.4 ns at
@@ -995,7 +996,8 @@ that bound the re-grant interval at 10 cycles in every case (interface
 specification, sections 3.3, 5.2, 5.5 and 5.6). Up to release 1.5 a winner
 that the grant stage drops keeps its deadline and age, and each refill visit
 and register access withholds four ports, so a lone queue can wait 34 cycles
-with drops and 11 or 13 without (run R40). Release 2.0 has the rest of
+with drops and 11 or 13 without (run R40), and the interval has no bound
+(section 5.1, run R54). Release 2.0 has the rest of
 release 1.3.1's function, its clocks, modes, constraints, budgets, SRAMs,
 partitions, edge plan and H-tree structure. It is built like release 1.5:
 make copies the project to ``build/r2/tree``, applies the patches below in
