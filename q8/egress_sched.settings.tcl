@@ -18,3 +18,10 @@ set north_band_blockage    1
 # each channel and end strip, so that every register lies within 40 um of a
 # cluster (run R38).
 set spare_grid             {45.0 30.0 0.0 20.0 18.0}
+
+# ------------------------------------------------------------------ routed repair
+# The router joined two M2 tracks through the input pin of rebuffer1454, a
+# BUFx8 in the top region, with two stacked M1 vias, and the widened M1 over
+# the cell's own V0 breaks V0.M1.AUX.3 of the kit's deck. Routing the nets of
+# that buffer and its two neighbours again takes the pin with one via.
+set eco_reroute_cells      {_3359_ rebuffer1454 _3515_}

@@ -2,6 +2,7 @@
 # eco.tcl : egress_sched repair on the routed database, final views
 # ==============================================================================
 
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 read_db $::env(BUILD_DIR)/route.odb
@@ -71,6 +72,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized"
+foreach name $eco_reroute_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to route again"
+  }
+  lappend changed $inst
+}
+puts "eco: [llength $eco_reroute_cells] cells listed to route again"
 
 if {[llength $changed]} {
   set nets {}

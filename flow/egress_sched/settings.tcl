@@ -38,3 +38,9 @@ set route_hold_options     {}
 # Pitch and offset of the spare grid in x and y from the die's corner, and
 # how far a grid point may move to the nearest free row, in um.
 set spare_grid             {50.0 30.0 0.0 28.0 18.0}
+
+# ------------------------------------------------------------------ routed repair
+# Cells whose nets are torn up and routed again in the repair on the routed
+# database, where the router left a pattern that the kit's deck rejects but
+# its own rules pass.
+set eco_reroute_cells      {}

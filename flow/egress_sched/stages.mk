@@ -47,7 +47,7 @@ $(TOP_BUILD)/keys/cts: $(TOP_BUILD)/keys/place $(SLICE_LIB_FAST) $(TOP_FLOW)/cor
 $(TOP_BUILD)/keys/route: $(TOP_BUILD)/keys/cts $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings.tcl flow/spares.tcl \
     $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID))
-$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/keys/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/htree_wires.tcl FORCE
 	$(call write_key,$(PNR_ID))
 
 # ==============================================================================
