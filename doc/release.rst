@@ -12,9 +12,8 @@ Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
 2.0.2    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
                           re-grant bound proved, own checks passed
-1.5.1    f0a740b   R58    SIGNOFF PASS at both levels with every check and
-                          --record, not run with the release bars; own
-                          spare-cell check failed; re-grant limit missed (R54)
+1.5.1    e25d5a4   R59    SIGNOFF PASS at both levels with the release bars;
+                          re-grant limit missed (R54)
 1.4.2    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
                           re-grant limit missed (R54)
 1.3.3    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
@@ -66,30 +65,36 @@ Run R57 laid out all four releases from the mended sources of commit
 releases 1.4.2 and 1.5.1 first with every check and ``--record``, which
 renews the recorded figures that the release bars compare with (those of
 releases 1.3.3 and 2.0.2 were renewed in run R57), and then each level with
-the release bars, one run at a time. The verdicts are listed below.
+the release bars, one run at a time. Release 1.5.1's slice then missed the
+project's spare-cell check, so run R59 laid out both levels of release 1.5.1
+again with a slice spare grid of 14.86 by 14.3 um, in which the point on
+the west macro column moves clear above the pause memory, and with the
+nets of one buffer of the top routed again in the routed repair, after the
+top's first release pass failed on one DRC marker (V0.M1.AUX.3) at its
+input pin. The other releases' layouts came out byte for byte as before.
+The verdicts are listed below.
 
 ========================  ==========================================================
-Configuration             Verdict in run R58
+Configuration             Verdict
 ========================  ==========================================================
-``sched_slice_r2``        SIGNOFF PASS with the release bars, release 2.0.2
-``egress_sched_r2``       SIGNOFF PASS with the release bars, release 2.0.2
-``sched_slice_r13``       SIGNOFF PASS with the release bars, release 1.3.3
-``egress_sched_r13``      SIGNOFF PASS with the release bars, release 1.3.3
-``sched_slice_1ghz``      SIGNOFF PASS with the release bars, release 1.4.2
-``egress_sched_1ghz``     SIGNOFF PASS with the release bars, release 1.4.2
-``sched_slice_q8``        SIGNOFF PASS with ``--record``, release 1.5.1
-``egress_sched_q8``       SIGNOFF PASS with ``--record``, release 1.5.1
+``sched_slice_r2``        SIGNOFF PASS with the release bars, release 2.0.2 (R58)
+``egress_sched_r2``       SIGNOFF PASS with the release bars, release 2.0.2 (R58)
+``sched_slice_r13``       SIGNOFF PASS with the release bars, release 1.3.3 (R58)
+``egress_sched_r13``      SIGNOFF PASS with the release bars, release 1.3.3 (R58)
+``sched_slice_1ghz``      SIGNOFF PASS with the release bars, release 1.4.2 (R58)
+``egress_sched_1ghz``     SIGNOFF PASS with the release bars, release 1.4.2 (R58)
+``sched_slice_q8``        SIGNOFF PASS with the release bars, release 1.5.1 (R59)
+``egress_sched_q8``       SIGNOFF PASS with the release bars, release 1.5.1 (R59)
 ========================  ==========================================================
 
-Releases 2.0.2, 1.3.3 and 1.4.2 are signed off with the release bars, 1.3.3
-and 1.4.2 on every requirement but the re-grant limit. Release 1.5.1 passed
-every check with ``--record`` and was not run with the release bars in the
-time of the run. The project's own checks passed 58 of 58 items for releases
-1.3.3, 1.4.2 and 2.0.2, and 57 of 58 for release 1.5.1, whose slice has one
-register 15.5 um from the nearest spare cluster. The proof passed all 42
-tasks on release 2.0.2's RTL, and the same properties failed on release
-1.3.1's rules, as they must.
-The figures are in the README's table and in ``runs/r58_release_bars.rst``.
+All four releases are signed off with the release bars, 1.3.3, 1.4.2 and
+1.5.1 on every requirement but the re-grant limit. The project's own checks
+passed 58 of 58 items for each release. The proof passed all 42 tasks on
+release 2.0.2's RTL, and the same properties failed on release 1.3.1's
+rules, as they must (R58). ``make handoff`` collected the views of every
+release (R59).
+The figures are in the README's table, ``runs/r58_release_bars.rst`` and
+``runs/r59_q8_spares_release.rst``.
 
 2. Defects mended
 -----------------
@@ -124,16 +129,18 @@ before and passes on these (run R56).
 - Releases 1.3.3, 1.4.2 and 1.5.1 miss the re-grant limit, and their
   interval has no bound under a stream of PFC events that drops the winners
   of rival ports (run R54).
-- Release 1.5.1 is not signed off with the release bars (run R58).
-- Release 1.5.1's slice fails the project's spare-cell check by 0.5 um: one
-  register of the pause timers lies 15.5 um from the nearest spare cluster,
-  against 15 um (design specification, section 11.5; run R58).
+- Release 1.5.1's flat core-domain skew is 92.1 ps at SS against 100 ps
+  (run R59).
 - Release 2.0.2's flat core-domain skew is 86.6 ps at SS against 100 ps
   (run R58, on the sign-off extraction; 72.8 ps in release 2.0.1).
 - The bench's reference model still sets its conforming flag as the RTL
   did before the mends, so the tested queues are checked at the grant pins
-  instead (run R56). Mutants of the sign flag, the enable copy and the
-  refill lookahead survive at both levels of every release (run R58).
+  instead (run R56). Mutants of the sign flag, the enable copy, the refill
+  lookahead and the ring stop's copy at a core reset survive at both levels
+  of every release (run R58). A model that compares condition 2 at every
+  grant killed none of them, because they sit in queues that no run shapes
+  or loads (run R59, section 6); stimulus on those queues has not been
+  written.
 - The known limitations of release 2.0.1 that follow also hold, the three
   defects aside.
 

@@ -975,9 +975,12 @@ their cycle counts. ``BLOCK_INFO[7:0]`` reads 8 and the metal revision reads
 The H-tree is rebuilt by its script for the part's taps, with the structure,
 layers and targets of section 7. Spare cells follow section 6.3 at about 2%
 of the placed cells and join after the hold repair at global routing. The
-slice's grid has five by five points 14.86 um by 13.66 um apart, of which
-24 hold a cluster (2.1% of the placed cells), and every register lies
-within 15 um of one. The top's grid has columns 45 um apart from the die's
+slice's grid has five by five points 14.86 um by 14.3 um apart, and all 25
+hold a cluster (2.2% of the placed cells). The pause memory and the
+configuration bank below it form a blocked column about 20 um tall on the
+west edge, so the row pitch is set to bring that column's point within
+reach of its top, and the point moves clear above the pause memory. Every
+register lies within 15 um of a cluster, 14.3 um at worst (run R59). The top's grid has columns 45 um apart from the die's
 west edge, two of them in the top region, and rows 30 um apart from 20 um,
 so that one row stays in the upper band of the shorter die. Its 26 clusters
 are 3.0% of the top's placed cells, more than in the 16-queue top (2.5%),

@@ -108,6 +108,9 @@ R57    3d2903c       sched_slice   sign-off, rec.  +51.3   0      +3.4    0     
 R57    3d2903c       egress_sched  sign-off, rec.  +41.4   0      +11.9   0         0      1,019.3
 R58    f0a740b       sched_slice   release PASS    +51.3   0      +3.4    0         0      4,341.2
 R58    f0a740b       egress_sched  release PASS    +41.4   0      +11.9   0         0      1,019.3
+R59    8041426       sched_slice   release PASS    +64.1   0      +11.6   3         0      2,505.1
+R59    8041426       egress_sched  release FAIL    +54.9   0      +17.4   0         1      909.8
+R59    e25d5a4       egress_sched  release PASS    +55.1   0      +17.3   0         0      909.8
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -260,4 +263,12 @@ R58 is the mended releases' sign-off on R57's layouts. Its rows are release
   ``egress_sched_r2-signoff-2.txt``, ``own-checks-r13-1.txt``,
   ``own-checks-1ghz-3.txt``, ``own-checks-q8-2.txt`` and
   ``own-checks-r2-2.txt``
+
+R59 is release 1.5.1, the eight-queue part, laid out again with a new
+slice spare grid and a routed repair of the top, and signed off with the
+release bars. Hold in its rows is the worst corner.
+
+- R59: ``r59_q8_spares_release.rst``, with ``sched_slice_q8-signoff-4.txt``,
+  ``egress_sched_q8-signoff-4.txt``, ``egress_sched_q8-signoff-5.txt`` and
+  ``own-checks-q8-3.txt``
 
