@@ -270,5 +270,6 @@ release bars. Hold in its rows is the worst corner.
 
 - R59: ``r59_q8_spares_release.rst``, with ``sched_slice_q8-signoff-4.txt``,
   ``egress_sched_q8-signoff-4.txt``, ``egress_sched_q8-signoff-5.txt`` and
-  ``own-checks-q8-3.txt``
+  ``own-checks-q8-3.txt``, and ``sched_slice_q8_spares.png`` (the slice's
+  spare clusters)
 

@@ -41,6 +41,10 @@ worst register distance  15.5 um           14.3 um
 =======================  ================  ================
 
 The grid changed only in ``q8/sched_slice.settings.tcl`` (commit 8041426).
+``sched_slice_q8_spares.png`` shows the clusters on the placed slice, made by
+``scripts/spare_picture.py`` from the final DEF; ``c15`` is the cluster that
+now stands above the pause memory, the upper of the two macros at the west
+edge's top.
 The slice's placement, tree and repair came out as before, and its flow
 figures at the last stage are unchanged (SS setup +54.8 ps, FF hold
 +12.5 ps).
