@@ -10,13 +10,13 @@ release is built again by checking out its commit and running
 =======  ========  =====  ======================================================
 Release  Commit    Run    Sign-off
 =======  ========  =====  ======================================================
-2.0.2    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
+2.0.2    e25d5a4   R60    SIGNOFF PASS at both levels with the release bars;
                           re-grant bound proved, own checks passed
-1.5.1    e25d5a4   R59    SIGNOFF PASS at both levels with the release bars;
+1.5.1    e25d5a4   R60    SIGNOFF PASS at both levels with the release bars;
                           re-grant limit missed (R54)
-1.4.2    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
+1.4.2    e25d5a4   R60    SIGNOFF PASS at both levels with the release bars;
                           re-grant limit missed (R54)
-1.3.3    f0a740b   R58    SIGNOFF PASS at both levels with the release bars;
+1.3.3    e25d5a4   R60    SIGNOFF PASS at both levels with the release bars;
                           re-grant limit missed (R54)
 2.0.1    00f7425   R53    SIGNOFF PASS at both levels with the release bars;
                           re-grant bound proved (R45), own checks passed
@@ -92,9 +92,13 @@ All four releases are signed off with the release bars, 1.3.3, 1.4.2 and
 passed 58 of 58 items for each release. The proof passed all 42 tasks on
 release 2.0.2's RTL, and the same properties failed on release 1.3.1's
 rules, as they must (R58). ``make handoff`` collected the views of every
-release (R59).
-The figures are in the README's table, ``runs/r58_release_bars.rst`` and
-``runs/r59_q8_spares_release.rst``.
+release (R59). Run R60 then ran ``make signoff`` as one command on a clean
+checkout of commit e25d5a4 with an empty build folder: every level of the
+four releases passed with the release bars, the own checks passed 58 of
+58 items in each release, the proof passed and its failing run failed as
+it must, and the rebuilt layouts and sign-off figures equal those above.
+The figures are in the README's table, ``runs/r58_release_bars.rst``,
+``runs/r59_q8_spares_release.rst`` and ``runs/r60_make_signoff.rst``.
 
 2. Defects mended
 -----------------

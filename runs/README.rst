@@ -111,6 +111,8 @@ R58    f0a740b       egress_sched  release PASS    +41.4   0      +11.9   0     
 R59    8041426       sched_slice   release PASS    +64.1   0      +11.6   3         0      2,505.1
 R59    8041426       egress_sched  release FAIL    +54.9   0      +17.4   0         1      909.8
 R59    e25d5a4       egress_sched  release PASS    +55.1   0      +17.3   0         0      909.8
+R60    e25d5a4       sched_slice   release PASS    +51.3   0      +3.4    0         0      4,341.2
+R60    e25d5a4       egress_sched  release PASS    +41.4   0      +11.9   0         0      1,019.3
 =====  ============  ============  ==============  ======  =====  ======  ========  =====  =========
 
 From R30 on, area counts the spare cells: 54.7 um2 in a slice and 19.6 um2
@@ -272,4 +274,10 @@ release bars. Hold in its rows is the worst corner.
   ``egress_sched_q8-signoff-4.txt``, ``egress_sched_q8-signoff-5.txt`` and
   ``own-checks-q8-3.txt``, and ``sched_slice_q8_spares.png`` (the slice's
   spare clusters)
+
+R60 is ``make signoff`` from a clean checkout with an empty build folder,
+every release with the release bars. Its rows are release 2.0.2; hold is
+the worst corner.
+
+- R60: ``r60_make_signoff.rst``
 
