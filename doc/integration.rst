@@ -449,9 +449,10 @@ as the 16-queue tables, at positions respread for the shorter edges, and the
 queue-manager, grant and credit pins of the die stay in line with the slice
 pins that they feed. The teams of the queue manager and the port logic build
 to the part's own tables. Queue numbers keep their seven bits, and a queue
-of ``queue_in_port`` 8 to 15 names no queue: an event for it is taken at
-once and has no effect, and its ``QUEUE_CONFIG`` word reads zero and ignores
-writes (interface specification, sections 2.1 and 6.3).
+of ``queue_in_port`` 8 to 15 names no queue: an event for it is transferred
+and passes the event buffer like any other event, and has no effect, and its
+``QUEUE_CONFIG`` word reads zero and ignores writes (interface specification,
+sections 2.1, 5.6 and 6.3).
 
 10.2 Views and software
 -----------------------
